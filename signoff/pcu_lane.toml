@@ -1,0 +1,53 @@
+# =============================================================================
+# pcu_lane.toml : sign-off configuration of the lane partition
+# =============================================================================
+include = "signoff/pcu_lane.limits.toml"
+design  = "designs/pcu_lane.json"
+
+[files]
+synth = "build/pcu_lane/1_synth.v"
+odb   = "build/pcu_lane/6_final.odb"
+gds   = "build/pcu_lane/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/pcu_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pcu_lane_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/pcu_lane_bist.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
