@@ -1,0 +1,227 @@
+// =============================================================================
+// lane_mbist.sv : March C- engine for the lane's twelve macros
+// =============================================================================
+module lane_mbist (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_en,
+
+  input  logic         bist_run,
+  output logic         bist_done,
+  output logic [11:0]  bist_fail,
+
+  output logic         bist_sel,
+  output logic [11:0]  bist_ce,
+  output logic         bist_we,
+  output logic [7:0]   bist_addr,
+  output logic         bist_write_bit,
+
+  input  logic [63:0]  cov64_b0_rdata,
+  input  logic [63:0]  cov64_b1_rdata,
+  input  logic [31:0]  cov32_b0_rdata,
+  input  logic [31:0]  cov32_b1_rdata,
+  input  logic [127:0] sh_b0_w0_rdata,
+  input  logic [127:0] sh_b0_w1_rdata,
+  input  logic [127:0] sh_b0_w2_rdata,
+  input  logic [127:0] sh_b1_w0_rdata,
+  input  logic [127:0] sh_b1_w1_rdata,
+  input  logic [127:0] sh_b1_w2_rdata,
+  input  logic [63:0]  fifo_lo_rdata,
+  input  logic [63:0]  fifo_hi_rdata
+);
+
+  localparam int MACROS        = 12;
+  localparam int LAST_MACRO    = MACROS - 1;
+  localparam int FIRST_FIFO    = 10;
+  localparam int LAST_ELEMENT  = 5;
+  localparam int FINISH_CYCLES = 2;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    MARCH,
+    FINISH,
+    DONE
+  } state_t;
+
+  // ---------------------------------------------------------------------------
+  // Run capture
+  // ---------------------------------------------------------------------------
+  logic run;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+    end else begin
+      run <= bist_run;
+    end
+  end
+
+  assign bist_sel = run;
+
+  // ---------------------------------------------------------------------------
+  // Engine clock
+  // ---------------------------------------------------------------------------
+  state_t state;
+  logic   engine_clk;
+
+  pcu_icg u_engine_gate (
+    .clk     (clk),
+    .en      (run | (state != IDLE) | ~rst_n),
+    .test_en (test_en),
+    .gclk    (engine_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // March sequence
+  // ---------------------------------------------------------------------------
+  // Elements of March C-, one operation a cycle:
+  //   0 up (w0), 1 up (r0,w1), 2 up (r1,w0), 3 down (r0,w1), 4 down (r1,w0),
+  //   5 up (r0)
+  logic [3:0] macro;
+  logic [2:0] element;
+  logic [7:0] address;
+  logic       second_op;
+  logic [1:0] finish_count;
+  logic [7:0] last_address;
+  logic       descending;
+  logic       paired;
+  logic       op_write;
+  logic       op_bit;
+  logic       element_end;
+
+  assign last_address = (macro >= 4'(FIRST_FIFO)) ? 8'd63 : 8'd255;
+  assign descending   = (element == 3'd3) || (element == 3'd4);
+  assign paired       = (element != 3'd0) && (element != 3'(LAST_ELEMENT));
+
+  // Operation of the current step
+  always_comb begin
+    if (element == 3'd0) begin
+      op_write = 1'b1;
+      op_bit   = 1'b0;
+    end else if (paired && second_op) begin
+      op_write = 1'b1;
+      op_bit   = (element == 3'd1) || (element == 3'd3);
+    end else begin
+      op_write = 1'b0;
+      op_bit   = (element == 3'd2) || (element == 3'd4);
+    end
+  end
+
+  assign element_end = (paired ? second_op : 1'b1)
+                     && (descending ? (address == 8'd0) : (address == last_address));
+
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n || !run) begin
+      state        <= IDLE;
+      macro        <= 4'd0;
+      element      <= 3'd0;
+      address      <= 8'd0;
+      second_op    <= 1'b0;
+      finish_count <= 2'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          state <= MARCH;
+        end
+        MARCH: begin
+          if (paired && !second_op) begin
+            second_op <= 1'b1;
+          end else begin
+            second_op <= 1'b0;
+            if (!element_end) begin
+              address <= descending ? address - 8'd1 : address + 8'd1;
+            end else if (element != 3'(LAST_ELEMENT)) begin
+              element <= element + 3'd1;
+              address <= (element == 3'd2 || element == 3'd3) ? last_address : 8'd0;
+            end else begin
+              element <= 3'd0;
+              address <= 8'd0;
+              if (macro == 4'(LAST_MACRO)) begin
+                state <= FINISH;
+              end else begin
+                macro <= macro + 4'd1;
+              end
+            end
+          end
+        end
+        FINISH: begin
+          finish_count <= finish_count + 2'd1;
+          if (finish_count == 2'(FINISH_CYCLES - 1)) begin
+            state <= DONE;
+          end
+        end
+        default: begin
+          state <= DONE;
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operation registers
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n || !run || (state != MARCH)) begin
+      bist_ce <= 12'd0;
+    end else begin
+      bist_ce <= 12'd1 << macro;
+    end
+    bist_we        <= op_write;
+    bist_addr      <= address;
+    bist_write_bit <= op_bit;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read compare
+  // ---------------------------------------------------------------------------
+  // Data backgrounds are solid, so a read is checked by reducing its word to
+  // all zeros or all ones.
+  logic [11:0] check_sel;
+  logic        check_bit;
+  logic [11:0] all_zero;
+  logic [11:0] all_one;
+  logic [11:0] mismatch;
+
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n || !run) begin
+      check_sel <= 12'd0;
+    end else begin
+      check_sel <= bist_we ? 12'd0 : bist_ce;
+    end
+    check_bit <= bist_write_bit;
+  end
+
+  assign all_zero = {~|fifo_hi_rdata,  ~|fifo_lo_rdata,
+                     ~|sh_b1_w2_rdata, ~|sh_b1_w1_rdata, ~|sh_b1_w0_rdata,
+                     ~|sh_b0_w2_rdata, ~|sh_b0_w1_rdata, ~|sh_b0_w0_rdata,
+                     ~|cov32_b1_rdata, ~|cov32_b0_rdata,
+                     ~|cov64_b1_rdata, ~|cov64_b0_rdata};
+
+  assign all_one  = {&fifo_hi_rdata,  &fifo_lo_rdata,
+                     &sh_b1_w2_rdata, &sh_b1_w1_rdata, &sh_b1_w0_rdata,
+                     &sh_b0_w2_rdata, &sh_b0_w1_rdata, &sh_b0_w0_rdata,
+                     &cov32_b1_rdata, &cov32_b0_rdata,
+                     &cov64_b1_rdata, &cov64_b0_rdata};
+
+  assign mismatch = check_sel & (check_bit ? ~all_one : ~all_zero);
+
+  // ---------------------------------------------------------------------------
+  // Results
+  // ---------------------------------------------------------------------------
+  // Fail bits are cleared when a march starts and are final one cycle before
+  // done rises.
+  always_ff @(posedge engine_clk) begin
+    if (!rst_n) begin
+      bist_fail <= 12'd0;
+      bist_done <= 1'b0;
+    end else begin
+      if (run && (state == IDLE)) begin
+        bist_fail <= 12'd0;
+      end else begin
+        bist_fail <= bist_fail | mismatch;
+      end
+      bist_done <= run && (state == DONE);
+    end
+  end
+
+endmodule
