@@ -64,6 +64,7 @@
     "top": "bosham_pcu_tb",
     "files": [
       "tb/models/pcu_fault_pkg.sv",
+      "tb/pcu_tb_pkg.sv",
       "tb/bosham_pcu_tb.sv"
     ],
     "inc": [],
@@ -75,7 +76,14 @@
       "+test=workload",
       "+test=idle",
       "+test=quarter",
-      "+test=latency"
+      "+test=latency",
+      "+test=frames",
+      "+test=link",
+      "+test=apb",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=tap",
+      "+test=mbist"
     ]
   },
   "macros": [

@@ -47,6 +47,7 @@
       "rtl/mbist_ctl.sv",
       "rtl/bosham_pcu.sv",
       "tb/models/pcu_fault_pkg.sv",
+      "tb/pcu_tb_pkg.sv",
       "tb/bosham_pcu_tb.sv"
     ],
     "inc": [],
@@ -59,7 +60,14 @@
       "+test=workload",
       "+test=idle",
       "+test=quarter",
-      "+test=latency"
+      "+test=latency",
+      "+test=frames",
+      "+test=link",
+      "+test=apb",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=tap",
+      "+test=mbist"
     ]
   },
   "macros": [

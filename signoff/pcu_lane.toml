@@ -51,3 +51,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Power: the full-load window of the workload run
+# -----------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "fullload_from_ns"
+to_ns    = "fullload_to_ns"

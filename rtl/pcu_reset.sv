@@ -1,0 +1,77 @@
+// =============================================================================
+// pcu_reset.sv : reset synchronizers and reset distribution
+// =============================================================================
+module pcu_reset (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       apb_clk,
+  input  logic       apb_rst_n,
+
+  output logic [7:0] lane_rst_n,
+  output logic       dealer_rst_n,
+  output logic       request_rst_n,
+  output logic       response_rst_n,
+  output logic       merge_rst_n,
+  output logic       regs_rst_n,
+  output logic       mbist_rst_n,
+  output logic       apb_local_rst_n,
+
+  input  logic       rs_ready_q,
+  output logic       rs_ready,
+  input  logic       apb_pready_q,
+  output logic       apb_pready
+);
+
+  // ---------------------------------------------------------------------------
+  // Synchronizers
+  // ---------------------------------------------------------------------------
+  logic core_sync_n;
+  logic apb_sync_n;
+
+  pcu_rst_sync u_core_sync (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .rst_n_sync  (core_sync_n)
+  );
+
+  pcu_rst_sync u_apb_sync (
+    .clk         (apb_clk),
+    .rst_n_async (apb_rst_n),
+    .rst_n_sync  (apb_sync_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Lane reset pipelines
+  // ---------------------------------------------------------------------------
+  logic [7:0] lane_stage_n;
+
+  always_ff @(posedge clk) begin
+    lane_stage_n <= {8{core_sync_n}};
+    lane_rst_n   <= lane_stage_n;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Local resets of the spine units
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    dealer_rst_n   <= core_sync_n;
+    request_rst_n  <= core_sync_n;
+    response_rst_n <= core_sync_n;
+    merge_rst_n    <= core_sync_n;
+    regs_rst_n     <= core_sync_n;
+    mbist_rst_n    <= core_sync_n;
+  end
+
+  always_ff @(posedge apb_clk) begin
+    apb_local_rst_n <= apb_sync_n;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ready outputs
+  // ---------------------------------------------------------------------------
+  // The synchronizer output falls as soon as its reset input does, so the
+  // ready outputs drop within the cycle in which reset is asserted.
+  assign rs_ready   = rs_ready_q & core_sync_n;
+  assign apb_pready = apb_pready_q & apb_sync_n;
+
+endmodule

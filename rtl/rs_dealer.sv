@@ -1,0 +1,505 @@
+// =============================================================================
+// rs_dealer.sv : west port, record dealing, drains and camera broadcast
+// =============================================================================
+module rs_dealer
+  import pcu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_en,
+
+  input  logic         rs_valid,
+  input  logic         rs_ready,
+  input  logic [1:0]   rs_kind,
+  input  logic [255:0] rs_data,
+  output logic         rs_ready_q,
+
+  output logic [7:0]   rx_valid,
+  output logic [1:0]   rx_kind,
+  output logic [127:0] rx_data,
+  output logic [13:0]  rx_addr,
+  input  logic [7:0]   rx_credit,
+
+  output logic         cf_valid,
+  output logic [5:0]   cf_addr,
+  output logic [31:0]  cf_data,
+
+  input  logic [7:0]   st_busy,
+  input  logic         merge_empty,
+
+  output logic         frame_end_req,
+  output logic [31:0]  frame_records,
+  input  logic         frame_end_done,
+
+  input  logic         camera_new,
+  input  logic [31:0]  camera_word,
+  output logic [4:0]   camera_index,
+  output logic         camera_hold,
+  output logic         camera_taken,
+
+  input  logic         stop_req,
+  output logic         stopped,
+
+  output logic [31:0]  records_total
+);
+
+  typedef enum logic [2:0] {
+    DEAL,
+    DRAIN_FRAME,
+    DRAIN_CODEBOOK,
+    DRAIN_RECORDS,
+    DRAIN_CAMERA,
+    DRAIN_STOP,
+    FRAME_END,
+    APPLY
+  } state_t;
+
+  localparam logic [6:0] CREDITS_FULL = 7'(FIFO_DEPTH);
+  localparam logic [4:0] QUIET_DONE   = 5'(DRAIN_QUIET);
+
+  state_t state;
+  logic   stop_state;
+
+  // ---------------------------------------------------------------------------
+  // West buffer
+  // ---------------------------------------------------------------------------
+  // Two entries written straight from the port. Because rs_ready comes from
+  // a register, one more beat can arrive after the buffer decides to stop.
+  logic [257:0] west_entry [2];
+  logic [1:0]   west_fill;
+  logic [1:0]   west_fill_next;
+  logic         west_write_ptr;
+  logic         west_read_ptr;
+  logic         west_accept;
+  logic         west_pop;
+  logic [2:0]   west_bound;
+
+  assign west_accept    = rs_valid & rs_ready;
+  assign west_fill_next = west_fill + 2'(west_accept) - 2'(west_pop);
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_west
+    logic         west_gclk;
+    logic [257:0] value;
+
+    pcu_icg u_icg (
+      .clk     (clk),
+      .en      ((west_accept & (west_write_ptr == 1'(entry))) | ~rst_n),
+      .test_en (test_en),
+      .gclk    (west_gclk)
+    );
+
+    always_ff @(posedge west_gclk) begin
+      value <= {rs_kind, rs_data};
+    end
+
+    assign west_entry[entry] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      west_fill      <= 2'd0;
+      west_write_ptr <= 1'b0;
+      west_read_ptr  <= 1'b0;
+    end else begin
+      west_fill <= west_fill_next;
+      if (west_accept) begin
+        west_write_ptr <= ~west_write_ptr;
+      end
+      if (west_pop) begin
+        west_read_ptr <= ~west_read_ptr;
+      end
+    end
+  end
+
+  // Ready assumes a beat arrives whenever it was high, so it never depends
+  // on rs_valid and a full buffer cannot be overrun.
+  assign west_bound = 3'(west_fill) + 3'(rs_ready_q) - 3'(west_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rs_ready_q <= 1'b0;
+    end else begin
+      rs_ready_q <= ~stop_req & (west_bound < 3'd2);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head beat
+  // ---------------------------------------------------------------------------
+  logic         head_valid;
+  logic [1:0]   head_kind;
+  logic [255:0] head_data;
+  logic         head_half;
+  logic [127:0] head_record;
+
+  assign head_valid  = west_fill != 2'd0;
+  assign head_kind   = west_entry[west_read_ptr][257:256];
+  assign head_data   = west_entry[west_read_ptr][255:0];
+  assign head_record = head_half ? head_data[255:128] : head_data[127:0];
+
+  // ---------------------------------------------------------------------------
+  // Lane credits
+  // ---------------------------------------------------------------------------
+  logic [7:0] credit_q;
+  logic [6:0] credit [8];
+  logic [7:0] lane_ready;
+  logic [7:0] lane_eligible;
+  logic [7:0] deal_onehot;
+  logic       credits_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= 8'd0;
+    end else begin
+      credit_q <= rx_credit;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_credit
+    logic [6:0] count;
+    logic       returned;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count    <= 7'd0;
+        returned <= 1'b0;
+      end else begin
+        count <= count + 7'(credit_q[lane]) - 7'(deal_onehot[lane]);
+        if (count == CREDITS_FULL) begin
+          returned <= 1'b1;
+        end
+      end
+    end
+
+    assign credit[lane]     = count;
+    assign lane_ready[lane] = returned;
+
+    assign lane_eligible[lane] = lane_ready[lane] & (credit[lane] != 7'd0);
+
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(credit_q[lane] && credit[lane] == CREDITS_FULL)) else $error("lane %0d returned more than %0d credits", lane, FIFO_DEPTH);
+      end
+    end
+  end
+
+  always_comb begin
+    credits_full = 1'b1;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (credit[lane] != CREDITS_FULL) begin
+        credits_full = 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane choice
+  // ---------------------------------------------------------------------------
+  // Round robin from the lane after the last one dealt to.
+  logic [2:0] last_lane;
+  logic [2:0] pick_lane;
+  logic       pick_valid;
+  logic [2:0] step_lane;
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_lane  = 3'd0;
+    step_lane  = 3'd0;
+    for (int step = 1; step <= 8; step++) begin
+      step_lane = last_lane + 3'(step);
+      if (!pick_valid && lane_eligible[step_lane]) begin
+        pick_valid = 1'b1;
+        pick_lane  = step_lane;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dealing decision
+  // ---------------------------------------------------------------------------
+  logic   deal_record;
+  logic   send_word;
+  logic   codebook_mode;
+  logic   frame_open;
+  logic   quiet_done;
+  state_t state_next;
+  logic   apply_last;
+
+  assign apply_last = camera_index == 5'(CAMERA_WORDS - 1);
+
+  always_comb begin
+    deal_record = 1'b0;
+    send_word   = 1'b0;
+    state_next  = state;
+    case (state)
+      DEAL: begin
+        if (head_half) begin
+          deal_record = pick_valid;
+        end else if (stop_req) begin
+          state_next = DRAIN_STOP;
+        end else if (camera_new && !frame_open) begin
+          state_next = DRAIN_CAMERA;
+        end else if (head_valid) begin
+          if (head_kind == KIND_FRAME_END) begin
+            state_next = DRAIN_FRAME;
+          end else if (head_kind == KIND_CODEBOOK) begin
+            if (codebook_mode) begin
+              send_word = 1'b1;
+            end else begin
+              state_next = DRAIN_CODEBOOK;
+            end
+          end else if (codebook_mode) begin
+            state_next = DRAIN_RECORDS;
+          end else begin
+            deal_record = pick_valid;
+          end
+        end
+      end
+      DRAIN_FRAME: begin
+        if (quiet_done) begin
+          state_next = FRAME_END;
+        end
+      end
+      DRAIN_CODEBOOK: begin
+        if (quiet_done) begin
+          state_next = DEAL;
+        end
+      end
+      DRAIN_RECORDS: begin
+        if (quiet_done) begin
+          state_next = DEAL;
+        end
+      end
+      DRAIN_CAMERA: begin
+        if (quiet_done) begin
+          state_next = APPLY;
+        end
+      end
+      DRAIN_STOP: begin
+        if (!stop_req) begin
+          state_next = DEAL;
+        end
+      end
+      FRAME_END: begin
+        if (frame_end_done && camera_new) begin
+          state_next = APPLY;
+        end else if (frame_end_done) begin
+          state_next = DEAL;
+        end
+      end
+      APPLY: begin
+        if (apply_last) begin
+          state_next = DEAL;
+        end
+      end
+    endcase
+  end
+
+  assign west_pop = (deal_record & (head_half | (head_kind == KIND_ONE_RECORD)))
+                  | send_word
+                  | (state == FRAME_END & frame_end_done);
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_onehot
+    assign deal_onehot[lane] = deal_record & (pick_lane == 3'(lane));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Dealer state
+  // ---------------------------------------------------------------------------
+  logic dealt_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= DEAL;
+      head_half     <= 1'b0;
+      last_lane     <= 3'd7;
+      codebook_mode <= 1'b0;
+      frame_open    <= 1'b0;
+      dealt_q       <= 1'b0;
+    end else begin
+      state   <= state_next;
+      dealt_q <= deal_record;
+      if (deal_record) begin
+        head_half  <= ~head_half & (head_kind == KIND_TWO_RECORDS);
+        last_lane  <= pick_lane;
+        frame_open <= 1'b1;
+      end
+      if (state == DRAIN_CODEBOOK && quiet_done) begin
+        codebook_mode <= 1'b1;
+      end
+      if (state == DRAIN_RECORDS && quiet_done) begin
+        codebook_mode <= 1'b0;
+      end
+      if (state == DRAIN_CAMERA && quiet_done) begin
+        codebook_mode <= 1'b0;
+      end
+      if (state == FRAME_END && frame_end_done) begin
+        codebook_mode <= 1'b0;
+        frame_open    <= 1'b0;
+      end
+    end
+  end
+
+  // The stop drain parks in DRAIN_STOP once quiet; stopped stays high from
+  // then until the stop request falls.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_state <= 1'b0;
+    end else begin
+      stop_state <= (state == DRAIN_STOP) & stop_req & (stop_state | quiet_done);
+    end
+  end
+
+  assign stopped = stop_state;
+
+  // ---------------------------------------------------------------------------
+  // Drain quiet time
+  // ---------------------------------------------------------------------------
+  // Idle flags arrive several cycles after a beat is dealt, so a drain also
+  // waits DRAIN_QUIET cycles from the last beat on the record or config bus.
+  logic [4:0] quiet_count;
+  logic       idle;
+  logic [7:0] busy_q;
+  logic       bus_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 8'hff;
+    end else begin
+      busy_q <= st_busy;
+    end
+  end
+
+  assign idle       = credits_full & (busy_q == 8'd0) & merge_empty;
+  assign bus_beat   = deal_record | send_word | (state == APPLY);
+  assign quiet_done = idle & (quiet_count == QUIET_DONE);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_count <= 5'd0;
+    end else if (bus_beat || !idle) begin
+      quiet_count <= 5'd0;
+    end else if (quiet_count != QUIET_DONE) begin
+      quiet_count <= quiet_count + 5'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record bus
+  // ---------------------------------------------------------------------------
+  // Enables of the record and config banks are registered a cycle early
+  logic       rx_gclk;
+  logic       rx_enable_q;
+  logic       cf_enable_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_enable_q <= 1'b0;
+      cf_enable_q <= 1'b0;
+    end else begin
+      rx_enable_q <= (west_fill_next != 2'd0) & (state_next == DEAL);
+      cf_enable_q <= state_next == APPLY;
+    end
+  end
+
+  pcu_icg u_rx_icg (
+    .clk     (clk),
+    .en      (rx_enable_q | ~rst_n),
+    .test_en (test_en),
+    .gclk    (rx_gclk)
+  );
+
+  always_ff @(posedge rx_gclk) begin
+    if (head_kind == KIND_CODEBOOK) begin
+      rx_kind <= KIND_CODEBOOK;
+      rx_data <= head_data[127:0];
+      rx_addr <= head_data[141:128];
+    end else begin
+      rx_kind <= KIND_TWO_RECORDS;
+      rx_data <= head_record;
+      rx_addr <= 14'd0;
+    end
+  end
+
+  logic [7:0] word_onehot;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_word
+    assign word_onehot[lane] = send_word & (head_data[130:128] == 3'(lane));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_valid <= 8'd0;
+    end else begin
+      rx_valid <= deal_onehot | word_onehot;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Camera broadcast
+  // ---------------------------------------------------------------------------
+  logic cf_gclk;
+
+  pcu_icg u_cf_icg (
+    .clk     (clk),
+    .en      (cf_enable_q | ~rst_n),
+    .test_en (test_en),
+    .gclk    (cf_gclk)
+  );
+
+  always_ff @(posedge cf_gclk) begin
+    cf_addr <= {1'b0, camera_index};
+    cf_data <= camera_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cf_valid     <= 1'b0;
+      camera_index <= 5'd0;
+    end else begin
+      cf_valid <= state == APPLY;
+      if (state == APPLY) begin
+        camera_index <= camera_index + 5'd1;
+      end
+    end
+  end
+
+  // Commits are held off from the start of a drain that may apply a camera,
+  // so a broadcast never mixes two sets.
+  // Taken in the cycle that leaves APPLY, so that the dealer never sees the
+  // same set as new again.
+  assign camera_taken  = (state == APPLY) & apply_last;
+  assign camera_hold   = (state == DRAIN_FRAME) | (state == DRAIN_CAMERA) | (state == FRAME_END) | (state == APPLY);
+  assign frame_end_req = state == FRAME_END;
+
+  // ---------------------------------------------------------------------------
+  // Record counters
+  // ---------------------------------------------------------------------------
+  // Counted a cycle after the deal so that the gate enable is a register.
+  logic count_gclk;
+  logic frame_clear;
+
+  assign frame_clear = (state == FRAME_END) & frame_end_done;
+
+  pcu_icg u_count_icg (
+    .clk     (clk),
+    .en      (dealt_q | frame_clear | ~rst_n),
+    .test_en (test_en),
+    .gclk    (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk) begin
+    if (!rst_n) begin
+      frame_records <= 32'd0;
+      records_total <= 32'd0;
+    end else begin
+      records_total <= records_total + 32'(dealt_q);
+      if (frame_clear) begin
+        frame_records <= 32'd0;
+      end else begin
+        frame_records <= frame_records + 32'(dealt_q);
+      end
+    end
+  end
+
+endmodule

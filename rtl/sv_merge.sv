@@ -1,0 +1,353 @@
+// =============================================================================
+// sv_merge.sv : survivor buffers, merge chain and east link
+// =============================================================================
+module sv_merge
+  import pcu_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              test_en,
+
+  input  logic [7:0]        sv_valid,
+  input  logic [7:0]        sv_last,
+  input  logic [7:0][127:0] sv_data,
+  output logic [7:0]        sv_credit,
+
+  output logic              lk_valid,
+  output logic              lk_end,
+  output logic [255:0]      lk_data,
+  input  logic              lk_credit,
+
+  input  logic              frame_end_req,
+  input  logic [31:0]       frame_records,
+  output logic              frame_end_done,
+  output logic              merge_empty,
+
+  output logic [31:0]       survivors_total,
+  output logic [31:0]       frames_total
+);
+
+  localparam logic [4:0] LINK_START = 5'(LINK_CREDITS);
+
+  // A survivor is held as beat 0 and the 64 used bits of beat 1.
+  localparam int SURVIVOR_BITS = 192;
+
+  logic                               stall;
+  logic [7:0]                         lane_pick;
+  logic [7:0]                         lane_full;
+  logic [7:0]                         lane_quiet;
+  logic [7:0][1:0][SURVIVOR_BITS-1:0] lane_slot;
+  logic [7:0]                         lane_read_slot;
+
+  // ---------------------------------------------------------------------------
+  // Survivor buffers
+  // ---------------------------------------------------------------------------
+  // Two survivors a lane, which is exactly the lane's SV_CREDITS beats, so a
+  // lane that keeps to its credits never finds the buffer full.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    logic [127:0] beat0 [2];
+    logic [63:0]  beat1 [2];
+    logic [1:0]   fill;
+    logic         write_slot;
+    logic         read_slot;
+    logic         partial;
+    logic [2:0]   returns;
+    logic         credit_q;
+    logic         first_beat;
+    logic         last_beat;
+
+    assign first_beat = sv_valid[lane] & ~sv_last[lane];
+    assign last_beat  = sv_valid[lane] & sv_last[lane];
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic         beat0_gclk;
+      logic         beat1_gclk;
+      logic [127:0] beat0_value;
+      logic [63:0]  beat1_value;
+
+      pcu_icg u_beat0_icg (
+        .clk     (clk),
+        .en      ((first_beat & (write_slot == 1'(slot))) | ~rst_n),
+        .test_en (test_en),
+        .gclk    (beat0_gclk)
+      );
+
+      pcu_icg u_beat1_icg (
+        .clk     (clk),
+        .en      ((last_beat & (write_slot == 1'(slot))) | ~rst_n),
+        .test_en (test_en),
+        .gclk    (beat1_gclk)
+      );
+
+      always_ff @(posedge beat0_gclk) begin
+        beat0_value <= sv_data[lane];
+      end
+
+      always_ff @(posedge beat1_gclk) begin
+        beat1_value <= sv_data[lane][63:0];
+      end
+
+      assign beat0[slot] = beat0_value;
+      assign beat1[slot] = beat1_value;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill       <= 2'd0;
+        write_slot <= 1'b0;
+        read_slot  <= 1'b0;
+        partial    <= 1'b0;
+      end else begin
+        fill <= fill + 2'(last_beat) - 2'(lane_pick[lane]);
+        if (last_beat) begin
+          write_slot <= ~write_slot;
+        end
+        if (lane_pick[lane]) begin
+          read_slot <= ~read_slot;
+        end
+        if (first_beat) begin
+          partial <= 1'b1;
+        end else if (last_beat) begin
+          partial <= 1'b0;
+        end
+      end
+    end
+
+    // Credit return
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        returns  <= 3'd0;
+        credit_q <= 1'b0;
+      end else begin
+        returns  <= returns + (lane_pick[lane] ? 3'd2 : 3'd0) - 3'(returns != 3'd0);
+        credit_q <= returns != 3'd0;
+      end
+    end
+
+    assign sv_credit[lane]      = credit_q;
+    assign lane_full[lane]      = fill != 2'd0;
+    assign lane_slot[lane][0]   = {beat1[0], beat0[0]};
+    assign lane_slot[lane][1]   = {beat1[1], beat0[1]};
+    assign lane_read_slot[lane] = read_slot;
+    assign lane_quiet[lane]     = (fill == 2'd0) & ~partial & (returns == 3'd0) & ~sv_valid[lane];
+
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(sv_valid[lane] && fill == 2'd2 && !lane_pick[lane])) else $error("survivor buffer overflow, lane %0d", lane);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Merge chain
+  // ---------------------------------------------------------------------------
+  // One stage under each column, west to east. A station fills only an empty
+  // slot, and the whole chain holds while the link has no credit.
+  logic [3:0]                    stage_valid;
+  logic [3:0][2:0]               stage_lane;
+  logic [3:0][SURVIVOR_BITS-1:0] stage_data;
+
+  for (genvar station = 0; station < 4; station++) begin : g_station
+    localparam int LANE_A = station;
+    localparam int LANE_B = station + 4;
+
+    logic                     up_valid;
+    logic [2:0]               up_lane;
+    logic [SURVIVOR_BITS-1:0] up_data;
+    logic                     local_any;
+    logic                     take_b;
+    logic                     prefer_b;
+    logic                     slot_valid;
+    logic [2:0]               slot_lane;
+    logic [SURVIVOR_BITS-1:0] slot_data;
+    logic                     stage_gclk;
+    logic [4:0]               select;
+    logic [SURVIVOR_BITS-1:0] chosen;
+    logic [2:0]               chosen_lane;
+
+    if (station == 0) begin : g_first
+      assign up_valid = 1'b0;
+      assign up_lane  = 3'd0;
+      assign up_data  = '0;
+    end else begin : g_next
+      assign up_valid = stage_valid[station-1];
+      assign up_lane  = stage_lane[station-1];
+      assign up_data  = stage_data[station-1];
+    end
+
+    assign local_any = lane_full[LANE_A] | lane_full[LANE_B];
+    assign take_b    = lane_full[LANE_B] & (prefer_b | ~lane_full[LANE_A]);
+
+    assign lane_pick[LANE_A] = ~stall & ~up_valid & lane_full[LANE_A] & ~take_b;
+    assign lane_pick[LANE_B] = ~stall & ~up_valid & take_b;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_valid <= 1'b0;
+        prefer_b   <= 1'b0;
+      end else if (!stall) begin
+        slot_valid <= up_valid | local_any;
+        if (!up_valid && lane_full[LANE_A] && lane_full[LANE_B]) begin
+          prefer_b <= ~take_b;
+        end
+      end
+    end
+
+    pcu_icg u_stage_icg (
+      .clk     (clk),
+      .en      ((~stall & (up_valid | local_any)) | ~rst_n),
+      .test_en (test_en),
+      .gclk    (stage_gclk)
+    );
+
+    // One-hot select of the upstream slot or one of the four buffered survivors
+    assign select[0] = up_valid;
+    assign select[1] = ~up_valid & ~take_b & ~lane_read_slot[LANE_A];
+    assign select[2] = ~up_valid & ~take_b & lane_read_slot[LANE_A];
+    assign select[3] = ~up_valid & take_b & ~lane_read_slot[LANE_B];
+    assign select[4] = ~up_valid & take_b & lane_read_slot[LANE_B];
+
+    assign chosen = ({SURVIVOR_BITS{select[0]}} & up_data)
+                  | ({SURVIVOR_BITS{select[1]}} & lane_slot[LANE_A][0])
+                  | ({SURVIVOR_BITS{select[2]}} & lane_slot[LANE_A][1])
+                  | ({SURVIVOR_BITS{select[3]}} & lane_slot[LANE_B][0])
+                  | ({SURVIVOR_BITS{select[4]}} & lane_slot[LANE_B][1]);
+
+    always_comb begin
+      if (up_valid) begin
+        chosen_lane = up_lane;
+      end else if (take_b) begin
+        chosen_lane = 3'(LANE_B);
+      end else begin
+        chosen_lane = 3'(LANE_A);
+      end
+    end
+
+    always_ff @(posedge stage_gclk) begin
+      slot_lane <= chosen_lane;
+      slot_data <= chosen;
+    end
+
+    assign stage_valid[station] = slot_valid;
+    assign stage_lane[station]  = slot_lane;
+    assign stage_data[station]  = slot_data;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Link credits
+  // ---------------------------------------------------------------------------
+  logic       credit_in_q;
+  logic [4:0] link_credits;
+  logic [4:0] link_credits_next;
+  logic       send_survivor;
+  logic       send_end;
+  logic       end_sent_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in_q <= 1'b0;
+    end else begin
+      credit_in_q <= lk_credit;
+    end
+  end
+
+  assign send_survivor     = stage_valid[3] & ~stall;
+  assign send_end          = frame_end_req & ~end_sent_q & merge_empty & ~stall;
+  assign link_credits_next = link_credits - 5'(send_survivor | send_end) + 5'(credit_in_q);
+
+  // The stall flag is its own register, equal to a zero credit count, so that
+  // the chain's enables start at a flip-flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_credits <= LINK_START;
+      stall        <= 1'b0;
+    end else begin
+      link_credits <= link_credits_next;
+      stall        <= link_credits_next == 5'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(credit_in_q && link_credits == LINK_START)) else $error("link returned more than %0d credits", LINK_CREDITS);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame counts
+  // ---------------------------------------------------------------------------
+  logic        sent_q;
+  logic [31:0] frame_survivors;
+  logic        count_gclk;
+
+  pcu_icg u_count_icg (
+    .clk     (clk),
+    .en      (sent_q | end_sent_q | ~rst_n),
+    .test_en (test_en),
+    .gclk    (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk) begin
+    if (!rst_n) begin
+      survivors_total <= 32'd0;
+      frame_survivors <= 32'd0;
+      frames_total    <= 32'd0;
+    end else begin
+      survivors_total <= survivors_total + 32'(sent_q);
+      frames_total    <= frames_total + 32'(end_sent_q);
+      if (end_sent_q) begin
+        frame_survivors <= 32'd0;
+      end else begin
+        frame_survivors <= frame_survivors + 32'(sent_q);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // East port registers
+  // ---------------------------------------------------------------------------
+  logic east_gclk;
+
+  pcu_icg u_east_icg (
+    .clk     (clk),
+    .en      (send_survivor | send_end | ~rst_n),
+    .test_en (test_en),
+    .gclk    (east_gclk)
+  );
+
+  always_ff @(posedge east_gclk) begin
+    if (send_survivor) begin
+      lk_data <= {61'd0, stage_lane[3], stage_data[3]};
+    end else begin
+      lk_data <= {128'd0, frames_total, frame_records - frame_survivors, frame_survivors, frame_records};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk_valid   <= 1'b0;
+      lk_end     <= 1'b0;
+      sent_q     <= 1'b0;
+      end_sent_q <= 1'b0;
+    end else begin
+      lk_valid   <= send_survivor | send_end;
+      lk_end     <= send_end;
+      sent_q     <= send_survivor;
+      end_sent_q <= send_end;
+    end
+  end
+
+  assign frame_end_done = end_sent_q;
+
+  // ---------------------------------------------------------------------------
+  // Merge empty
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_empty <= 1'b0;
+    end else begin
+      merge_empty <= (&lane_quiet) & (stage_valid == 4'd0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,127 @@
+# =============================================================================
+# Makefile : unit benches of the top level and the spine
+# =============================================================================
+ROOT      := $(abspath ../../..)
+OUT       := $(ROOT)/build/top/unit
+RTL       := $(ROOT)/rtl
+FLOW_HOME ?= /opt/orfs/flow
+CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+THREADS   := 1
+
+VERILATOR := verilator --binary --timing --assert -j $(THREADS) --x-assign unique --x-initial unique \
+             -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD
+IVERILOG  := iverilog -g2012 -gno-specify
+
+COMMON    := $(RTL)/pcu_pkg.sv $(RTL)/pcu_icg.sv $(RTL)/pcu_sync.sv $(RTL)/pcu_rst_sync.sv
+
+# -----------------------------------------------------------------------------
+# Benches
+# -----------------------------------------------------------------------------
+SPINE_SRC  := $(COMMON) $(RTL)/pcu_reset.sv $(RTL)/rs_dealer.sv $(RTL)/sv_merge.sv spine_lane.sv tb_spine.sv
+XBAR_SRC   := $(COMMON) $(RTL)/xbar_req.sv $(RTL)/xbar_rsp.sv xbar_owner.sv tb_xbar.sv
+APB_SRC    := $(COMMON) $(RTL)/pcu_reset.sv $(RTL)/apb_regs.sv tb_apb_regs.sv
+TAP_SRC    := $(COMMON) $(RTL)/jtag_tap.sv tb_jtag_tap.sv
+MBIST_SRC  := $(COMMON) $(RTL)/mbist_ctl.sv tb_mbist_ctl.sv
+
+RUNS := spine spine_late_busy xbar xbar_one_owner xbar_rsp_pair xbar_rsp_overflow xbar_req_overflow \
+        apb_regs jtag_tap jtag_tap_4state mbist_ctl mbist_ctl_4state
+
+# Runs that must fail, each with the message that shows its planted fault
+# was caught rather than the bench failing to build or run
+MUST_FAIL := spine_late_busy xbar_rsp_overflow xbar_req_overflow
+SAYS_spine_late_busy   := after frame end
+SAYS_xbar_rsp_overflow := Assertion failed.*two SH beats
+SAYS_xbar_req_overflow := Assertion failed.*request queue overflow
+
+ifeq ($(wildcard $(CELLS)),)
+$(error clock-gate cell model not found at $(CELLS); set FLOW_HOME)
+endif
+
+.PHONY: all clean
+all: $(addprefix $(OUT)/,$(addsuffix .log,$(RUNS)))
+	@pass=0; fail=0; \
+	for run in $(RUNS); do \
+	  case " $(MUST_FAIL) " in *" $$run "*) expect=fail ;; *) expect=pass ;; esac; \
+	  if grep -q '^BENCH PASS$$' $(OUT)/$$run.log && ! grep -qE 'BENCH FAIL|%Error|^ERROR' $(OUT)/$$run.log; then got=pass; else got=fail; fi; \
+	  if [ $$expect = fail ] && [ $$got = fail ]; then \
+	    case $$run in \
+	      spine_late_busy)   grep -qE '$(SAYS_spine_late_busy)' $(OUT)/$$run.log || got=broken ;; \
+	      xbar_rsp_overflow) grep -qE '$(SAYS_xbar_rsp_overflow)' $(OUT)/$$run.log || got=broken ;; \
+	      xbar_req_overflow) grep -qE '$(SAYS_xbar_req_overflow)' $(OUT)/$$run.log || got=broken ;; \
+	    esac; \
+	  fi; \
+	  if [ $$got = $$expect ]; then pass=$$((pass + 1)); echo "ok      $$run ($$got as expected)"; \
+	  else fail=$$((fail + 1)); echo "FAILED  $$run ($$got, expected $$expect)"; fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+$(OUT)/spine/Vtb_spine: $(SPINE_SRC)
+	@mkdir -p $(OUT)
+	$(VERILATOR) --Mdir $(OUT)/spine --top-module tb_spine $(CELLS) $(SPINE_SRC) -o Vtb_spine > $(OUT)/spine.build.log 2>&1
+
+$(OUT)/xbar/Vtb_xbar: $(XBAR_SRC)
+	@mkdir -p $(OUT)
+	$(VERILATOR) --Mdir $(OUT)/xbar --top-module tb_xbar $(CELLS) $(XBAR_SRC) -o Vtb_xbar > $(OUT)/xbar.build.log 2>&1
+
+$(OUT)/apb/Vtb_apb_regs: $(APB_SRC)
+	@mkdir -p $(OUT)
+	$(VERILATOR) --Mdir $(OUT)/apb --top-module tb_apb_regs $(CELLS) $(APB_SRC) -o Vtb_apb_regs > $(OUT)/apb.build.log 2>&1
+
+$(OUT)/tap/Vtb_jtag_tap: $(TAP_SRC)
+	@mkdir -p $(OUT)
+	$(VERILATOR) --Mdir $(OUT)/tap --top-module tb_jtag_tap $(CELLS) $(TAP_SRC) -o Vtb_jtag_tap > $(OUT)/tap.build.log 2>&1
+
+$(OUT)/mbist/Vtb_mbist_ctl: $(MBIST_SRC)
+	@mkdir -p $(OUT)
+	$(VERILATOR) --Mdir $(OUT)/mbist --top-module tb_mbist_ctl $(CELLS) $(MBIST_SRC) -o Vtb_mbist_ctl > $(OUT)/mbist.build.log 2>&1
+
+$(OUT)/tap.vvp: $(TAP_SRC)
+	@mkdir -p $(OUT)
+	$(IVERILOG) -s tb_jtag_tap -o $@ $(CELLS) $(TAP_SRC) > $(OUT)/tap.ivl.log 2>&1
+
+$(OUT)/mbist.vvp: $(MBIST_SRC)
+	@mkdir -p $(OUT)
+	$(IVERILOG) -s tb_mbist_ctl -o $@ $(CELLS) $(MBIST_SRC) > $(OUT)/mbist.ivl.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+$(OUT)/spine.log: $(OUT)/spine/Vtb_spine
+	-$< +verilator+seed+1 > $@ 2>&1
+
+$(OUT)/spine_late_busy.log: $(OUT)/spine/Vtb_spine
+	-$< +verilator+seed+1 +fault_late_busy > $@ 2>&1
+
+$(OUT)/xbar.log: $(OUT)/xbar/Vtb_xbar
+	-$< +mode=random > $@ 2>&1
+
+$(OUT)/xbar_one_owner.log: $(OUT)/xbar/Vtb_xbar
+	-$< +mode=one_owner > $@ 2>&1
+
+$(OUT)/xbar_rsp_pair.log: $(OUT)/xbar/Vtb_xbar
+	-$< +mode=pair > $@ 2>&1
+
+$(OUT)/xbar_rsp_overflow.log: $(OUT)/xbar/Vtb_xbar
+	-$< +mode=overflow > $@ 2>&1
+
+$(OUT)/xbar_req_overflow.log: $(OUT)/xbar/Vtb_xbar
+	-$< +mode=request_overflow > $@ 2>&1
+
+$(OUT)/apb_regs.log: $(OUT)/apb/Vtb_apb_regs
+	-$< > $@ 2>&1
+
+$(OUT)/jtag_tap.log: $(OUT)/tap/Vtb_jtag_tap
+	-$< > $@ 2>&1
+
+$(OUT)/jtag_tap_4state.log: $(OUT)/tap.vvp
+	-vvp -n $< > $@ 2>&1
+
+$(OUT)/mbist_ctl.log: $(OUT)/mbist/Vtb_mbist_ctl
+	-$< > $@ 2>&1
+
+$(OUT)/mbist_ctl_4state.log: $(OUT)/mbist.vvp
+	-vvp -n $< > $@ 2>&1
+
+clean:
+	rm -rf $(OUT)
