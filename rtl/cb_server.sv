@@ -118,7 +118,8 @@ module cb_server (
   logic        pop;
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
-    logic entry_clk;
+    logic        entry_clk;
+    logic [12:0] stored;
 
     pcu_icg u_entry_gate (
       .clk     (control_clk),
@@ -128,8 +129,10 @@ module cb_server (
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_entry[entry] <= request;
+      stored <= request;
     end
+
+    assign queue_entry[entry] = stored;
   end
 
   assign queue_empty     = (queue_count == 5'd0);

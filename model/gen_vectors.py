@@ -1,0 +1,793 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_vectors.py : top-level testbench vectors from the system model
+# =============================================================================
+"""Programs and expected results of the top-level testbench runs."""
+
+import argparse
+import copy
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import fp16  # noqa: E402
+import lane_math  # noqa: E402
+import pcu_model  # noqa: E402
+from pcu_model import (KIND_CODEBOOK, KIND_FRAME_END, KIND_ONE_RECORD,  # noqa: E402
+                       KIND_TWO_RECORDS, PcuModel)
+
+VERSION = 3
+MAGIC = 0xA5
+COMMAND = "make -f tb/tb.mk bench-vectors"
+
+# ---------------------------------------------------------------------------
+# Program codes, as in the testbench package
+# ---------------------------------------------------------------------------
+OP_END = 0x00
+OP_BEATS = 0x01
+OP_WAIT_QUIET = 0x02
+OP_CYCLES = 0x03
+OP_STAGE = 0x04
+OP_COMMIT = 0x05
+OP_LINK = 0x06
+OP_SNAP_CHECK = 0x07
+OP_CALL = 0x08
+OP_SELECT = 0x09
+OP_RST_ASSERT = 0x0A
+OP_RST_RELEASE = 0x0B
+OP_CREDITS_USED = 0x0C
+OP_TAP_NOISE = 0x0D
+OP_FAULT = 0x0E
+OP_WINDOW = 0x0F
+OP_MEASURE = 0x10
+OP_LATENCY = 0x11
+
+RESET_CORE = 1
+RESET_APB = 2
+RESET_BOTH = 3
+
+LINK_PROMPT = 0
+LINK_HOLD = 1
+LINK_RANDOM = 2
+
+WINDOW_FULLLOAD = 0
+WINDOW_QUARTER = 1
+WINDOW_IDLE = 2
+
+PROC_APB_ERRORS = 1
+PROC_APB_PENDING = 2
+PROC_APB_RESET_COMMIT = 3
+PROC_CORE_RESET_COMMIT = 4
+PROC_APB_FIRST = 5
+PROC_APB_BACKGROUND = 6
+PROC_TAP_BASIC = 7
+PROC_TAP_RESET = 8
+PROC_MBIST_START = 9
+PROC_MBIST_FINISH = 10
+PROC_START_HELD = 11
+PROC_MBIST_IDLE = 12
+PROC_SNAP_TWICE = 13
+PROC_MBIST_HOLD_START = 14
+
+EXPECT_CODE = {"survive": 1, "cull": 2, "free": 3}
+
+# Reset points in the commit handshake, in clk cycles after the CTRL write
+HANDSHAKE_OFFSETS = [0, 2, 5, 10, 16, 21, 26, 32]
+
+# Full rate is one two-record beat every 4 cycles at II = 16
+QUARTER_GAP = 16
+
+f16 = fp16.from_float
+
+
+# =============================================================================
+# Scene
+# =============================================================================
+
+def camera_set(rng, theta=0.0, translation=(0.0, 0.0, 4.0), focal=200.0,
+               opacity_min=0.05, lim=1.2):
+    """32 staging words for a camera turned by theta about y."""
+    c, s = math.cos(theta), math.sin(theta)
+    rotation = [[c, 0.0, s], [0.0, 1.0, 0.0], [-s, 0.0, c]]
+    position = [-sum(rotation[j][i] * translation[j] for j in range(3)) for i in range(3)]
+    values = [rotation[i][j] for i in range(3) for j in range(3)]
+    values += list(translation)
+    values += [focal, focal * 1.05, 160.0, 120.0]
+    values += position
+    values += [0.5, lim, lim, 320.0, 240.0, opacity_min]
+    words = [f16(v) | rng.getrandbits(16) << 16 for v in values]
+    words += [rng.getrandbits(32) for _ in range(7)]
+    return words
+
+
+def camera_variant(rng, words):
+    """The same camera moved a little and zoomed: translation and focal words change."""
+    changed = list(words)
+    for index in (9, 10, 11):
+        value = fp16.to_float(words[index] & 0xFFFF) + rng.uniform(-0.2, 0.2)
+        changed[index] = f16(value) | (words[index] & 0xFFFF0000)
+    scale = rng.uniform(0.9, 1.1)
+    for index in (12, 13):
+        value = fp16.to_float(words[index] & 0xFFFF) * scale
+        changed[index] = f16(value) | (words[index] & 0xFFFF0000)
+    return changed
+
+
+def covariance_word(rng):
+    """Positive definite world covariance, about 0.03 to 0.08 units across."""
+    m = [[rng.uniform(-0.05, 0.05) for _ in range(3)] for _ in range(3)]
+    for i in range(3):
+        m[i][i] += rng.uniform(0.03, 0.06)
+    sigma = [[sum(m[i][k] * m[j][k] for k in range(3)) for j in range(3)] for i in range(3)]
+    terms = [sigma[0][0], sigma[0][1], sigma[0][2], sigma[1][1], sigma[1][2], sigma[2][2]]
+    word = 0
+    for index, term in enumerate(terms):
+        word |= f16(term) << (16 * index)
+    return word | rng.getrandbits(32) << 96
+
+
+def sh_words(rng):
+    whole = 0
+    for k in range(45):
+        whole |= (rng.randint(-60, 60) & 0xFF) << (8 * k)
+    whole |= f16(rng.uniform(0.0005, 0.003)) << 360
+    return [(whole >> (128 * w)) & pcu_model.MASK128 for w in range(3)]
+
+
+def spread_indices(rng, count, lanes=range(8), banks=(0, 1), exclude=()):
+    chosen = set()
+    lanes = list(lanes)
+    banks = list(banks)
+    while len(chosen) < count:
+        lane = lanes[len(chosen) % len(lanes)]
+        bank = rng.choice(banks)
+        index = lane | rng.randrange(256) << 3 | bank << 11
+        if index not in chosen and index not in exclude:
+            chosen.add(index)
+    return sorted(chosen, key=lambda i: rng.random())
+
+
+# =============================================================================
+# Scenario
+# =============================================================================
+
+class Scenario:
+    """One testbench run: program, beats, expectations and the model."""
+
+    def __init__(self, name, seed, max_cycles):
+        self.name = name
+        self.rng = random.Random(f"{name}:{seed}")
+        self.max_cycles = max_cycles
+        self.model = PcuModel()
+        self.ops = []
+        self.beats = []
+        self.cameras = []
+        self.expect = {}
+        self.frames = []
+        self.deterministic = True
+        self.next_tag = 1
+        self.staged = None
+        self.cov_set = []
+        self.sh_set = []
+        self.survivors = 0
+
+    # Program
+    def op(self, code, a=0, b=0):
+        self.ops.append(code << 56 | (a & 0xFFFF) << 40 | (b & ((1 << 40) - 1)))
+
+    def tag(self):
+        tag = self.next_tag
+        self.next_tag += 1
+        if tag > 0xFFFF:
+            raise pcu_model.ModelError("run uses more than 65,535 tags")
+        return tag
+
+    def send(self, beats, gap=0, model=True):
+        """Queue stream beats; the model takes them in the same order."""
+        start = len(self.beats) + 1
+        for kind, data in beats:
+            self.beats.append((kind, data))
+            if model:
+                self.take(kind, data)
+        if beats:
+            self.op(OP_BEATS, gap, start << 20 | len(beats))
+
+    def take(self, kind, data):
+        results, frame_end = self.model.beat(kind, data)
+        for result in results:
+            if result.tag in self.expect:
+                raise pcu_model.ModelError(f"tag {result.tag} used twice")
+            self.expect[result.tag] = (result.kind, result.beat)
+            if result.kind == "survive":
+                self.survivors += 1
+        if frame_end is not None:
+            self.frames.append(frame_end)
+
+    def quiet(self, limit=20000):
+        self.op(OP_WAIT_QUIET, 0, limit)
+
+    def cycles(self, count):
+        self.op(OP_CYCLES, 0, count)
+
+    def stage(self, words, through_thresh=False):
+        self.cameras.append(list(words))
+        self.staged = list(words)
+        self.op(OP_STAGE, 1 if through_thresh else 0, len(self.cameras) - 1)
+
+    def commit(self):
+        """Commit once the unit is quiet, so the copy has a defined place."""
+        self.quiet()
+        self.op(OP_COMMIT, 1)
+        self.model.commit(self.staged)
+
+    def call(self, procedure, argument=0):
+        self.op(OP_CALL, procedure, argument)
+
+    def link(self, mode, parameter=2):
+        self.op(OP_LINK, mode, parameter)
+
+    # Beats
+    def frame_end_beat(self):
+        return (KIND_FRAME_END, self.rng.getrandbits(256))
+
+    def codebook_beats(self, index, cov=None, sh=None):
+        beats = []
+        if cov is not None:
+            beats.append((KIND_CODEBOOK, pcu_model.codebook_beat(
+                index, 0, cov, self.rng.getrandbits(114))))
+        if sh is not None:
+            for w in range(3):
+                beats.append((KIND_CODEBOOK, pcu_model.codebook_beat(
+                    index, w + 1, sh[w], self.rng.getrandbits(114))))
+        return beats
+
+    def load(self, cov_indices, sh_indices, gap=0):
+        beats = []
+        for index in cov_indices:
+            beats += self.codebook_beats(index, cov=covariance_word(self.rng))
+        for index in sh_indices:
+            beats += self.codebook_beats(index, sh=sh_words(self.rng))
+        self.send(beats, gap)
+
+    def setup(self, cov_count=12, sh_count=12, lanes=range(8), banks=(0, 1), exclude=()):
+        self.cov_set = spread_indices(self.rng, cov_count, lanes, banks, exclude)
+        self.sh_set = spread_indices(self.rng, sh_count, lanes, banks, exclude)
+        self.load(self.cov_set, self.sh_set)
+        self.camera_a = camera_set(self.rng)
+        self.camera_b = camera_set(self.rng, 0.25, (0.2, -0.1, 4.5), 210.0)
+        self.camera_c = camera_set(self.rng, -0.3, (-0.3, 0.2, 3.8), 190.0, 0.1)
+        self.camera_d = camera_set(self.rng, 0.1, (0.1, 0.1, 5.0), 230.0, 0.02)
+        self.stage(self.camera_a)
+        self.commit()
+
+    # Records
+    def record(self, want="survive", cov_set=None, sh_set=None, opacity=None):
+        """A record whose outcome under the model's present camera is want.
+
+        Points are drawn in view space and taken back to world space, so each
+        kind of cull is reached whatever the camera.
+        """
+        cov_set = cov_set or self.cov_set
+        sh_set = sh_set or self.sh_set
+        camera = [fp16.to_float(word & 0xFFFF) for word in self.model.camera[:25]]
+        rotation = [camera[3 * i:3 * i + 3] for i in range(3)]
+        translation = camera[9:12]
+        for _ in range(400):
+            colour = [self.rng.randrange(256) for _ in range(3)]
+            cov_index = self.rng.choice(cov_set)
+            sh_index = self.rng.choice(sh_set)
+            depth = self.rng.uniform(3.0, 5.5)
+            slope_x = self.rng.uniform(-0.35, 0.35)
+            slope_y = self.rng.uniform(-0.3, 0.3)
+            alpha = self.rng.uniform(0.15, 1.0) if opacity is None else opacity
+            if want == "opacity":
+                alpha = self.rng.uniform(0.0, 0.015)
+            elif want == "frustum":
+                if self.rng.random() < 0.5:
+                    depth = self.rng.uniform(-2.0, 0.3)
+                else:
+                    slope_x = self.rng.choice((-1, 1)) * self.rng.uniform(1.4, 2.0)
+            elif want == "extent":
+                focal, centre, width, limit = camera[12], camera[14], camera[22], camera[20]
+                low = (width + 30.0 - centre) / focal
+                high = min(0.97 * limit, (width + 150.0 - centre) / focal)
+                slope_x = self.rng.uniform(low, max(low, high))
+                if self.rng.random() < 0.5:
+                    slope_x = -self.rng.uniform((centre + 30.0) / focal,
+                                                max((centre + 30.0) / focal,
+                                                    min(0.97 * limit, (centre + 150.0) / focal)))
+            view = [slope_x * depth, slope_y * depth, depth]
+            offset = [view[i] - translation[i] for i in range(3)]
+            world = [sum(rotation[j][i] * offset[j] for j in range(3)) for i in range(3)]
+            if any(abs(value) > 60000 for value in world):
+                world = [0.0, 0.0, 0.0]
+            words = pcu_model.record_word(f16(world[0]), f16(world[1]), f16(world[2]),
+                                          f16(alpha), colour, cov_index, sh_index, 0)
+            outcome = self.outcome(words)
+            if outcome == want or want == "any":
+                return words | self.tag() << 112
+        raise pcu_model.ModelError(f"no record found that gives {want}")
+
+    def outcome(self, words):
+        camera = self.model.camera
+        early = lane_math.cull_before_lookup(words, camera)
+        if early is not None:
+            return early
+        cov = self.model.codebooks.covariance(pcu_model.record_cov_index(words))
+        sh = self.model.codebooks.sh(pcu_model.record_sh_index(words))
+        if cov is None or sh is None:
+            return "unloaded"
+        result = lane_math.project(words, cov, sh, camera)
+        return result["cull"] or "survive"
+
+    def record_beats(self, count, mix=("survive",), **options):
+        """Beats holding count records, two to a beat."""
+        records = [self.record(mix[i % len(mix)], **options) for i in range(count)]
+        beats = []
+        while records:
+            if len(records) == 1:
+                beats.append((KIND_ONE_RECORD, records.pop(0) | self.rng.getrandbits(128) << 128))
+            else:
+                low = records.pop(0)
+                high = records.pop(0)
+                beats.append((KIND_TWO_RECORDS, low | high << 128))
+        return beats
+
+    def records(self, count, mix=("survive",), gap=0, **options):
+        self.send(self.record_beats(count, mix, **options), gap)
+
+    def frame_end(self, gap=0):
+        self.send([self.frame_end_beat()], gap)
+
+    # Branches on whether a commit was copied
+    def select(self, copied, dropped):
+        """copied and dropped each add ops to a copy of the scenario state."""
+        base_model = copy.deepcopy(self.model)
+        start = len(self.ops)
+        self.op(OP_SELECT, 0, 0)
+        copied(self)
+        copied_ops = len(self.ops) - start - 1
+        copied_model = self.model
+        self.model = base_model
+        dropped(self)
+        dropped_ops = len(self.ops) - start - 1 - copied_ops
+        self.ops[start] = OP_SELECT << 56 | copied_ops << 40 | dropped_ops
+        self.model = copied_model
+        self.deterministic = False
+
+    # Output
+    def write(self, folder):
+        self.op(OP_END)
+        frames = self.frames if self.deterministic else []
+        header = [
+            MAGIC << 56 | VERSION << 40 | (len(self.ops) + 3),
+            len(self.cameras) << 48 | len(self.expect) << 24 | len(self.beats),
+            len(frames) << 48 | self.max_cycles,
+        ]
+        base = os.path.join(folder, self.name)
+        banner = [f"// {self.name} : testbench vectors, generated by model/gen_vectors.py",
+                  f"// Remake with: {COMMAND}"]
+
+        def emit(suffix, lines):
+            with open(f"{base}_{suffix}.hex", "w") as out:
+                out.write("\n".join(banner + lines) + "\n")
+
+        emit("ops", [f"{word:016x}" for word in header + self.ops])
+        emit("beats", [f"{len(self.beats):065x}"]
+             + [f"{kind << 256 | data:065x}" for kind, data in self.beats])
+        emit("expect", [f"{len(self.expect):069x}"]
+             + [f"{EXPECT_CODE[kind] << 272 | tag << 256 | beat:069x}"
+                for tag, (kind, beat) in sorted(self.expect.items())])
+        emit("cams", [f"{len(self.cameras):08x}"]
+             + [f"{word:08x}" for words in self.cameras for word in words])
+        emit("frames", [f"{len(frames):033x}"] + [f"{beat:033x}" for beat in frames])
+
+
+# =============================================================================
+# Runs
+# =============================================================================
+
+def run_workload(s):
+    s.setup(24, 24)
+    s.link(LINK_PROMPT, 2)
+    s.records(1280)
+    s.quiet()
+    s.op(OP_MEASURE, 0, 400 << 20 | 1100)
+    s.frame_end()
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+
+
+def run_idle(s):
+    s.setup(2, 2)
+    s.cycles(200)
+    s.op(OP_WINDOW, WINDOW_IDLE, 0)
+    s.cycles(1500)
+    s.op(OP_WINDOW, WINDOW_IDLE, 1)
+    s.op(OP_SNAP_CHECK)
+
+
+def run_quarter(s):
+    s.setup(16, 16)
+    s.cycles(100)
+    s.op(OP_WINDOW, WINDOW_QUARTER, 0)
+    for _ in range(2):
+        s.records(128, ("survive", "opacity", "survive", "frustum"), QUARTER_GAP)
+        s.frame_end()
+    s.quiet()
+    s.op(OP_WINDOW, WINDOW_QUARTER, 1)
+    s.op(OP_SNAP_CHECK)
+
+
+def run_latency(s):
+    s.cov_set = [3 | s.rng.randrange(256) << 3]
+    s.sh_set = [6 | s.rng.randrange(256) << 3 | 1 << 11]
+    s.load(s.cov_set, s.sh_set)
+    s.stage(camera_set(s.rng))
+    s.commit()
+    s.records(1)
+    s.quiet()
+    s.op(OP_LATENCY)
+    s.frame_end()
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+
+
+def run_frames(s):
+    s.setup(16, 16)
+
+    # Commit in mid-frame, applied at the frame end
+    s.records(32)
+    s.stage(s.camera_b)
+    s.commit()
+    s.records(32, ("survive", "extent"))
+    s.frame_end()
+
+    # Codebook words inside a frame leave the camera alone
+    s.records(24)
+    s.stage(camera_variant(s.rng, s.camera_a))
+    s.commit()
+    changed_cov = s.cov_set[:3]
+    changed_sh = s.sh_set[:2]
+    s.load(changed_cov, changed_sh)
+    s.records(16, cov_set=changed_cov, sh_set=changed_sh)
+    s.records(16)
+    s.frame_end()
+
+    # Two commits before one frame end: the last one counts
+    s.records(24, ("survive", "frustum"))
+    s.stage(camera_variant(s.rng, s.camera_a))
+    s.commit()
+    s.stage(s.camera_a)
+    s.commit()
+    s.frame_end()
+
+    # Empty frame, then a commit with no frame open
+    s.frame_end()
+    s.quiet()
+    s.stage(camera_variant(s.rng, s.camera_a))
+    s.commit()
+
+    # Quarter load with the last record right before the frame end
+    for number in range(4):
+        s.records(8 + number, ("survive", "opacity"), QUARTER_GAP)
+        s.stage(camera_variant(s.rng, s.camera_a))
+        s.commit()
+        s.send(s.record_beats(1 + number % 2), QUARTER_GAP)
+        s.frame_end()
+
+    # Codebook reload between frames
+    s.quiet()
+    s.load(s.cov_set, s.sh_set)
+    s.records(40, ("survive", "extent", "survive", "opacity"))
+    s.frame_end()
+
+    # Threshold staged through its alias
+    thresh_camera = list(s.staged)
+    thresh_camera[24] = f16(0.5) | s.rng.getrandbits(16) << 16
+    s.stage(thresh_camera, through_thresh=True)
+    s.commit()
+    s.records(32, ("survive", "opacity"))
+    s.frame_end()
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+
+
+def run_link(s):
+    owner_cov = spread_indices(s.rng, 8, lanes=[5])
+    owner_sh = spread_indices(s.rng, 8, lanes=[5])
+    other_cov = spread_indices(s.rng, 4, lanes=[3])
+    s.cov_set = owner_cov
+    s.sh_set = owner_sh
+    s.load(owner_cov + other_cov, owner_sh)
+    s.stage(camera_set(s.rng))
+    s.commit()
+
+    # Every lane at one owner
+    s.records(160)
+    s.frame_end()
+
+    # Back-to-back SH and covariance lookups at one owner
+    for gap in range(1, 9):
+        for _ in range(4):
+            first = s.record(cov_set=other_cov, sh_set=owner_sh)
+            second = s.record(cov_set=owner_cov, sh_set=owner_sh)
+            s.send([(KIND_TWO_RECORDS, first | second << 128)], gap)
+    s.frame_end()
+    s.quiet()
+
+    # Late credits
+    s.link(LINK_RANDOM, 40)
+    s.records(64)
+    s.frame_end()
+    s.quiet(40000)
+
+    # No credits at all, then all of them back
+    s.link(LINK_HOLD)
+    s.records(40)
+    s.op(OP_CREDITS_USED, 0, 4000)
+    s.cycles(400)
+    s.link(LINK_PROMPT, 0)
+    s.quiet()
+
+    # A frame end that waits for a credit
+    s.link(LINK_HOLD)
+    s.records(30)
+    s.frame_end()
+    s.op(OP_CREDITS_USED, 0, 4000)
+    s.cycles(300)
+    s.link(LINK_PROMPT, 1)
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+
+
+def run_apb(s):
+    s.setup(8, 8)
+    s.call(PROC_APB_ERRORS)
+    s.model.commit(s.staged)
+    s.call(PROC_SNAP_TWICE)
+    s.records(32, ("survive", "opacity"))
+    s.frame_end()
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+
+    # APB reset in each cycle of the commit handshake, counted in clk cycles
+    # from the end of the CTRL write (the handshake takes about 25)
+    for offset in HANDSHAKE_OFFSETS:
+        camera = camera_variant(s.rng, s.camera_a)
+        s.stage(camera)
+        s.quiet()
+        s.call(PROC_APB_RESET_COMMIT, offset)
+
+        def copied(branch, camera=camera):
+            branch.model.commit(camera)
+            branch.records(6, ("survive", "survive", "extent"))
+            branch.frame_end()
+            branch.quiet()
+
+        def dropped(branch):
+            branch.records(6, ("survive", "survive", "extent"))
+            branch.frame_end()
+            branch.quiet()
+
+        s.select(copied, dropped)
+        s.commit()
+
+    # Commit held while the core is in reset
+    s.stage(s.camera_b)
+    s.quiet()
+    s.op(OP_RST_ASSERT, RESET_CORE, 10)
+    s.model.core_reset()
+    s.call(PROC_APB_PENDING)
+    s.op(OP_RST_RELEASE, RESET_CORE, 0)
+    s.model.commit(s.staged)
+    s.quiet()
+    s.records(24, ("survive", "frustum"))
+    s.frame_end()
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+
+
+def random_phase(s, count):
+    """Records, codebook words and frame ends whose results are not judged."""
+    s.model.allow_unloaded = True
+    beats = []
+    for _ in range(count):
+        choice = s.rng.random()
+        if choice < 0.08:
+            beats.append(s.frame_end_beat())
+        elif choice < 0.16:
+            index = s.rng.randrange(4096)
+            beats += s.codebook_beats(index, cov=covariance_word(s.rng))
+        else:
+            pair = 0
+            for half in range(2):
+                words = pcu_model.record_word(
+                    f16(s.rng.uniform(-1, 1)), f16(s.rng.uniform(-1, 1)),
+                    f16(s.rng.uniform(-1, 1)), f16(s.rng.uniform(0, 1)),
+                    [s.rng.randrange(256) for _ in range(3)],
+                    s.rng.randrange(4096), s.rng.randrange(4096), s.tag())
+                pair |= words << (128 * half)
+            beats.append((KIND_TWO_RECORDS, pair))
+    for kind, data in beats:
+        start = len(s.beats) + 1
+        s.beats.append((kind, data))
+        results, _ = s.model.beat(kind, data)
+        for result in results:
+            s.expect[result.tag] = ("free", 0)
+        s.op(OP_BEATS, s.rng.choice((0, 0, 1, 3, 9)), start << 20 | 1)
+    s.model.allow_unloaded = False
+    s.deterministic = False
+
+
+def run_resets(s, seed):
+    s.setup(12, 12)
+
+    # Random state, then both resets at their minimum length
+    s.op(OP_TAP_NOISE, 1)
+    s.call(PROC_APB_BACKGROUND, 1)
+    s.link(LINK_RANDOM, 12)
+    random_phase(s, 60)
+    s.op(OP_RST_ASSERT, RESET_BOTH, s.rng.randrange(40, 300))
+    s.model.core_reset()
+    s.model.codebooks.invalidate()
+    first_cov = s.cov_set[0]
+    s.send(s.codebook_beats(first_cov, cov=covariance_word(s.rng)))
+    s.call(PROC_APB_BACKGROUND, 0)
+    s.op(OP_TAP_NOISE, 0)
+    s.op(OP_RST_RELEASE, RESET_BOTH, 0)
+    s.call(PROC_APB_FIRST)
+    s.link(LINK_PROMPT, 2)
+    s.load(s.cov_set[1:], s.sh_set)
+    s.stage(s.camera_a)
+    s.commit()
+    s.records(40, ("survive", "opacity", "extent"), cov_set=[first_cov])
+    s.frame_end()
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+
+    # Sixteen credits after the reset
+    s.link(LINK_HOLD)
+    s.records(40)
+    s.op(OP_CREDITS_USED, 0, 3000)
+    s.cycles(300)
+    s.link(LINK_PROMPT, 2)
+    s.frame_end()
+    s.quiet()
+
+    # Core reset alone in mid-traffic, with APB traffic going on
+    s.call(PROC_APB_BACKGROUND, 1)
+    s.records(64)
+    s.op(OP_RST_ASSERT, RESET_CORE, s.rng.randrange(60, 160))
+    s.model.core_reset()
+    changed = s.cov_set[1]
+    s.send(s.codebook_beats(changed, cov=covariance_word(s.rng)))
+    s.op(OP_RST_RELEASE, RESET_CORE, 0)
+    s.call(PROC_APB_BACKGROUND, 0)
+    s.stage(s.camera_b)
+    s.commit()
+    s.records(32, cov_set=[changed])
+    s.frame_end()
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+
+    # APB reset alone in mid-traffic
+    s.call(PROC_APB_BACKGROUND, 1)
+    s.records(64)
+    s.op(OP_RST_ASSERT, RESET_APB, s.rng.randrange(40, 120))
+    s.call(PROC_APB_BACKGROUND, 0)
+    s.op(OP_RST_RELEASE, RESET_APB, 0)
+    s.call(PROC_APB_FIRST)
+    s.records(32)
+    s.frame_end()
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+
+    # TAP reset alone in mid-traffic
+    s.records(40)
+    s.call(PROC_TAP_RESET)
+    s.frame_end()
+    s.quiet()
+
+    # Core reset in each cycle of the commit handshake
+    for offset in HANDSHAKE_OFFSETS[seed % 2::2]:
+        camera = camera_variant(s.rng, s.camera_a)
+        s.stage(camera)
+        s.quiet()
+        s.call(PROC_CORE_RESET_COMMIT, offset)
+        s.model.core_reset()
+
+        def copied(branch, camera=camera):
+            branch.model.commit(camera)
+            branch.records(6, ("survive", "opacity"))
+            branch.frame_end()
+            branch.quiet()
+
+        def lost(branch):
+            branch.records(6, ("any",))
+            branch.frame_end()
+            branch.quiet()
+
+        s.select(copied, lost)
+        s.commit()
+    s.records(16)
+    s.frame_end()
+    s.quiet()
+
+
+def run_mbist(s):
+    fault_lane, fault_macro = 6, 9
+    excluded = [fault_lane | row << 3 | 1 << 11 for row in range(256)]
+    s.setup(12, 12, exclude=excluded)
+
+    # Start requested while the link holds no credits, one macro faulty
+    s.link(LINK_HOLD)
+    s.records(48)
+    s.op(OP_FAULT, fault_lane, fault_macro << 24 | 37 << 8 | 1)
+    s.call(PROC_MBIST_START, 1)
+    s.link(LINK_PROMPT, 2)
+    s.quiet()
+    s.model.march()
+
+    # TAP reset, instructions and scans in the march, then the start bit
+    # written 1 while busy
+    s.call(PROC_TAP_BASIC)
+    s.call(PROC_MBIST_HOLD_START)
+
+    # Beats offered in the march are taken after it
+    kept = s.sh_set[0]
+    s.send(s.codebook_beats(kept, sh=sh_words(s.rng)))
+    s.load(s.cov_set, s.sh_set[1:])
+    s.records(48, ("survive", "extent"), sh_set=[kept])
+    s.frame_end()
+    s.call(PROC_MBIST_FINISH, 2 + 12 * fault_lane + fault_macro + 1)
+    s.op(OP_FAULT, 0xFFFF, 0)
+    s.quiet()
+
+    # rst_n with the start bit still 1 and TCK stopped starts no march
+    s.call(PROC_START_HELD)
+    s.model.core_reset()
+    s.stage(s.camera_b)
+    s.commit()
+    s.records(48)
+    s.frame_end()
+    s.quiet(4000)
+    s.call(PROC_MBIST_IDLE)
+    s.op(OP_SNAP_CHECK)
+
+
+RUNS = {
+    "workload": (run_workload, 30000),
+    "idle": (run_idle, 10000),
+    "quarter": (run_quarter, 30000),
+    "latency": (run_latency, 5000),
+    "frames": (run_frames, 60000),
+    "link": (run_link, 60000),
+    "apb": (run_apb, 80000),
+    "resets_seed1": (lambda s: run_resets(s, 1), 120000),
+    "resets_seed2": (lambda s: run_resets(s, 2), 120000),
+    "mbist": (run_mbist, 90000),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="tests/cases/bench")
+    parser.add_argument("runs", nargs="*", default=sorted(RUNS))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.runs:
+        function, max_cycles = RUNS[name]
+        scenario = Scenario(name, 1, max_cycles)
+        function(scenario)
+        scenario.write(args.out)
+        print(f"{name}: {len(scenario.ops)} ops, {len(scenario.beats)} beats, "
+              f"{len(scenario.expect)} tags, {scenario.survivors} survivors, "
+              f"{len(scenario.frames)} frames")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+# =============================================================================
+# gen_vectors.py : vectors for the arithmetic unit benches
+# =============================================================================
+"""Writes tests/cases/arith/*.hex from model/fp16.py and model/lane_math.py.
+
+    python3 tests/unit/arith/gen_vectors.py fma 120000
+    python3 tests/unit/arith/gen_vectors.py lane 400
+"""
+
+import math
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+import fp16          # noqa: E402
+import lane_math     # noqa: E402
+
+CASES = ROOT / "tests" / "cases" / "arith"
+
+# -----------------------------------------------------------------------------
+# FMA operand sets
+# -----------------------------------------------------------------------------
+
+EDGES = [0x0000, 0x8000, 0x0001, 0x83FF, 0x0400, 0x8400, 0x3C00, 0xBC00, 0x3BFF,
+         0x7BFF, 0xFBFF, 0x7C00, 0xFC00, 0x7E00, 0x0666, 0x2E66, 0x4000, 0x0800]
+
+
+def operand(rng):
+    if rng.random() < 0.15:
+        return rng.choice(EDGES)
+    return rng.getrandbits(16)
+
+
+def fma_vectors(count, seed=11):
+    rng = random.Random(seed)
+    lines = []
+    for index in range(count):
+        a, b = operand(rng), operand(rng)
+        negate_product = rng.randrange(2)
+        negate_addend = rng.randrange(2)
+        scale = rng.randrange(-16, 16) if rng.random() < 0.5 else 0
+        mode = index % 4
+        if mode == 0:
+            c = operand(rng)
+        elif mode == 1:
+            product = fp16.fma(a, b, 0, scale=scale)
+            c = (product + rng.randrange(-4, 5)) & 0xFFFF
+            c ^= (negate_product ^ negate_addend ^ 1) << 15
+        elif mode == 2:
+            exponent = ((a >> 10) & 0x1F) + ((b >> 10) & 0x1F) - 15 + scale + rng.randrange(-14, 15)
+            c = (rng.getrandbits(1) << 15) | (max(0, min(31, exponent)) << 10) | rng.getrandbits(10)
+        else:
+            c = rng.getrandbits(16)
+        expected = fp16.fma(a, b, c, bool(negate_product), bool(negate_addend), scale)
+        flags = negate_product << 7 | negate_addend << 6 | (scale & 0x1F)
+        lines.append(f"{a:04x}{b:04x}{c:04x}{flags:02x}{expected:04x}")
+    return lines
+
+
+# -----------------------------------------------------------------------------
+# Gaussians for the lane core bench
+# -----------------------------------------------------------------------------
+
+
+def rotation(rng):
+    q = [rng.gauss(0, 1) for _ in range(4)]
+    norm = math.sqrt(sum(v * v for v in q))
+    w, x, y, z = [v / norm for v in q]
+    return [[1 - 2 * (y * y + z * z), 2 * (x * y - w * z), 2 * (x * z + w * y)],
+            [2 * (x * y + w * z), 1 - 2 * (x * x + z * z), 2 * (y * z - w * x)],
+            [2 * (x * z - w * y), 2 * (y * z + w * x), 1 - 2 * (x * x + y * y)]]
+
+
+def camera(rng):
+    r = rotation(rng)
+    t = [rng.uniform(-1, 1) for _ in range(3)]
+    position = [-sum(r[i][j] * t[i] for i in range(3)) for j in range(3)]
+    f = fp16.from_float
+    words = [f(r[i][j]) for i in range(3) for j in range(3)] + [f(v) for v in t]
+    words += [f(500.0), f(480.0), f(320.0), f(240.0)] + [f(v) for v in position]
+    words += [f(0.2), f(0.7), f(0.55), f(640.0), f(480.0), f(0.05)]
+    return words + [0] * 7, r, t
+
+
+def gaussian(rng, r, t, index):
+    f = fp16.from_float
+    depth = rng.uniform(0.3, 40.0)
+    view = [rng.uniform(-0.85, 0.85) * depth, rng.uniform(-0.65, 0.65) * depth, depth]
+    if rng.random() < 0.08:
+        view[2] = -view[2]
+    local = [view[i] - t[i] for i in range(3)]
+    world = [sum(r[i][j] * local[i] for i in range(3)) for j in range(3)]
+    q = rotation(rng)
+    scales = [math.exp(rng.uniform(math.log(0.003), math.log(0.4))) for _ in range(3)]
+    s = [[sum(q[i][k] * scales[k] ** 2 * q[j][k] for k in range(3)) for j in range(3)]
+         for i in range(3)]
+    terms = [s[0][0], s[0][1], s[0][2], s[1][1], s[1][2], s[2][2]]
+    cov_word = sum(f(v) << (16 * i) for i, v in enumerate(terms))
+    opacity = rng.uniform(0.0, 1.0)
+    record = (f(world[0]) | f(world[1]) << 16 | f(world[2]) << 32 | f(opacity) << 48
+              | rng.getrandbits(24) << 64 | rng.getrandbits(12) << 88
+              | rng.getrandbits(12) << 100 | (index & 0xFFFF) << 112)
+    whole = rng.getrandbits(360) | f(rng.uniform(0.5, 4.0) / 256) << 360
+    sh_words = [(whole >> (128 * w)) & ((1 << 128) - 1) for w in range(3)]
+    return record, cov_word, sh_words
+
+
+def lane_vectors(count, seed=21):
+    """One camera line, then one line per Gaussian:
+    record, covariance word, SH words 0..2, kind (0 survivor, 1 culled before
+    lookup, 2 extent), beat 0, beat 1."""
+    rng = random.Random(seed)
+    words, r, t = camera(rng)
+    lines = ["".join(f"{w:04x}" for w in reversed(words))]
+    for index in range(count):
+        record, cov_word, sh_words = gaussian(rng, r, t, index)
+        result = lane_math.project(record, cov_word, sh_words, words)
+        kind = {None: 0, "opacity": 1, "frustum": 1, "extent": 2}[result["cull"]]
+        beats = result["beats"] or [0, 0]
+        fields = [record, cov_word] + sh_words[::-1] + [kind] + beats
+        lines.append(" ".join(f"{v:032x}" for v in fields))
+    return lines
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    what = sys.argv[1]
+    count = int(sys.argv[2])
+    if what == "fma":
+        (CASES / "fma_vectors.hex").write_text("\n".join(fma_vectors(count)) + "\n")
+    else:
+        (CASES / "lane_vectors.hex").write_text("\n".join(lane_vectors(count)) + "\n")
+
+
+if __name__ == "__main__":
+    main()
