@@ -1,0 +1,142 @@
+.. =============================================================================
+.. design_review.rst : review findings and their coverage
+.. =============================================================================
+
+==========================
+Bosham-PCU Design Review
+==========================
+
+-----------------------------------------------------------------------------
+1 Review
+-----------------------------------------------------------------------------
+
+The architecture was reviewed against the requirements before design work
+began. The review worked concrete cases through the architecture and reported
+only faults that it could show with a failing case. Findings DR-01 to DR-12
+come from that review. Findings DR-13 to DR-17 come from a second review of
+the architecture, and each states the rule that the design now follows.
+Every fix is part of the Bosham-PCU Specification and the Bosham-PCU
+Interface.
+
+-----------------------------------------------------------------------------
+2 Findings
+-----------------------------------------------------------------------------
+
+The findings are listed below with their severity, the fix and the test or
+run that covers each. Bench runs are named by their plusargs and scripts by
+their make target.
+
+======  ==============================================  ========  ==============================================  ========================
+ID      Failing case                                    Severity  Fix, or reason for none                         Covered by
+======  ==============================================  ========  ==============================================  ========================
+DR-01   Lanes 1 and 2 send a lookup to owner 5 in one   high      No ready crosses a partition boundary. A lane   test=link, test=workload
+        cycle. With a registered ready across the                 holds one lookup pair at most, each owner's
+        partition boundary, the losing request                    station queues two requests for each
+        register moves on before the ready reaches it,            requester, each requester's station buffers
+        so the request is lost and lane 2 waits                   the beats that meet, and survivors use
+        forever. Response beats and survivors fail the            credits.
+        same way.
+
+DR-02   Owner 5 takes an SH lookup and a covariance     high      A 16-entry queue in cb_server, bypassed when    test=link
+        lookup on the next cycle. The covariance read             empty. A read starts only when the read-data
+        reaches the port stage while SH words still               and port stages are free.
+        occupy it, and a beat is overwritten.
+
+DR-03   Clock-gate enables come from state that is      high      Every gate enable is forced on by the           test=resets,seed=1,
+        itself in reset, so gated registers see no                registered local reset, and the minimum rst_n   test=resets,seed=2,
+        edge during reset. A stray valid bit survives             length counts that stage and the lane reset     four-state reset
+        and sends a ghost lookup or survivor.                     pipeline.                                       simulation (make xcheck)
+
+DR-04   The TAP has no reset pin and powers up holding  high      BIST state lives in mbist_ctl on clk and is     test=tap, test=mbist
+        MBIST, so rs_ready stays low or a march starts            cleared by rst_n. Only a synchronized start
+        after rst_n. A TAP reset mid-march hands the              sets it, after a drain. The march then owns
+        SRAMs back to a running engine. A march                   the SRAM selects and holds rs_ready low until
+        entered with no link credits overwrites queued            done, whatever the TAP does.
+        records.
+
+DR-05   A frame end passes the dealer while each lane   high      A frame end drains the unit before its beat is  test=frames
+        still holds up to 64 records, and a camera is             sent. A committed camera is applied only at a
+        committed every frame. Records of frame f are             frame-end drain, or at once when no frame is
+        projected with the camera of frame f+1, and               open.
+        the frame-end beat overtakes the last
+        survivors.
+
+DR-06   apb_rst_n alone clears the staged camera and    high      The commit copies the staged set into the core  test=apb
+        the pending flag that the core relies on, so              by a request and acknowledge handshake.
+        the lanes receive reset values or a mix of two            Staging writes while a commit is pending end
+        sets.                                                     with PSLVERR. The apb_rst_n length covers the
+                                                                  handshake.
+
+DR-07   rst_n falls mid-cycle with rs_valid and         medium    rs_ready and apb_pready are gated by the        test=resets,seed=1,
+        rs_ready high. The registered rs_ready stays              asynchronous synchronizer output. The dealer    test=resets,seed=2
+        high to the next edge and the beat is dropped,            waits for a lane's 64 credits after its reset.
+        and apb_pready does the same. A record can be             The binning unit's end of the link is reset
+        dealt to a lane still in reset. A core reset              with rst_n, as the integration notes require.
+        alone doubles the link credits held by the
+        binning unit.
+
+DR-08   With every enable registered a cycle early,     high      A wide capture bank at a port is gated by its   clock-gating share
+        the top's capture banks (about 2,200 flops)               own incoming valid, which comes from a          script (make gating)
+        run free, and the top is only 50 to 70% gated             register on the other side and is timed as a
+        against 92%.                                              port path into the gate.
+
+DR-09   A lookup issued about ten cycles before its     medium    The scheduler places each beat's first use at   test=workload
+        first use has no margin. The last SH beat                 least 12 cycles after its lookup is issued,
+        lands at cycle 11, and owner queueing cuts a              with the SH words last. The full-load run
+        lane to about 91% of its rate.                            reports the rate, whose shortfall from 8 / II
+                                                                  bounds the time the array waits for beats.
+
+DR-10   At the busiest cut the spine carries about      medium    Spine 74 um, partition 186.4 x 156.9 um at      top global route (make
+        1,780 wires once BIST, status, scan and the M6            53%, die about 776 x 388 um, derived again      top_groute), floorplan
+        straps are counted, so a 69 um spine overflows            from a wire list counted from the RTL.          check (make
+        and a taller one breaks the 2:1 outline.                                                                  floorplan_check)
+
+DR-11   The east outputs have 299.5 ps inside the       medium    The figure is corrected. Insertion delay is     top timing in func and
+        block, not 327 ps. The clock tree's insertion             not a fault, because port budgets count from    bist at SS and FF (make
+        delay of about 400 ps was also counted against            the mean clock arrival at the port registers,   signoff)
+        the budget.                                               and the port skew bound holds those registers
+                                                                  to the balanced tree.
+
+DR-12   The fast corner was given as 25 C, but the      low       The fast corner is FF 0.77 V 0 C.               corner check (make
+        kit's FF Liberty is characterized at 0 C.                                                                 signoff)
+
+DR-13   At quarter load the dealer sends a frame's      high      A drain ends only after every lane's credits,   test=frames,
+        last record in cycle 0 and sees every lane                every st_busy and the merge have shown idle     test=quarter
+        idle in cycles 1 and 2, before the lane's                 together for 16 cycles counted from the last
+        st_busy reaches it. It ends the frame and                 beat dealt. A beat shows in st_busy at the top
+        applies the new camera, so the last survivor              within 3 cycles.
+        follows the frame end and may use the wrong
+        camera.
+
+DR-14   TCK never runs and the TAP start bit powers up  high      The start synchronizer's previous-value         test=tap, gate-level
+        at 1, or is left at 1 after a march. After                register follows the start bit while the core   runs from an all-ones
+        rst_n the synchronized start looks like a new             is in reset, so only a rise after reset starts  start (make signoff)
+        request, a march starts and the codebooks are             a march.
+        overwritten.
+
+DR-15   A codebook word arrives inside frame N after a  medium    A committed camera is applied only at a         test=frames
+        camera commit for frame N+1. The codebook                 frame-end drain or when no frame is open. A
+        drain applies the new camera, and the rest of             codebook drain sends no frame-end beat and
+        frame N is projected with it.                             applies no camera.
+
+DR-16   The at-speed march touches all 96 macros every  high      Each lane marches one macro at a time. March    march IR run (make
+        cycle, 32 times the codebook access rate of               power is bounded from energy per access (160    ir_march), not yet run
+        full load, so the drop could reach several                mW of SRAM a lane, 1.28 W in all), and a
+        times the budget while the IR runs see full               static IR run with that power map is needed at
+        load only.                                                both levels.
+
+DR-17   The core copies a commit and apb_rst_n is       medium    The core's copy is the point at which a commit  test=apb,
+        asserted before the acknowledge returns. The              takes effect. Staging registers have no reset,  test=resets,seed=1,
+        APB side treats the commit as dropped while               and the apb_rst_n length lets the core see the  test=resets,seed=2
+        the core applies it. A core copy that overlaps            request fall before a write can reach them.
+        the reset could take cleared or mixed staging
+        values.
+======  ==============================================  ========  ==============================================  ========================
+
+-----------------------------------------------------------------------------
+3 Open items
+-----------------------------------------------------------------------------
+
+The march IR run of DR-16 has not been made. Until it passes, the march's
+supply drop is unchecked, and the bound of the Bosham-PCU Specification,
+section 10, stands as the only figure.
