@@ -2,7 +2,7 @@
 // pcu_lane.sv : lane partition, shell around the arithmetic core
 // =============================================================================
 module pcu_lane #(
-  parameter int FMA_UNITS = 8
+  parameter int FMA_UNITS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -25,6 +25,19 @@ name = "bist"
 sdc  = ["constraints/pcu_lane_bist.sdc"]
 
 # -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every lane port is registered on both sides. The spine's side of a port path
+# can cross three columns and an arbiter, so it takes 60% of the period and the
+# lane keeps 40% for the wire from its edge register to the pin.
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 [[macro]]

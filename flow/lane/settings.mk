@@ -1,0 +1,66 @@
+# =============================================================================
+# settings.mk : lane partition flow settings
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+LANE_VT_LIST          = LVT RVT SLVT
+LANE_PERIOD_PS        = 937.5
+
+# ABC's target leaves the period less uncertainty (28), SDFH clock to output
+# (about 100), setup (about 32) and a wire allowance (about 75).
+LANE_ABC_DELAY_PS     = 700
+LANE_MACROS           = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The outline holds standard cells and macros at the utilization below. Cell
+# area is the scan netlist's, grown by the tree and repair allowance. The
+# width exceeds the height by (2 x spine - 3 x channel) / 4, which keeps the
+# die at twice its height with four lanes in a row.
+LANE_UTILIZATION      = 0.53
+LANE_CELL_GROWTH      = 1.10
+LANE_SPINE_HEIGHT     = 74.0
+LANE_COLUMN_CHANNEL   = 10.0
+
+LANE_CORE_MARGIN      = 0.54
+LANE_PIN_CHANNEL      = 12.0
+LANE_MACRO_HALO       = 2.0
+LANE_ROW_MIN_WIDTH    = 14.0
+LANE_FIFO_EDGE_GAP    = 10.0
+LANE_TAP_DISTANCE     = 25
+
+LANE_PIN_EDGE         = north
+LANE_PIN_LAYER        = M5
+LANE_PIN_ORDER        = clk rst_n scan_en test_mode scan_in scan_out \
+                        rx_valid rx_kind rx_data rx_addr rx_credit \
+                        cf_valid cf_addr cf_data \
+                        lq_valid lq_sh lq_index \
+                        ls_valid ls_sh ls_src ls_index \
+                        rp_valid rp_dst rp_beat rp_data \
+                        rr_valid rr_beat rr_data \
+                        sv_valid sv_last sv_data sv_credit \
+                        bist_run bist_done bist_fail st_busy st_lat_max
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+LANE_SUPPLY_PIN_LAYER = M6
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+LANE_PLACE_DENSITY    = 0.55
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+LANE_SCAN_CHAINS      = clk:2
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+LANE_MIN_ROUTING_LAYER = M2
+LANE_MAX_ROUTING_LAYER = M6

@@ -1,0 +1,223 @@
+# =============================================================================
+# top.mk : top level flow stages
+# =============================================================================
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS      ?= 4
+TOP_DIR      ?= build/bosham_pcu
+TOP_LOGS     := $(TOP_DIR)/logs
+TOP_REPORTS  := $(TOP_DIR)/reports
+TOP_COMMON   ?= flow/common
+TOP_MODES    := func shift bist
+
+# -----------------------------------------------------------------------------
+# Settings
+# -----------------------------------------------------------------------------
+TOP_VT_LIST          = LVT RVT SLVT
+TOP_PERIOD_PS        = 937.5
+TOP_PLACE_DENSITY    = 0.45
+TOP_SCAN_CHAINS      = clk:16 apb_clk:1
+TOP_SCAN_EXCLUDE     = u_tap.*
+TOP_SCAN_SYNC_FIRST  = *sync.stage1*
+TOP_VT_TAG           = $(subst VT,,$(firstword $(TOP_VT_LIST)))
+TOP_LOCKUP_CELL      = DLLx1_ASAP7_75t_$(TOP_VT_TAG)
+TOP_TAP_CELL         = TAPCELL_ASAP7_75t_$(TOP_VT_TAG)
+TOP_MIN_ROUTING_LAYER = M2
+TOP_MAX_ROUTING_LAYER = M7
+
+# The top's own sources, with the shared pcu_* wrappers. The lane stays a
+# black box, read from its Liberty view.
+TOP_RTL ?= $(shell python3 -c 'import json, pathlib; \
+  top = json.load(open("design.json"))["files"]; lane = set(json.load(open("designs/pcu_lane.json"))["files"]); \
+  print(" ".join(f for f in top if f not in lane or (pathlib.Path(f).stem.startswith("pcu_") and pathlib.Path(f).stem != "pcu_lane")))')
+TOP_SDC = $(wildcard constraints/bosham_pcu_*.sdc)
+
+# The lane's abstract once its flow has written one, else a working view of
+# its outline and pins.
+LANE_VIEWS        ?= build/pcu_lane/views
+TOP_WORKING_VIEW  := $(TOP_DIR)/lane_working
+ifneq ($(wildcard $(LANE_VIEWS)/pcu_lane.lef),)
+TOP_LANE_LEF      = $(LANE_VIEWS)/pcu_lane.lef
+TOP_LANE_LIB_SLOW = $(LANE_VIEWS)/pcu_lane_SS.lib
+TOP_LANE_LIB_FAST = $(LANE_VIEWS)/pcu_lane_FF.lib
+else
+TOP_LANE_LEF      = $(TOP_WORKING_VIEW)/pcu_lane.lef
+TOP_LANE_LIB_SLOW = $(TOP_WORKING_VIEW)/pcu_lane.lib
+TOP_LANE_LIB_FAST = $(TOP_WORKING_VIEW)/pcu_lane.lib
+endif
+
+TOP_ENV = LEVEL=bosham_pcu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) VT_LIST="$(TOP_VT_LIST)" \
+          MACRO_NAMES="" EXTRA_LEFS="$(TOP_LANE_LEF)" CORNERS=slow \
+          EXTRA_LIBS_slow="$(TOP_LANE_LIB_SLOW)" EXTRA_LIBS_fast="$(TOP_LANE_LIB_FAST)" \
+          MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+          MIN_CLOCK_ROUTING_LAYER=M4 SDC_FILE=constraints/bosham_pcu_func.sdc
+TOP_OPENROAD = taskset -c 0-$$(($(THREADS) - 1)) openroad -no_init -exit
+TOP_PYTHON   = taskset -c 0-$$(($(THREADS) - 1)) openroad -python -no_init -exit
+
+.PHONY: top-views top-wires top-synth top-scan top-floorplan top-global top-place top-report FORCE
+FORCE:
+
+top-views:     $(TOP_LANE_LEF)
+top-wires:     $(TOP_DIR)/wire_count.json
+top-synth:     $(TOP_DIR)/1_synth.v
+top-scan:      $(TOP_DIR)/2_1_scan.odb
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-global:    $(TOP_DIR)/3_1_global.odb
+top-place:     $(TOP_DIR)/3_place.odb
+top-report:    $(foreach mode,$(TOP_MODES),$(TOP_REPORTS)/3_place_$(mode).rpt) $(TOP_DIR)/3_place.png
+
+# -----------------------------------------------------------------------------
+# Stage inputs
+# -----------------------------------------------------------------------------
+# A stage reruns only when the content of its inputs or its settings change.
+define top_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+# -----------------------------------------------------------------------------
+# Lane working view
+# -----------------------------------------------------------------------------
+$(TOP_WORKING_VIEW)/view.stamp: FORCE
+	$(call top_stamp,rtl/pcu_lane.sv flow/top/lane_view.py $(wildcard build/pcu_lane/2_floorplan.odb),)
+
+$(TOP_WORKING_VIEW)/pcu_lane.lef: $(TOP_WORKING_VIEW)/view.stamp
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_PYTHON) flow/top/lane_view.py --lef $@ --lib $(TOP_WORKING_VIEW)/pcu_lane.lib \
+	  > $(TOP_LOGS)/lane_view.log 2>&1 || { tail -20 $(TOP_LOGS)/lane_view.log; exit 1; }
+	@grep "^lane_view" $(TOP_LOGS)/lane_view.log
+
+$(TOP_WORKING_VIEW)/pcu_lane.lib: $(TOP_WORKING_VIEW)/pcu_lane.lef
+
+# -----------------------------------------------------------------------------
+# Spine wire count
+# -----------------------------------------------------------------------------
+$(TOP_DIR)/wire_count.stamp: FORCE
+	$(call top_stamp,design.json designs/pcu_lane.json $(TOP_RTL) rtl/pcu_lane.sv scripts/wire_count.py flow/top/pdn.tcl,)
+
+$(TOP_DIR)/wire_count.json: $(TOP_DIR)/wire_count.stamp
+	@mkdir -p $(TOP_LOGS)
+	python3 scripts/wire_count.py --out $@ --work $(TOP_DIR)/wire_count > $(TOP_LOGS)/wire_count.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/wire_count.log; exit 1; }
+	@tail -3 $(TOP_LOGS)/wire_count.log
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+TOP_SYNTH_ENV = $(TOP_ENV) OUT_DIR=$(TOP_DIR) CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) \
+                RTL_FILES="$(TOP_RTL)" MACRO_LIBS="$(TOP_LANE_LIB_SLOW)"
+
+$(TOP_DIR)/1_synth.stamp: FORCE $(TOP_LANE_LEF)
+	$(call top_stamp,$(TOP_RTL) $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/synth.tcl,$(TOP_SYNTH_ENV))
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.stamp $(TOP_LANE_LEF)
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	$(TOP_SYNTH_ENV) taskset -c 0-$$(($(THREADS) - 1)) yosys -c $(TOP_COMMON)/synth.tcl > $(TOP_LOGS)/1_synth.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/1_synth.log; exit 1; }
+	@python3 flow/top/cell_count.py $(TOP_DIR)/1_synth_cells.rpt | tee $(TOP_REPORTS)/1_synth_count.txt
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# The top's flops are swapped and stitched by name at first, then again by
+# location after global placement. Each time the lane chains and their
+# lockup latches are spliced onto the core chains.
+TOP_SCAN_ENV = SCAN_ENABLE_PORT=scan_en SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_EXCLUDE="$(TOP_SCAN_EXCLUDE)" \
+               SCAN_SYNC_FIRST="$(TOP_SCAN_SYNC_FIRST)" SCAN_OUT_BUFFER=BUFx2_ASAP7_75t_$(TOP_VT_TAG) \
+               SCAN_LOCKUP_CELL=$(TOP_LOCKUP_CELL)
+
+$(TOP_DIR)/2_1_scan.stamp: FORCE $(TOP_LANE_LEF)
+	$(call top_stamp,$(TOP_DIR)/1_synth.v $(TOP_LANE_LEF) $(TOP_COMMON)/scan_swap.py $(TOP_COMMON)/scan_stitch.py flow/top/scan_lanes.py,$(TOP_ENV) $(TOP_SCAN_ENV))
+
+$(TOP_DIR)/2_1_scan.odb: $(TOP_DIR)/2_1_scan.stamp $(TOP_DIR)/1_synth.v
+	$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_PYTHON) $(TOP_COMMON)/scan_swap.py $(TOP_DIR)/1_synth.v $@.swap \
+	  > $(TOP_LOGS)/2_1_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/2_1_scan.log; exit 1; }
+	$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_PYTHON) $(TOP_COMMON)/scan_stitch.py $@.swap $@.stitch $(TOP_DIR)/scan_chains.txt \
+	  >> $(TOP_LOGS)/2_1_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/2_1_scan.log; exit 1; }
+	$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_PYTHON) flow/top/scan_lanes.py $@.stitch $@ $(TOP_DIR)/scan_chains.txt \
+	  >> $(TOP_LOGS)/2_1_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/2_1_scan.log; exit 1; }
+	@rm -f $@.swap $@.stitch
+	@grep -E "^scan_swap|^scan_stitch: chain (0|16):" $(TOP_LOGS)/2_1_scan.log
+
+# -----------------------------------------------------------------------------
+# Floorplan and power grid
+# -----------------------------------------------------------------------------
+$(TOP_DIR)/2_2_floorplan.stamp: FORCE
+	$(call top_stamp,$(TOP_DIR)/2_1_scan.odb $(TOP_DIR)/wire_count.json flow/top/floorplan.py,$(TOP_ENV) $(TOP_TAP_CELL))
+
+$(TOP_DIR)/2_2_floorplan.odb: $(TOP_DIR)/2_2_floorplan.stamp $(TOP_DIR)/2_1_scan.odb $(TOP_DIR)/wire_count.json
+	$(TOP_PYTHON) flow/top/floorplan.py --db $(TOP_DIR)/2_1_scan.odb --wire-count $(TOP_DIR)/wire_count.json \
+	  --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --tap-cell $(TOP_TAP_CELL) --out $@ \
+	  > $(TOP_LOGS)/2_2_floorplan.log 2>&1 || { tail -20 $(TOP_LOGS)/2_2_floorplan.log; exit 1; }
+	@grep -E "^floorplan" $(TOP_LOGS)/2_2_floorplan.log
+
+$(TOP_DIR)/2_floorplan.stamp: FORCE
+	$(call top_stamp,$(TOP_DIR)/2_2_floorplan.odb flow/top/pdn.tcl flow/top/bumps.py,)
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp $(TOP_DIR)/2_2_floorplan.odb
+	THREADS=$(THREADS) IN_DB=$(TOP_DIR)/2_2_floorplan.odb OUT_DB=$@ $(TOP_OPENROAD) flow/top/pdn.tcl \
+	  > $(TOP_LOGS)/2_floorplan.log 2>&1 || { tail -20 $(TOP_LOGS)/2_floorplan.log; exit 1; }
+	$(TOP_PYTHON) flow/top/bumps.py --db $@ --out $(TOP_DIR)/bumps.toml \
+	  >> $(TOP_LOGS)/2_floorplan.log 2>&1 || { tail -20 $(TOP_LOGS)/2_floorplan.log; exit 1; }
+	@grep -E "^bumps|PDN-0(1|2)" $(TOP_LOGS)/2_floorplan.log
+
+$(TOP_DIR)/bumps.toml: $(TOP_DIR)/2_floorplan.odb
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+TOP_PLACE_ENV = PLACE_DENSITY=$(TOP_PLACE_DENSITY)
+
+$(TOP_DIR)/3_1_global.stamp: FORCE
+	$(call top_stamp,$(TOP_DIR)/2_floorplan.odb $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/open.tcl $(TOP_COMMON)/global_place.tcl $(TOP_SDC),$(TOP_ENV) $(TOP_PLACE_ENV))
+
+$(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/3_1_global.stamp $(TOP_DIR)/2_floorplan.odb
+	$(TOP_ENV) $(TOP_PLACE_ENV) IN_DB=$(TOP_DIR)/2_floorplan.odb OUT_DB=$@ \
+	  $(TOP_OPENROAD) $(TOP_COMMON)/global_place.tcl > $(TOP_LOGS)/3_1_global.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/3_1_global.log; exit 1; }
+	@grep -E "^(worst slack|tns)" $(TOP_LOGS)/3_1_global.log
+
+$(TOP_DIR)/3_2_scan.stamp: FORCE
+	$(call top_stamp,$(TOP_DIR)/3_1_global.odb $(TOP_COMMON)/scan_stitch.py flow/top/scan_lanes.py,$(TOP_ENV) $(TOP_SCAN_ENV))
+
+$(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_2_scan.stamp $(TOP_DIR)/3_1_global.odb
+	$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_PYTHON) $(TOP_COMMON)/scan_stitch.py $(TOP_DIR)/3_1_global.odb $@.stitch \
+	  $(TOP_DIR)/scan_chains.txt > $(TOP_LOGS)/3_2_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/3_2_scan.log; exit 1; }
+	$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_PYTHON) flow/top/scan_lanes.py $@.stitch $@ $(TOP_DIR)/scan_chains.txt \
+	  >> $(TOP_LOGS)/3_2_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/3_2_scan.log; exit 1; }
+	@rm -f $@.stitch
+	@grep -E "^scan_stitch: chain (0|16):" $(TOP_LOGS)/3_2_scan.log
+
+$(TOP_DIR)/3_3_legal.stamp: FORCE
+	$(call top_stamp,$(TOP_DIR)/3_2_scan.odb $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/open.tcl $(TOP_COMMON)/detail_place.tcl $(TOP_SDC),$(TOP_ENV))
+
+$(TOP_DIR)/3_3_legal.odb: $(TOP_DIR)/3_3_legal.stamp $(TOP_DIR)/3_2_scan.odb
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/3_2_scan.odb OUT_DB=$@ \
+	  $(TOP_OPENROAD) $(TOP_COMMON)/detail_place.tcl > $(TOP_LOGS)/3_3_legal.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/3_3_legal.log; exit 1; }
+	@grep -E "^(worst slack|tns)" $(TOP_LOGS)/3_3_legal.log
+
+$(TOP_DIR)/3_place.stamp: FORCE
+	$(call top_stamp,$(TOP_DIR)/3_3_legal.odb $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/open.tcl flow/top/repair.tcl $(TOP_SDC),$(TOP_ENV))
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp $(TOP_DIR)/3_3_legal.odb
+	$(TOP_ENV) COMMON_DIR=$(TOP_COMMON) IN_DB=$(TOP_DIR)/3_3_legal.odb OUT_DB=$@ \
+	  $(TOP_OPENROAD) flow/top/repair.tcl > $(TOP_LOGS)/3_place.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/3_place.log; exit 1; }
+	@grep -E "^(worst slack|tns)" $(TOP_LOGS)/3_place.log
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+$(TOP_REPORTS)/3_place_%.rpt: $(TOP_DIR)/3_place.odb $(TOP_SDC) $(TOP_COMMON)/report.tcl
+	@mkdir -p $(TOP_REPORTS)
+	$(TOP_ENV) IN_DB=$(TOP_DIR)/3_place.odb SDC_FILE=constraints/bosham_pcu_$*.sdc MODE=$* REPORT=$@ \
+	  $(TOP_OPENROAD) $(TOP_COMMON)/report.tcl > $(TOP_LOGS)/3_report_$*.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/3_report_$*.log; exit 1; }
+	@echo "$*:"; grep -E "^(worst slack|tns)" $@.summary
+
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb $(TOP_COMMON)/image.tcl
+	IN_DB=$(TOP_DIR)/3_place.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(TOP_OPENROAD) $(TOP_COMMON)/image.tcl > $(TOP_LOGS)/3_image.log 2>&1 \
+	  || { tail -20 $(TOP_LOGS)/3_image.log; exit 1; }
