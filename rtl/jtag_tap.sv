@@ -66,8 +66,21 @@ module jtag_tap
     endcase
   end
 
+  // The last four tms values force Test-Logic-Reset on the fifth high edge.
+  // The state machine gets there by itself, but an unknown start state would
+  // stay unknown in four-state simulation without this.
+  logic [3:0] tms_history;
+
   always_ff @(posedge tck) begin
-    state <= state_next;
+    tms_history <= {tms_history[2:0], tms};
+  end
+
+  always_ff @(posedge tck) begin
+    if (tms && (&tms_history)) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
   end
 
   // ---------------------------------------------------------------------------
