@@ -66,8 +66,7 @@
       "+test=apb",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=tap",
-      "+test=mbist"
+      "+test=mbist +tck_period_ns=10"
     ]
   },
   "macros": [

@@ -178,37 +178,3 @@ def project(record, cov_word, sh_words, camera):
     beat1 = colour[0] | colour[1] << 16 | colour[2] << 32 | rec["opacity"] << 48
     result["beats"] = [beat0, beat1]
     return result
-
-
-# -----------------------------------------------------------------------------
-# Float reference for sanity checks
-# -----------------------------------------------------------------------------
-
-
-def float_reference(record, cov_word, sh_words, camera):
-    """Plain double-precision projection, for judging FP16 error only."""
-    import math
-    cam = {k: fp16.to_float(v) for k, v in camera_words(camera).items()}
-    rec = record_fields(record)
-    p = [fp16.to_float(rec[n]) for n in ("px", "py", "pz")]
-    rot = [[cam[f"r{i}{j}"] for j in range(3)] for i in range(3)]
-    t = [sum(rot[i][j] * p[j] for j in range(3)) + cam[f"t{i}"] for i in range(3)]
-    x, y, z = t
-    j00, j02 = cam["fx"] / z, -cam["fx"] * x / (z * z)
-    j11, j12 = cam["fy"] / z, -cam["fy"] * y / (z * z)
-    jac = [[j00, 0, j02], [0, j11, j12]]
-    tm = [[sum(jac[i][k] * rot[k][j] for k in range(3)) for j in range(3)] for i in range(2)]
-    s = [fp16.to_float(field(cov_word, 16 * i, 16)) for i in range(6)]
-    sm = [[s[0], s[1], s[2]], [s[1], s[3], s[4]], [s[2], s[4], s[5]]]
-    cov = [[sum(tm[i][a] * sm[a][b] * tm[j][b] for a in range(3) for b in range(3))
-            for j in range(2)] for i in range(2)]
-    cov[0][0] += 0.3
-    cov[1][1] += 0.3
-    det = cov[0][0] * cov[1][1] - cov[0][1] ** 2
-    mid = 0.5 * (cov[0][0] + cov[1][1])
-    lam = mid + math.sqrt(max(0.1, mid * mid - det))
-    return {
-        "u": cam["fx"] * x / z + cam["cx"], "v": cam["fy"] * y / z + cam["cy"],
-        "conic": (cov[1][1] / det, -cov[0][1] / det, cov[0][0] / det),
-        "radius": math.ceil(3 * math.sqrt(lam)), "z": z,
-    }

@@ -2,12 +2,8 @@
 # =============================================================================
 # scheduler.py : modulo schedule and registers of the lane program
 # =============================================================================
-"""Static modulo schedule of the lane program for 6 to 10 FMA units.
-
-    python3 model/scheduler.py --write rtl/lane_sched_pkg.sv
-    python3 model/scheduler.py --check 200      # cycle model against lane_math
-    python3 model/scheduler.py --report
-"""
+"""Static modulo schedule of the lane program for 6 to 10 FMA units, and the
+SystemVerilog package that holds it (make schedule)."""
 
 import argparse
 import math
@@ -28,9 +24,9 @@ import program         # noqa: E402
 
 SLOTS = 128
 UNIT_RANGE = range(6, 11)
-FMA_LATENCY = 5          # operand read in cycle t, result readable in t + 5
+FMA_LATENCY = 6          # operand read in cycle t, result readable in t + 6
 SFU_LATENCY = 2
-MAC_LATENCY = 6          # last step read in t, sums readable in t + 6
+MAC_LATENCY = 7          # last step read in t, sums readable in t + 7
 RADIUS_LATENCY = 14      # lambda read in t, radius and extent verdict used in t + 14
 BEAT_LEAD = 13           # first use of a beat after its lookup is issued
 BASIS_COUNT = 15
@@ -223,14 +219,14 @@ def try_schedule(units, issue_delay, fixed):
     lanes = mac_lanes(interval)
     table = Table(units, interval)
     times, unit_of = {}, {}
-    height, users = heights()
+    height, _ = heights()
 
     # Precull part, as soon as possible
     for index in fixed:
         time, unit = place(table, index, ready_time(index, times))
         times[index], unit_of[index] = time, unit
     decide = max(times[PRODUCED[name]] + latency(OPS[PRODUCED[name]]) for name in PRECULL_VALUES)
-    issue = decide + 2 + issue_delay
+    issue = decide + 3 + issue_delay
     window_end = issue + 2 * interval - 1
     cov_earliest = issue + BEAT_LEAD
 
@@ -283,7 +279,7 @@ def try_schedule(units, issue_delay, fixed):
     schedule = Schedule(units, interval, lanes, times=times, unit_of=unit_of, decide=decide,
                         issue=issue, mac_start=mac_start, mac_steps=steps, radius=radius,
                         output=output)
-    compact(schedule, table, users, fixed, window_end)
+    compact(schedule, table, fixed, window_end)
     finish(schedule, window_end)
     return schedule
 
@@ -316,7 +312,7 @@ def read_times(schedule):
     return reads
 
 
-def compact(schedule, table, users, fixed, window_end):
+def compact(schedule, table, fixed, window_end):
     """Move ops later where that shortens their results' lives."""
     for _ in range(3):
         reads = read_times(schedule)
@@ -352,6 +348,9 @@ def finish(schedule, window_end):
     schedule.release = max(cov_reads + [schedule.mac_start + schedule.mac_steps - 1])
     assert schedule.release <= window_end
     schedule.stages = (schedule.output + 1) // schedule.interval + 1
+    # The array's stall logic assumes that no stall point lies in the first
+    # period of a Gaussian.
+    assert min(schedule.beat_first + [schedule.issue - 1, schedule.output]) >= schedule.interval
 
 
 def schedule_for(units):

@@ -25,7 +25,6 @@ module fma_array
   input  logic              out_ready_next,
 
   // Scheduled events
-  output logic              decide_event,
   output logic              issue_event,
   output logic [5*16-1:0]   decide_taps,
   output logic              issue_parity,
@@ -43,8 +42,7 @@ module fma_array
   // SH accumulator
   output logic              advance,
   output logic              mac_valid,
-  output logic              mac_first,
-  output logic [3:0]        mac_step,
+  output logic [14:0]       mac_step,
   output logic              mac_parity,
   output logic [2*16-1:0]   mac_operands,
   input  logic [4*16-1:0]   sh_values,
@@ -120,6 +118,8 @@ module fma_array
   logic              start_parity_q;
   logic              go;
   logic              shift;
+  logic              decide_event;
+  logic              cull_q;
   logic [STAGES-1:0] cleared;
   logic [II-1:0]     phase_next;
   logic [STAGES-1:0] active_next;
@@ -133,8 +133,11 @@ module fma_array
   assign busy = any_active;
 
   always_comb begin
+    // The cull verdict is registered and clears the Gaussian a cycle after
+    // its decision, which keeps the compare out of the stall logic. Its ops
+    // in that cycle run as scheduled, and nothing reads their results.
     cleared = '0;
-    cleared[stage_of(t_decide(V))] = decide_event && cull;
+    cleared[stage_of(t_decide(V) + 1)] = cull_q;
     if (start) begin
       phase_next = II'(1);
     end else if (go) begin
@@ -153,21 +156,37 @@ module fma_array
 
   // Stall next cycle when a first beat use finds no beat, when the issue
   // finds the request slot taken, or when a survivor finds too few credits.
-  logic stall_next;
+  // None of these falls in a Gaussian's first period, so a start never
+  // matters here and the next phase is the advanced one.
+  logic              stall_next;
+  logic [II-1:0]     phase_ahead;
+  logic [STAGES-1:0] active_ahead;
+  logic [STAGES-1:0] parity_ahead;
+
+  always_comb begin
+    phase_ahead = go ? {phase_q[II-2:0], phase_q[II-1]} : phase_q;
+    if (go && phase_q[II-1]) begin
+      active_ahead = {active_q[STAGES-2:0] & ~cleared[STAGES-2:0], 1'b0};
+      parity_ahead = {parity_q[STAGES-2:0], 1'b0};
+    end else begin
+      active_ahead = active_q & ~cleared;
+      parity_ahead = parity_q;
+    end
+  end
 
   always_comb begin
     stall_next = 1'b0;
     for (int beat = 0; beat < 4; beat++) begin
-      if (phase_next[phase_of(t_beat(V, beat))] && active_next[stage_of(t_beat(V, beat))]
-          && !present_next[4 * parity_next[stage_of(t_beat(V, beat))] + beat]) begin
+      if (phase_ahead[phase_of(t_beat(V, beat))] && active_ahead[stage_of(t_beat(V, beat))]
+          && !present_next[4 * parity_ahead[stage_of(t_beat(V, beat))] + beat]) begin
         stall_next = 1'b1;
       end
     end
-    if (phase_next[phase_of(t_issue(V) - 1)] && active_next[stage_of(t_issue(V) - 1)]
+    if (phase_ahead[phase_of(t_issue(V) - 1)] && active_ahead[stage_of(t_issue(V) - 1)]
         && request_busy_next) begin
       stall_next = 1'b1;
     end
-    if (phase_next[phase_of(t_output(V))] && active_next[stage_of(t_output(V))]
+    if (phase_ahead[phase_of(t_output(V))] && active_ahead[stage_of(t_output(V))]
         && !out_ready_next) begin
       stall_next = 1'b1;
     end
@@ -180,7 +199,9 @@ module fma_array
       parity_q <= '0;
       stall_q <= 1'b0;
       start_parity_q <= 1'b0;
+      cull_q <= 1'b0;
     end else begin
+      cull_q <= decide_event && cull;
       phase_q <= phase_next;
       active_q <= active_next;
       parity_q <= parity_next;
@@ -452,16 +473,15 @@ module fma_array
 
   always_comb begin
     mac_step = '0;
+    mac_step[STEPS-1:0] = step_hits;
     mac_operands = '0;
     for (int k = 0; k < STEPS; k++) begin
-      mac_step = mac_step | ({4{step_hits[k]}} & 4'(k));
       mac_operands = mac_operands | step_operands[k];
     end
     mac_valid = |step_hits;
     mac_parity = |step_parity;
   end
 
-  assign mac_first = event_at(t_mac(V), go, phase_q, active_q);
 
   always_comb begin
     for (int i = 0; i < 5; i++) begin

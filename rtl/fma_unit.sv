@@ -1,5 +1,5 @@
 // =============================================================================
-// fma_unit.sv : five-stage FP16 fused multiply-add
+// fma_unit.sv : six-stage FP16 fused multiply-add
 // =============================================================================
 module fma_unit (
   input  logic        clk,
@@ -17,7 +17,7 @@ module fma_unit (
 );
 
   // ---------------------------------------------------------------------------
-  // Adder helpers
+  // Adder functions
   // ---------------------------------------------------------------------------
   localparam int WIDTH = 38;
 
@@ -71,20 +71,52 @@ module fma_unit (
   // ---------------------------------------------------------------------------
   // Stage valid bits
   // ---------------------------------------------------------------------------
+  logic valid0_q;
   logic valid1_q;
   logic valid2_q;
   logic valid3_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      valid0_q <= 1'b0;
       valid1_q <= 1'b0;
       valid2_q <= 1'b0;
       valid3_q <= 1'b0;
     end else if (advance) begin
-      valid1_q <= issue;
+      valid0_q <= issue;
+      valid1_q <= valid0_q;
       valid2_q <= valid1_q;
       valid3_q <= valid2_q;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 0: operands
+  // ---------------------------------------------------------------------------
+  // The operand multiplexer in front leaves no room for the multiplier, so
+  // the operands are registered first.
+  logic [15:0] a_q;
+  logic [15:0] b_q;
+  logic [15:0] c_q;
+  logic        negate_product_q;
+  logic        negate_addend_q;
+  logic [4:0]  scale_q;
+  logic        gclk0;
+
+  pcu_icg u_icg0 (
+    .clk     (clk),
+    .en      (issue || !rst_n),
+    .test_en (test_en),
+    .gclk    (gclk0)
+  );
+
+  always_ff @(posedge gclk0) begin
+    a_q <= a;
+    b_q <= b;
+    c_q <= c;
+    negate_product_q <= negate_product;
+    negate_addend_q <= negate_addend;
+    scale_q <= scale;
   end
 
   // ---------------------------------------------------------------------------
@@ -99,12 +131,12 @@ module fma_unit (
 
   // Exponent field 31 reads as 65504, and field 0 as zero.
   always_comb begin
-    exp_a = (a[14:10] == 5'd31) ? 5'd30 : a[14:10];
-    exp_b = (b[14:10] == 5'd31) ? 5'd30 : b[14:10];
-    exp_c = (c[14:10] == 5'd31) ? 5'd30 : c[14:10];
-    man_a = (a[14:10] == 5'd0) ? 11'd0 : (a[14:10] == 5'd31) ? 11'h7FF : {1'b1, a[9:0]};
-    man_b = (b[14:10] == 5'd0) ? 11'd0 : (b[14:10] == 5'd31) ? 11'h7FF : {1'b1, b[9:0]};
-    man_c = (c[14:10] == 5'd0) ? 11'd0 : (c[14:10] == 5'd31) ? 11'h7FF : {1'b1, c[9:0]};
+    exp_a = (a_q[14:10] == 5'd31) ? 5'd30 : a_q[14:10];
+    exp_b = (b_q[14:10] == 5'd31) ? 5'd30 : b_q[14:10];
+    exp_c = (c_q[14:10] == 5'd31) ? 5'd30 : c_q[14:10];
+    man_a = (a_q[14:10] == 5'd0) ? 11'd0 : (a_q[14:10] == 5'd31) ? 11'h7FF : {1'b1, a_q[9:0]};
+    man_b = (b_q[14:10] == 5'd0) ? 11'd0 : (b_q[14:10] == 5'd31) ? 11'h7FF : {1'b1, b_q[9:0]};
+    man_c = (c_q[14:10] == 5'd0) ? 11'd0 : (c_q[14:10] == 5'd31) ? 11'h7FF : {1'b1, c_q[9:0]};
   end
 
   // Eleven rows reduce 11-8-6-4 here and 4-3-2 in stage 2.
@@ -141,7 +173,7 @@ module fma_unit (
   logic [8:0]       product_exp;
 
   always_comb begin
-    exp_scale = {{4{scale[4]}}, scale};
+    exp_scale = {{4{scale_q[4]}}, scale_q};
     {shift_rows[1], shift_rows[0]} = carry_save(WIDTH'(exp_a), WIDTH'(exp_b),
                                                 WIDTH'(~{4'b0, exp_c}));
     {shift_rows[3], shift_rows[2]} = carry_save(shift_rows[0], shift_rows[1], WIDTH'(exp_scale));
@@ -164,7 +196,7 @@ module fma_unit (
 
   pcu_icg u_icg1 (
     .clk     (clk),
-    .en      (issue || !rst_n),
+    .en      ((valid0_q && advance) || !rst_n),
     .test_en (test_en),
     .gclk    (gclk1)
   );
@@ -177,14 +209,14 @@ module fma_unit (
     exp_c_q <= exp_c;
     shift_q <= shift_raw;
     product_exp_q <= product_exp;
-    zero_p_q <= (a[14:10] == 5'd0) || (b[14:10] == 5'd0);
-    zero_c_q <= (c[14:10] == 5'd0);
-    sign_p_q <= a[15] ^ b[15] ^ negate_product;
-    sign_c_q <= c[15] ^ negate_addend;
+    zero_p_q <= (a_q[14:10] == 5'd0) || (b_q[14:10] == 5'd0);
+    zero_c_q <= (c_q[14:10] == 5'd0);
+    sign_p_q <= a_q[15] ^ b_q[15] ^ negate_product_q;
+    sign_c_q <= c_q[15] ^ negate_addend_q;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: finish the product rows, align the addend
+  // Stage 2: finish the product rows, align and add in the addend
   // ---------------------------------------------------------------------------
   logic signed [8:0] shift_signed;
   logic              addend_leads;
@@ -205,10 +237,11 @@ module fma_unit (
     end else begin
       shift = shift_signed[5:0];
     end
+    // Exponent field if the leading one lands on window bit 36
     if (addend_leads) begin
-      unit_exp = $signed({4'b0, exp_c_q}) - 9'sd50;
+      unit_exp = $signed({4'b0, exp_c_q}) + 9'sd1;
     end else begin
-      unit_exp = $signed(product_exp_q) - 9'sd51;
+      unit_exp = $signed(product_exp_q);
     end
   end
 
@@ -236,8 +269,23 @@ module fma_unit (
     {level5[1], level5[0]} = carry_save(level4[0], level4[1], level4[2]);
   end
 
-  logic [22:0]       product_q [2];
-  logic [35:0]       addend_q;
+  // S0 = x + y and S1 = x + y + 1 share one prefix tree in stage 3. For a
+  // subtraction x + y = P - A - 1, so S1 = P - A and, when that is
+  // negative, ~S0 = A - P.
+  logic             subtract;
+  logic [WIDTH-1:0] addend_row;
+  logic [WIDTH-1:0] x_row;
+  logic [WIDTH-1:0] y_row;
+
+  always_comb begin
+    subtract = sign_p_q ^ sign_c_q;
+    addend_row = subtract ? ~WIDTH'(addend_aligned) : WIDTH'(addend_aligned);
+    {y_row, x_row} = carry_save(level5[0] << 1, level5[1] << 1, addend_row);
+  end
+
+  logic [WIDTH-1:0]  x_q;
+  logic [WIDTH-1:0]  y_q;
+  logic              subtract_q;
   logic              sign_p2_q;
   logic              sign_c2_q;
   logic signed [8:0] unit_exp_q;
@@ -251,35 +299,25 @@ module fma_unit (
   );
 
   always_ff @(posedge gclk2) begin
-    product_q[0] <= level5[0][22:0];
-    product_q[1] <= level5[1][22:0];
-    addend_q <= addend_aligned;
+    x_q <= x_row;
+    y_q <= y_row;
+    subtract_q <= subtract;
     sign_p2_q <= sign_p_q;
     sign_c2_q <= sign_c_q;
     unit_exp_q <= unit_exp;
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 3: add or subtract
+  // Stage 3: carry-propagate add
   // ---------------------------------------------------------------------------
-
-  // S0 = x + y and S1 = x + y + 1 share one prefix tree. For a subtraction
-  // x + y = P - A - 1, so S1 = P - A and, when that is negative, ~S0 = A - P.
-  logic             subtract;
-  logic [WIDTH-1:0] addend_row;
-  logic [WIDTH-1:0] x_row;
-  logic [WIDTH-1:0] y_row;
   logic [WIDTH-1:0] sum_zero;
   logic [WIDTH-1:0] sum_one;
   logic [36:0]      magnitude;
   logic             sign;
 
   always_comb begin
-    subtract = sign_p2_q ^ sign_c2_q;
-    addend_row = subtract ? ~WIDTH'(addend_q) : WIDTH'(addend_q);
-    {y_row, x_row} = carry_save(WIDTH'(product_q[0]) << 1, WIDTH'(product_q[1]) << 1, addend_row);
-    {sum_one, sum_zero} = prefix_sums(x_row, y_row);
-    if (!subtract) begin
+    {sum_one, sum_zero} = prefix_sums(x_q, y_q);
+    if (!subtract_q) begin
       magnitude = sum_zero[36:0];
       sign = sign_p2_q;
     end else if (!sum_one[37]) begin
@@ -339,7 +377,7 @@ module fma_unit (
       end
     end
     normalized = magnitude_q << zeros[6][0];
-    exponent = unit_exp3_q + 9'sd36 - $signed({3'b0, zeros[6][0]});
+    exponent = unit_exp3_q - $signed({3'b0, zeros[6][0]});
   end
 
   logic [10:0]       significand_q;
@@ -347,7 +385,11 @@ module fma_unit (
   logic              sticky_q;
   logic              zero_q;
   logic              sign3_q;
-  logic signed [8:0] exponent_q;
+  logic [4:0]        field_q;
+  logic              below_q;
+  logic              at_bottom_q;
+  logic              above_q;
+  logic              at_top_q;
   logic              gclk4;
 
   pcu_icg u_icg4 (
@@ -363,26 +405,30 @@ module fma_unit (
     sticky_q <= |normalized[24:0];
     zero_q <= !found[6][0];
     sign3_q <= sign_q;
-    exponent_q <= exponent;
+    field_q <= exponent[4:0];
+    below_q <= (exponent < 9'sd1);
+    at_bottom_q <= (exponent == 9'sd0);
+    above_q <= (exponent > 9'sd30);
+    at_top_q <= (exponent == 9'sd30);
   end
 
   // ---------------------------------------------------------------------------
   // Stage 5: round to nearest even, flush and saturate
   // ---------------------------------------------------------------------------
-  logic [11:0]       rounded;
-  logic signed [8:0] final_exp;
-  logic [9:0]        fraction;
+  // The exponent field is compared in stage 4; a carry out of rounding can
+  // lift a field of 0 into range or push a field of 30 over the top.
+  logic [11:0] rounded;
+  logic        carry;
 
   always_comb begin
     rounded = {1'b0, significand_q} + {11'd0, round_q && (sticky_q || significand_q[0])};
-    final_exp = exponent_q + (rounded[11] ? 9'sd1 : 9'sd0);
-    fraction = rounded[11] ? 10'd0 : rounded[9:0];
-    if (zero_q || final_exp < -9'sd14) begin
+    carry = rounded[11];
+    if (zero_q || (below_q && !(at_bottom_q && carry))) begin
       result = 16'h0000;
-    end else if (final_exp > 9'sd15) begin
+    end else if (above_q || (at_top_q && carry)) begin
       result = {sign3_q, 15'h7BFF};
     end else begin
-      result = {sign3_q, 5'(final_exp + 9'sd15), fraction};
+      result = {sign3_q, field_q + 5'(carry), carry ? 10'd0 : rounded[9:0]};
     end
   end
 

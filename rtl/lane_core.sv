@@ -101,7 +101,6 @@ module lane_core #(
   logic [7:0]       present_next;
   logic             request_busy_next;
   logic             out_ready_next;
-  logic             decide_event;
   logic             issue_event;
   logic [5*16-1:0]  decide_taps;
   logic             issue_parity;
@@ -117,8 +116,7 @@ module lane_core #(
   logic [4*16-1:0]  out1_taps;
   logic             advance;
   logic             mac_valid;
-  logic             mac_first;
-  logic [3:0]       mac_step;
+  logic [14:0]      mac_step;
   logic             mac_parity;
   logic [2*16-1:0]  mac_operands;
   logic [4*16-1:0]  sh_values;
@@ -137,7 +135,6 @@ module lane_core #(
     .start             (start),
     .opacity_min       (camera[16*pcu_pkg::CAM_OPACITY_MIN +: 16]),
     .near              (camera[16*pcu_pkg::CAM_NEAR +: 16]),
-    .decide_event      (decide_event),
     .decide_taps       (decide_taps),
     .cull              (cull),
     .issue_event       (issue_event),
@@ -173,7 +170,6 @@ module lane_core #(
     .present_next      (present_next),
     .request_busy_next (request_busy_next),
     .out_ready_next    (out_ready_next),
-    .decide_event      (decide_event),
     .decide_taps       (decide_taps),
     .issue_event       (issue_event),
     .issue_parity      (issue_parity),
@@ -189,7 +185,6 @@ module lane_core #(
     .out1_taps         (out1_taps),
     .advance           (advance),
     .mac_valid         (mac_valid),
-    .mac_first         (mac_first),
     .mac_step          (mac_step),
     .mac_parity        (mac_parity),
     .mac_operands      (mac_operands),
@@ -205,7 +200,6 @@ module lane_core #(
     .test_en        (test_en),
     .advance        (advance),
     .mac_valid      (mac_valid),
-    .mac_first      (mac_first),
     .mac_step       (mac_step),
     .mac_parity     (mac_parity),
     .mac_operands   (mac_operands),

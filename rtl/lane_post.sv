@@ -13,8 +13,7 @@ module lane_post
   // SH accumulator steps
   input  logic             advance,
   input  logic             mac_valid,
-  input  logic             mac_first,
-  input  logic [3:0]       mac_step,
+  input  logic [14:0]      mac_step,
   input  logic             mac_parity,
   input  logic [2*16-1:0]  mac_operands,
   input  logic [2*376-1:0] sh_words,
@@ -44,128 +43,97 @@ module lane_post
   localparam int LANES = sched_lanes(V);
   localparam int STEPS = mac_steps(V);
 
-  // FP16 to signed integer, rounding toward minus infinity
-  function automatic logic signed [17:0] floor_int(input logic [15:0] x);
-    logic [10:0] man;
-    logic [4:0]  shift;
-    logic [16:0] whole;
-    logic        fraction;
-    man = {1'b1, x[9:0]};
-    if (x[14:10] == 5'd0) begin
-      return 18'sd0;
-    end
-    if (x[14:10] >= 5'd25) begin
-      whole = 17'(man) << (x[14:10] == 5'd31 ? 5'd5 : x[14:10] - 5'd25);
-      if (x[14:10] == 5'd31) begin
-        whole = 17'd65504;
-      end
-      fraction = 1'b0;
-    end else begin
-      shift = 5'd25 - x[14:10];
-      whole = 17'(man >> shift);
-      fraction = |(man & ((11'd1 << shift) - 11'd1));
-    end
-    if (x[15]) begin
-      return -$signed({1'b0, whole}) - 18'(fraction);
-    end
-    return $signed({1'b0, whole});
-  endfunction
-
   // ---------------------------------------------------------------------------
-  // SH accumulator: convert, select coefficients
+  // Helpers
   // ---------------------------------------------------------------------------
-  // b * 2^14 truncated toward zero and saturated to 15 bits of magnitude
-  function automatic logic signed [15:0] to_fixed(input logic [15:0] x);
-    logic [14:0] magnitude;
-    logic [10:0] man;
-    man = {1'b1, x[9:0]};
-    if (x[14:10] == 5'd0) begin
-      magnitude = 15'd0;
-    end else if (x[14:10] >= 5'd16) begin
-      magnitude = 15'h7FFF;
-    end else if (x[14:10] >= 5'd11) begin
-      magnitude = 15'(man) << (x[14:10] - 5'd11);
-    end else begin
-      magnitude = 15'(man >> (5'd11 - x[14:10]));
-    end
-    return x[15] ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
-  endfunction
+  localparam int WIDTH = 27;
 
-  logic [375:0]       sh_entry;
-  logic signed [15:0] fixed [LANES];
-  logic [23:0]        bytes [LANES];
-  logic               lane_used [LANES];
-
-  always_comb begin
-    sh_entry = mac_parity ? sh_words[751:376] : sh_words[375:0];
-    for (int lane = 0; lane < LANES; lane++) begin
-      fixed[lane] = to_fixed(mac_operands[16*lane +: 16]);
-      bytes[lane] = '0;
-      lane_used[lane] = 1'b0;
-      for (int step = 0; step < STEPS; step++) begin
-        if (mac_step == 4'(step) && step * LANES + lane < BASIS_COUNT) begin
-          bytes[lane] = sh_entry[24 * (step * LANES + lane) +: 24];
-          lane_used[lane] = 1'b1;
+  // Sklansky prefix adder
+  function automatic logic [WIDTH-1:0] prefix_add(input logic [WIDTH-1:0] x,
+                                                  input logic [WIDTH-1:0] y);
+    logic [WIDTH-1:0] group_generate;
+    logic [WIDTH-1:0] group_propagate;
+    logic [WIDTH-1:0] next_generate;
+    logic [WIDTH-1:0] next_propagate;
+    logic [WIDTH-1:0] sum;
+    group_generate = x & y;
+    group_propagate = x ^ y;
+    for (int span = 1; span < WIDTH; span = span * 2) begin
+      next_generate = group_generate;
+      next_propagate = group_propagate;
+      for (int i = 0; i < WIDTH; i++) begin
+        if ((i / span) % 2 == 1) begin
+          next_generate[i] = group_generate[i]
+                           | (group_propagate[i] & group_generate[(i / span) * span - 1]);
+          next_propagate[i] = group_propagate[i] & group_propagate[(i / span) * span - 1];
         end
       end
+      group_generate = next_generate;
+      group_propagate = next_propagate;
     end
-  end
-
-  logic               mac_in;
-  logic               step_a_q;
-  logic               first_a_q;
-  logic               last_a_q;
-  logic signed [15:0] fixed_q [LANES];
-  logic [23:0]        bytes_q [LANES];
-  logic [15:0]        scale_q;
-  logic               step_clk;
-
-  assign mac_in = advance && mac_valid;
-
-  pcu_icg u_step_icg (
-    .clk     (clk),
-    .en      (mac_in || !rst_n),
-    .test_en (test_en),
-    .gclk    (step_clk)
-  );
-
-  // The scale is taken at the last step and held until the next one, so it
-  // is still there when the sums are written.
-  always_ff @(posedge step_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      fixed_q[lane] <= fixed[lane];
-      bytes_q[lane] <= lane_used[lane] ? bytes[lane] : 24'd0;
+    sum[0] = x[0] ^ y[0];
+    for (int i = 1; i < WIDTH; i++) begin
+      sum[i] = x[i] ^ y[i] ^ group_generate[i - 1];
     end
-    first_a_q <= mac_first;
-    last_a_q <= (mac_step == 4'(STEPS - 1));
-    if (mac_step == 4'(STEPS - 1)) begin
-      scale_q <= sh_entry[375:360];
-    end
-  end
+    return sum;
+  endfunction
 
-  // ---------------------------------------------------------------------------
-  // SH accumulator: multiply, accumulate
-  // ---------------------------------------------------------------------------
-  // Signed 16 x 8 products as partial-product rows: bit 7 of the byte
-  // weighs -128, so its row is the complement plus one.
-  function automatic logic [53:0] product_rows(input logic signed [15:0] value,
-                                               input logic [7:0] byte_value);
-    logic [26:0] rows [9];
-    logic [26:0] sum_bits;
-    logic [26:0] carry_bits;
-    logic [26:0] level [9];
-    int          count;
-    for (int i = 0; i < 7; i++) begin
-      rows[i] = byte_value[i] ? (27'(value) << i) : 27'd0;
+  // Magnitude of FP16 to integer: {fraction lost, integer part}
+  function automatic logic [17:0] whole_part(input logic [15:0] x);
+    logic [10:0] man;
+    logic [4:0]  shift;
+    man = {1'b1, x[9:0]};
+    if (x[14:10] == 5'd0) begin
+      return 18'd0;
     end
-    rows[7] = byte_value[7] ? (~(27'(value)) << 7) : 27'd0;
-    rows[8] = byte_value[7] ? (27'd1 << 7) : 27'd0;
-    for (int i = 0; i < 9; i++) begin
-      level[i] = rows[i];
+    if (x[14:10] == 5'd31) begin
+      return {1'b0, 17'd65504};
     end
-    count = 9;
+    if (x[14:10] >= 5'd25) begin
+      return {1'b0, 17'(man) << (x[14:10] - 5'd25)};
+    end
+    shift = 5'd25 - x[14:10];
+    return {|(man & ((11'd1 << shift) - 11'd1)), 17'(man >> shift)};
+  endfunction
+
+  // Signed floor from whole_part and the sign
+  function automatic logic signed [18:0] floor_of(input logic [17:0] whole, input logic negative);
+    if (negative) begin
+      return -$signed({2'b0, whole[16:0]}) - 19'(whole[17]);
+    end
+    return $signed({2'b0, whole[16:0]});
+  endfunction
+
+  // |b| * 2^14 truncated toward zero, saturated to 15 bits
+  function automatic logic [14:0] fixed_magnitude(input logic [15:0] x);
+    logic [10:0] man;
+    man = {1'b1, x[9:0]};
+    if (x[14:10] == 5'd0) begin
+      return 15'd0;
+    end else if (x[14:10] >= 5'd16) begin
+      return 15'h7FFF;
+    end else if (x[14:10] >= 5'd11) begin
+      return 15'(man) << (x[14:10] - 5'd11);
+    end
+    return 15'(man >> (5'd11 - x[14:10]));
+  endfunction
+
+  // Unsigned 15-bit magnitude times a signed 9-bit coefficient, as two rows:
+  // bit 8 of the coefficient weighs -256, so its row is the complement plus one.
+  function automatic logic [2*WIDTH-1:0] product_rows(input logic [14:0] value,
+                                                      input logic [8:0] coefficient);
+    logic [WIDTH-1:0] level [10];
+    logic [WIDTH-1:0] sum_bits;
+    logic [WIDTH-1:0] carry_bits;
+    int               count;
+    int               next;
+    for (int i = 0; i < 8; i++) begin
+      level[i] = coefficient[i] ? (WIDTH'(value) << i) : '0;
+    end
+    level[8] = coefficient[8] ? (~(WIDTH'(value)) << 8) : '0;
+    level[9] = coefficient[8] ? (WIDTH'(1) << 8) : '0;
+    count = 10;
     while (count > 2) begin
-      int next;
       next = 0;
       for (int g = 0; g + 2 < count; g += 3) begin
         sum_bits = level[g] ^ level[g+1] ^ level[g+2];
@@ -184,33 +152,102 @@ module lane_post
     return {level[1], level[0]};
   endfunction
 
-  logic               step_b_q;
-  logic               first_b_q;
-  logic               last_b_q;
-  logic [26:0]        rows_b_q [3][2];
-  logic [26:0]        lane_rows [3][2*LANES];
-  logic [26:0]        channel_rows [3][2];
-  logic               product_clk;
+  // ---------------------------------------------------------------------------
+  // SH accumulator: convert, select coefficients
+  // ---------------------------------------------------------------------------
+  // The basis sign moves onto the 9-bit coefficients, so the fixed-point
+  // value needs no negation.
+  logic [375:0] sh_entry;
+  logic [14:0]  magnitude [LANES];
+  logic [23:0]  bytes [LANES];
+  logic [26:0]  coefficients [LANES];
+
+  always_comb begin
+    sh_entry = mac_parity ? sh_words[751:376] : sh_words[375:0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      magnitude[lane] = fixed_magnitude(mac_operands[16*lane +: 16]);
+      bytes[lane] = '0;
+      for (int step = 0; step < STEPS; step++) begin
+        if (step * LANES + lane < BASIS_COUNT) begin
+          bytes[lane] = bytes[lane]
+                      | ({24{mac_step[step]}} & sh_entry[24 * (step * LANES + lane) +: 24]);
+        end
+      end
+      for (int channel = 0; channel < 3; channel++) begin
+        logic [8:0] value;
+        value = {bytes[lane][8*channel + 7], bytes[lane][8*channel +: 8]};
+        coefficients[lane][9*channel +: 9] = mac_operands[16*lane + 15] ? 9'(-value) : value;
+      end
+    end
+  end
+
+  logic        mac_in;
+  logic        step_a_q;
+  logic        first_a_q;
+  logic        last_a_q;
+  logic [14:0] magnitude_q [LANES];
+  logic [26:0] coefficients_q [LANES];
+  logic [15:0] scale_q;
+  logic        step_clk;
+
+  assign mac_in = advance && mac_valid;
+
+  pcu_icg u_step_icg (
+    .clk     (clk),
+    .en      (mac_in || !rst_n),
+    .test_en (test_en),
+    .gclk    (step_clk)
+  );
+
+  // The scale is taken at the last step and held until the next one, so it
+  // is still there when the sums are written.
+  always_ff @(posedge step_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      magnitude_q[lane] <= magnitude[lane];
+      coefficients_q[lane] <= coefficients[lane];
+    end
+    first_a_q <= mac_step[0];
+    last_a_q <= mac_step[STEPS-1];
+    if (mac_step[STEPS-1]) begin
+      scale_q <= sh_entry[375:360];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // SH accumulator: multiply, accumulate
+  // ---------------------------------------------------------------------------
+  logic        step_b_q;
+  logic        first_b_q;
+  logic        last_b_q;
+  logic [26:0] rows_b_q [3][2];
+  logic [26:0] lane_rows [3][4];
+  logic [26:0] channel_rows [3][2];
+  logic        product_clk;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        {lane_rows[channel][2*lane+1], lane_rows[channel][2*lane]}
-          = product_rows(fixed_q[lane], bytes_q[lane][8*channel +: 8]);
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lane < LANES) begin
+          {lane_rows[channel][2*lane+1], lane_rows[channel][2*lane]}
+            = product_rows(magnitude_q[lane], coefficients_q[lane][9*channel +: 9]);
+        end else begin
+          lane_rows[channel][2*lane] = '0;
+          lane_rows[channel][2*lane+1] = '0;
+        end
       end
       if (LANES == 1) begin
         channel_rows[channel][0] = lane_rows[channel][0];
         channel_rows[channel][1] = lane_rows[channel][1];
       end else begin
         logic [26:0] partial [2];
-        partial[0] = lane_rows[channel][0] ^ lane_rows[channel][1] ^ lane_rows[channel][2*LANES-2];
+        partial[0] = lane_rows[channel][0] ^ lane_rows[channel][1] ^ lane_rows[channel][2];
         partial[1] = ((lane_rows[channel][0] & lane_rows[channel][1])
-                    | (lane_rows[channel][0] & lane_rows[channel][2*LANES-2])
-                    | (lane_rows[channel][1] & lane_rows[channel][2*LANES-2])) << 1;
-        channel_rows[channel][0] = partial[0] ^ partial[1] ^ lane_rows[channel][2*LANES-1];
+                    | (lane_rows[channel][0] & lane_rows[channel][2])
+                    | (lane_rows[channel][1] & lane_rows[channel][2])) << 1;
+        channel_rows[channel][0] = partial[0] ^ partial[1] ^ lane_rows[channel][3];
         channel_rows[channel][1] = ((partial[0] & partial[1])
-                                  | (partial[0] & lane_rows[channel][2*LANES-1])
-                                  | (partial[1] & lane_rows[channel][2*LANES-1])) << 1;
+                                  | (partial[0] & lane_rows[channel][3])
+                                  | (partial[1] & lane_rows[channel][3])) << 1;
       end
     end
   end
@@ -231,9 +268,24 @@ module lane_post
     last_b_q <= last_a_q;
   end
 
-  logic signed [26:0] sums_q [3];
-  logic               last_c_q;
-  logic               sum_clk;
+  // The sums stay in carry-save form inside the loop; the carry-propagate
+  // add follows the last step.
+  logic [26:0] sums_q [3][2];
+  logic        last_c_q;
+  logic        sum_clk;
+  logic [26:0] carry_rows [3][2];
+  logic [26:0] folded [3][2];
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      carry_rows[channel][0] = first_b_q ? 27'd0 : sums_q[channel][0];
+      carry_rows[channel][1] = first_b_q ? 27'd0 : sums_q[channel][1];
+      folded[channel][0] = rows_b_q[channel][0] ^ rows_b_q[channel][1] ^ carry_rows[channel][0];
+      folded[channel][1] = ((rows_b_q[channel][0] & rows_b_q[channel][1])
+                          | (rows_b_q[channel][0] & carry_rows[channel][0])
+                          | (rows_b_q[channel][1] & carry_rows[channel][0])) << 1;
+    end
+  end
 
   pcu_icg u_sum_icg (
     .clk     (clk),
@@ -242,22 +294,12 @@ module lane_post
     .gclk    (sum_clk)
   );
 
-  logic [26:0] addend [3];
-  logic [26:0] folded [3][2];
-
-  always_comb begin
-    for (int channel = 0; channel < 3; channel++) begin
-      addend[channel] = first_b_q ? 27'd0 : sums_q[channel];
-      folded[channel][0] = rows_b_q[channel][0] ^ rows_b_q[channel][1] ^ addend[channel];
-      folded[channel][1] = ((rows_b_q[channel][0] & rows_b_q[channel][1])
-                          | (rows_b_q[channel][0] & addend[channel])
-                          | (rows_b_q[channel][1] & addend[channel])) << 1;
-    end
-  end
-
   always_ff @(posedge sum_clk) begin
     for (int channel = 0; channel < 3; channel++) begin
-      sums_q[channel] <= $signed(folded[channel][0] + folded[channel][1]);
+      sums_q[channel][0] <= folded[channel][0] ^ folded[channel][1] ^ carry_rows[channel][1];
+      sums_q[channel][1] <= ((folded[channel][0] & folded[channel][1])
+                           | (folded[channel][0] & carry_rows[channel][1])
+                           | (folded[channel][1] & carry_rows[channel][1])) << 1;
     end
     last_c_q <= last_b_q;
   end
@@ -267,76 +309,108 @@ module lane_post
   // ---------------------------------------------------------------------------
   logic        step_c_q;
   logic        step_d_q;
+  logic        step_e_q;
+  logic [26:0] total_d_q [3];
+  logic        total_clk;
+
+  pcu_icg u_total_icg (
+    .clk     (clk),
+    .en      ((advance && step_c_q && last_c_q) || !rst_n),
+    .test_en (test_en),
+    .gclk    (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      total_d_q[channel] <= prefix_add(sums_q[channel][0], sums_q[channel][1]);
+    end
+  end
+
   logic [25:0] magnitude_d_q [3];
   logic        negative_d_q [3];
   logic        convert_clk;
 
   pcu_icg u_convert_icg (
     .clk     (clk),
-    .en      ((advance && step_c_q && last_c_q) || !rst_n),
+    .en      ((advance && step_d_q) || !rst_n),
     .test_en (test_en),
     .gclk    (convert_clk)
   );
 
   always_ff @(posedge convert_clk) begin
     for (int channel = 0; channel < 3; channel++) begin
-      negative_d_q[channel] <= sums_q[channel][26];
-      magnitude_d_q[channel] <= sums_q[channel][26] ? 26'(-sums_q[channel]) : 26'(sums_q[channel]);
+      negative_d_q[channel] <= total_d_q[channel][26];
+      magnitude_d_q[channel] <= total_d_q[channel][26] ? 26'(-total_d_q[channel])
+                                                       : 26'(total_d_q[channel]);
     end
   end
 
-  logic [4:0]  top [3];
+  // Leading zeros by a tree over 32 bits
+  logic [4:0]  zeros [3];
+  logic        nonzero [3];
   logic [25:0] normalized [3];
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      logic       found [6][32];
+      logic [4:0] count [6][32];
+      for (int j = 0; j < 32; j++) begin
+        found[0][j] = (j >= 6) ? magnitude_d_q[channel][j - 6] : 1'b0;
+        count[0][j] = '0;
+      end
+      for (int level = 1; level < 6; level++) begin
+        for (int j = 0; j < 32; j++) begin
+          found[level][j] = 1'b0;
+          count[level][j] = '0;
+        end
+        for (int j = 0; j < (32 >> level); j++) begin
+          found[level][j] = found[level-1][2*j+1] | found[level-1][2*j];
+          count[level][j] = found[level-1][2*j+1] ? count[level-1][2*j+1]
+                          : (count[level-1][2*j] | 5'(1 << (level - 1)));
+        end
+      end
+      zeros[channel] = count[5][0];
+      nonzero[channel] = found[5][0];
+      normalized[channel] = magnitude_d_q[channel] << zeros[channel];
+    end
+  end
+
   logic [10:0] significand_e_q [3];
   logic        round_e_q [3];
   logic        sticky_e_q [3];
-  logic [4:0]  top_e_q [3];
+  logic [4:0]  field_e_q [3];
   logic        zero_e_q [3];
   logic        negative_e_q [3];
   logic        normalize_clk;
 
-  always_comb begin
-    for (int channel = 0; channel < 3; channel++) begin
-      top[channel] = '0;
-      for (int i = 0; i < 26; i++) begin
-        if (magnitude_d_q[channel][i]) begin
-          top[channel] = 5'(i);
-        end
-      end
-      normalized[channel] = magnitude_d_q[channel] << (5'd25 - top[channel]);
-    end
-  end
-
   pcu_icg u_normalize_icg (
     .clk     (clk),
-    .en      ((advance && step_d_q) || !rst_n),
+    .en      ((advance && step_e_q) || !rst_n),
     .test_en (test_en),
     .gclk    (normalize_clk)
   );
 
+  // Leading one at bit t gives exponent t - 14, field t + 1 = 26 - zeros.
   always_ff @(posedge normalize_clk) begin
     for (int channel = 0; channel < 3; channel++) begin
       significand_e_q[channel] <= normalized[channel][25:15];
       round_e_q[channel] <= normalized[channel][14];
       sticky_e_q[channel] <= |normalized[channel][13:0];
-      top_e_q[channel] <= top[channel];
-      zero_e_q[channel] <= (magnitude_d_q[channel] == 26'd0);
+      field_e_q[channel] <= 5'd26 - zeros[channel];
+      zero_e_q[channel] <= !nonzero[channel];
       negative_e_q[channel] <= negative_d_q[channel];
     end
   end
 
-  // Leading one at bit t gives exponent t - 14, field t + 1.
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
       logic [11:0] rounded;
-      logic [4:0]  field;
       rounded = {1'b0, significand_e_q[channel]}
               + {11'd0, round_e_q[channel] && (sticky_e_q[channel] || significand_e_q[channel][0])};
-      field = top_e_q[channel] + 5'd1 + (rounded[11] ? 5'd1 : 5'd0);
       if (zero_e_q[channel]) begin
         sh_values[16*channel +: 16] = 16'h0000;
       end else begin
-        sh_values[16*channel +: 16] = {negative_e_q[channel], field,
+        sh_values[16*channel +: 16] = {negative_e_q[channel], field_e_q[channel] + 5'(rounded[11]),
                                        rounded[11] ? 10'd0 : rounded[9:0]};
       end
     end
@@ -349,11 +423,13 @@ module lane_post
       step_b_q <= 1'b0;
       step_c_q <= 1'b0;
       step_d_q <= 1'b0;
+      step_e_q <= 1'b0;
     end else if (advance) begin
       step_a_q <= mac_valid;
       step_b_q <= step_a_q;
       step_c_q <= step_b_q;
       step_d_q <= step_c_q && last_c_q;
+      step_e_q <= step_d_q;
     end
   end
 
@@ -361,12 +437,16 @@ module lane_post
   // Radius: ceil(3 sqrt(lambda)) = isqrt(K - 1) + 1 with K = ceil(9 lambda)
   // ---------------------------------------------------------------------------
   // This unit runs on every cycle after its start, so a stall of the array
-  // only makes its result wait.
-  logic [15:0]        lambda_q;
-  logic [15:0]        u_q;
-  logic [15:0]        v_q;
-  logic [3:0]         radius_count_q;
-  logic               radius_clk;
+  // only makes its result wait. With F = floor(9 lambda) and f set when
+  // 9 lambda has a fraction, r = isqrt(F) + 1 when f or the root leaves a
+  // remainder, else isqrt(F), which is 0 for lambda <= 0. Counts 1 and 2
+  // prepare F and the floors, counts 3 to 12 find one root bit each (count 3
+  // also forms the screen gaps), count 13 gives the radius and the verdict.
+  logic [15:0] lambda_q;
+  logic [15:0] u_q;
+  logic [15:0] v_q;
+  logic [3:0]  radius_count_q;
+  logic        radius_clk;
 
   pcu_icg u_radius_icg (
     .clk     (clk),
@@ -392,38 +472,46 @@ module lane_post
   end
 
   logic [14:0] nine_man;
-  logic [19:0] ceiling;
-  logic [24:0] lost_mask;
+  logic [4:0]  lambda_exp;
 
-  always_comb begin
-    nine_man = {1'b0, 1'b1, lambda_q[9:0], 3'b0} + {4'b0, 1'b1, lambda_q[9:0]};
-    lost_mask = '0;
-    if (lambda_q[15] || lambda_q[14:10] == 5'd0) begin
-      ceiling = 20'd0;
-    end else if (lambda_q[14:10] >= 5'd25) begin
-      ceiling = 20'(nine_man) << (lambda_q[14:10] - 5'd25);
-    end else begin
-      lost_mask = (25'd1 << (5'd25 - lambda_q[14:10])) - 25'd1;
-      ceiling = 20'(nine_man >> (5'd25 - lambda_q[14:10]))
-              + 20'(|(25'(nine_man) & lost_mask));
-    end
-  end
+  assign nine_man = {1'b0, 1'b1, lambda_q[9:0], 3'b0} + {4'b0, 1'b1, lambda_q[9:0]};
+  assign lambda_exp = lambda_q[14:10];
 
-  logic [19:0]        operand_q;
+  logic [14:0]        nine_q;
+  logic [4:0]         nine_exp_q;
   logic               empty_q;
-  logic signed [17:0] left_q;
-  logic signed [17:0] top_q;
+  logic [17:0]        left_whole_q;
+  logic [17:0]        top_whole_q;
+  logic [17:0]        width_whole_q;
+  logic [17:0]        height_whole_q;
+  logic [19:0]        operand_q;
+  logic signed [18:0] left_q;
+  logic signed [18:0] top_q;
+  logic signed [18:0] right_gap_q;
+  logic signed [18:0] bottom_gap_q;
   logic [9:0]         root_q;
   logic [11:0]        remainder_q;
-  logic [11:0]        trial;
+  logic [19:0]        scaled;
+  logic               fraction;
+  logic [24:0]        lost_mask;
+  logic               fraction_q;
   logic [13:0]        shifted;
-  logic [3:0]         digit;
+  logic [11:0]        trial;
   logic               work_clk;
 
-  // Digit by digit square root of K - 1, one result bit a cycle (counts 2 to 11)
   always_comb begin
-    digit = 4'd11 - radius_count_q;
-    shifted = {remainder_q, operand_q[2*digit+1 -: 2]};
+    lost_mask = (25'd1 << (5'd25 - nine_exp_q)) - 25'd1;
+    if (empty_q) begin
+      scaled = 20'd0;
+      fraction = 1'b0;
+    end else if (nine_exp_q >= 5'd25) begin
+      scaled = 20'(nine_q) << (nine_exp_q - 5'd25);
+      fraction = 1'b0;
+    end else begin
+      scaled = 20'(nine_q >> (5'd25 - nine_exp_q));
+      fraction = |(25'(nine_q) & lost_mask);
+    end
+    shifted = {remainder_q, operand_q[19:18]};
     trial = {root_q, 2'b01};
   end
 
@@ -434,18 +522,47 @@ module lane_post
     .gclk    (work_clk)
   );
 
-  logic [15:0] radius_q;
-  logic        keep_q;
+  // The verdict tests u + r < 0 as (floor(u) + root) < -up, and so on.
+  logic               up;
+  logic signed [18:0] left_sum;
+  logic signed [18:0] top_sum;
+  logic signed [18:0] right_sum;
+  logic signed [18:0] bottom_sum;
+  logic [15:0]        radius_q;
+  logic               keep_q;
+
+  always_comb begin
+    up = fraction_q || (remainder_q != 12'd0);
+    left_sum = left_q + $signed({9'd0, root_q});
+    top_sum = top_q + $signed({9'd0, root_q});
+    right_sum = right_gap_q - $signed({9'd0, root_q});
+    bottom_sum = bottom_gap_q - $signed({9'd0, root_q});
+  end
 
   always_ff @(posedge work_clk) begin
     if (radius_count_q == 4'd1) begin
-      operand_q <= ceiling - 20'd1;
-      empty_q <= (ceiling == 20'd0);
-      left_q <= floor_int(u_q);
-      top_q <= floor_int(v_q);
+      nine_q <= nine_man;
+      nine_exp_q <= lambda_exp;
+      empty_q <= lambda_q[15] || (lambda_exp == 5'd0);
+      left_whole_q <= whole_part(u_q);
+      top_whole_q <= whole_part(v_q);
+      width_whole_q <= whole_part(width);
+      height_whole_q <= whole_part(height);
+    end else if (radius_count_q == 4'd2) begin
+      operand_q <= scaled;
+      fraction_q <= fraction;
+      left_q <= floor_of(left_whole_q, u_q[15]);
+      top_q <= floor_of(top_whole_q, v_q[15]);
+      right_gap_q <= floor_of(width_whole_q, width[15]);
+      bottom_gap_q <= floor_of(height_whole_q, height[15]);
       root_q <= '0;
       remainder_q <= '0;
-    end else if (radius_count_q <= 4'd11) begin
+    end else if (radius_count_q <= 4'd12) begin
+      if (radius_count_q == 4'd3) begin
+        right_gap_q <= left_q - right_gap_q;
+        bottom_gap_q <= top_q - bottom_gap_q;
+      end
+      operand_q <= operand_q << 2;
       if (shifted >= 14'(trial)) begin
         remainder_q <= 12'(shifted - 14'(trial));
         root_q <= {root_q[8:0], 1'b1};
@@ -453,13 +570,12 @@ module lane_post
         remainder_q <= 12'(shifted);
         root_q <= {root_q[8:0], 1'b0};
       end
-    end else if (radius_count_q == 4'd12) begin
-      radius_q <= empty_q ? 16'd0 : 16'(root_q) + 16'd1;
     end else begin
-      keep_q <= !((left_q + $signed({2'b0, radius_q}) < 0)
-               || (left_q - $signed({2'b0, radius_q}) >= floor_int(width))
-               || (top_q + $signed({2'b0, radius_q}) < 0)
-               || (top_q - $signed({2'b0, radius_q}) >= floor_int(height)));
+      radius_q <= 16'(root_q) + 16'(up);
+      keep_q <= !((up ? left_sum < -19'sd1 : left_sum < 19'sd0)
+                  || (up ? right_sum > 19'sd0 : right_sum >= 19'sd0)
+                  || (up ? top_sum < -19'sd1 : top_sum < 19'sd0)
+                  || (up ? bottom_sum > 19'sd0 : bottom_sum >= 19'sd0));
     end
   end
 

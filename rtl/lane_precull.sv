@@ -17,8 +17,7 @@ module lane_precull (
   input  logic [15:0]      opacity_min,
   input  logic [15:0]      near,
 
-  // Frustum decision, issue and buffer release from the array
-  input  logic             decide_event,
+  // Frustum verdict, issue and buffer release from the array
   input  logic [5*16-1:0]  decide_taps,
   output logic             cull,
   input  logic             issue_event,
@@ -47,28 +46,45 @@ module lane_precull (
   output logic             busy
 );
 
-  // Canonical FP16 as a signed integer key, so that keys order like values
-  function automatic logic signed [16:0] order_key(input logic [15:0] x);
-    logic [14:0] magnitude;
-    if (x[14:10] == 5'd0) begin
-      magnitude = 15'd0;
-    end else if (x[14:10] == 5'd31) begin
-      magnitude = 15'h7BFF;
-    end else begin
-      magnitude = x[14:0];
+  // a < b on FP16 as the lane reads it, compared in sign and magnitude
+  function automatic logic less(input logic [15:0] a, input logic [15:0] b);
+    logic [14:0] magnitude_a;
+    logic [14:0] magnitude_b;
+    logic        negative_a;
+    logic        negative_b;
+    magnitude_a = (a[14:10] == 5'd0) ? 15'd0 : (a[14:10] == 5'd31) ? 15'h7BFF : a[14:0];
+    magnitude_b = (b[14:10] == 5'd0) ? 15'd0 : (b[14:10] == 5'd31) ? 15'h7BFF : b[14:0];
+    negative_a = a[15] && (magnitude_a != 15'd0);
+    negative_b = b[15] && (magnitude_b != 15'd0);
+    if (negative_a != negative_b) begin
+      return negative_a;
     end
-    return x[15] ? -$signed({2'b0, magnitude}) : $signed({2'b0, magnitude});
+    return negative_a ? (magnitude_b < magnitude_a) : (magnitude_a < magnitude_b);
   endfunction
 
   // ---------------------------------------------------------------------------
   // Record intake and opacity cull
   // ---------------------------------------------------------------------------
+  // The opacity verdict of the record at the lane_rx head is registered, so
+  // a record is judged one cycle after it arrives there. A culled record is
+  // then dropped; a passing one waits for a start.
   logic opacity_pass;
+  logic pass_q;
+  logic judged_q;
 
-  // A culled record is dropped in any cycle; a passing one waits for a start.
-  assign opacity_pass = !(order_key(rec_data[63:48]) < order_key(opacity_min));
-  assign rec_go = rec_valid && opacity_pass;
-  assign rec_ready = (rec_valid && !opacity_pass) || start;
+  assign opacity_pass = !less(rec_data[63:48], opacity_min);
+  assign rec_go = rec_valid && judged_q && pass_q;
+  assign rec_ready = (rec_valid && judged_q && !pass_q) || start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      judged_q <= 1'b0;
+      pass_q <= 1'b0;
+    end else begin
+      judged_q <= rec_valid && !rec_ready;
+      pass_q <= opacity_pass;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Frustum cull
@@ -85,9 +101,8 @@ module lane_precull (
     view_z = decide_taps[47:32];
     limit_x = decide_taps[63:48];
     limit_y = decide_taps[79:64];
-    cull = !(order_key(near) < order_key(view_z))
-        || (order_key(limit_x) < order_key({1'b0, view_x[14:0]}))
-        || (order_key(limit_y) < order_key({1'b0, view_y[14:0]}));
+    cull = !less(near, view_z) || less(limit_x, {1'b0, view_x[14:0]})
+        || less(limit_y, {1'b0, view_y[14:0]});
   end
 
   // ---------------------------------------------------------------------------

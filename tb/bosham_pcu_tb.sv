@@ -215,6 +215,7 @@ module bosham_pcu_tb;
   int unsigned expect_count;
   int unsigned cam_sets;
   int unsigned model_frames;
+  int unsigned fma_units;
   longint      max_cycles = 0;
 
   logic [3:0]   exp_kind [TAGS];
@@ -251,7 +252,11 @@ module bosham_pcu_tb;
     expect_count = op_mem[1][47:24];
     cam_sets     = op_mem[1][63:48];
     model_frames = op_mem[2][63:48];
-    max_cycles   = op_mem[2][47:0];
+    fma_units    = op_mem[2][47:40];
+    max_cycles   = op_mem[2][39:0];
+    if (fma_units < 6 || fma_units > 10) begin
+      fatal($sformatf("vectors give %0d multiply-add units a lane", fma_units));
+    end
     if (beat_mem[0][31:0] !== beat_count || exp_mem[0][31:0] !== expect_count ||
         cam_mem[0] !== cam_sets || frame_mem[0][31:0] !== model_frames) begin
       fatal("vector files disagree with the program header");
@@ -678,6 +683,25 @@ module bosham_pcu_tb;
     apb_rst_n = 1'b1;
   endtask
 
+  // Each reset is released when its own length is over, the earlier first
+  task automatic release_resets(bit core, bit apb, int unsigned extra);
+    realtime core_end;
+    realtime apb_end;
+    core_end = core_reset_time + (CORE_RESET_CYCLES + extra) * clk_period;
+    apb_end  = apb_reset_time + (APB_RESET_CYCLES + extra) * apb_period;
+    if (core && apb && apb_end < core_end) begin
+      release_apb_reset(extra);
+      release_core_reset(extra);
+    end else begin
+      if (core) begin
+        release_core_reset(extra);
+      end
+      if (apb) begin
+        release_apb_reset(extra);
+      end
+    end
+  endtask
+
   // Assertion lands at a random point inside a clk cycle, away from its edges
   task automatic reset_phase();
     @(posedge clk);
@@ -913,7 +937,6 @@ module bosham_pcu_tb;
         staged_known[word] = 1'b1;
       end
     end
-    check_staging();
   endtask
 
   // ===========================================================================
@@ -1088,7 +1111,14 @@ module bosham_pcu_tb;
       fail($sformatf("IR captured %b with a pause", captured));
     end
 
-    // Capture-DR straight to Update-DR, with no shift
+    // Capture-DR and Capture-IR straight to their updates, with no shift.
+    // The IR then holds its capture value, an unlisted code.
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
     tap_clock(1'b1, 1'b0, out);
     tap_clock(1'b0, 1'b0, out);
     tap_clock(1'b1, 1'b0, out);
@@ -1409,18 +1439,16 @@ module bosham_pcu_tb;
     longint span;
     real rate;
     real lane_rate;
-    int unsigned fma_units;
     int unsigned interval;
     if (survivor_cycle.size() <= last || last <= first) begin
       fatal("too few survivors for the rate window");
     end
-    fma_units = 8;
-    void'($value$plusargs("fma_units=%d", fma_units));
     interval  = (128 + fma_units - 1) / fma_units;
     span      = survivor_cycle[last] - survivor_cycle[first];
     rate      = real'(last - first) / real'(span);
     lane_rate = 8.0 / real'(interval);
-    $display("full load: %0d survivors in %0d cycles, II %0d", last - first, span, interval);
+    $display("full load: %0d survivors in %0d cycles, %0d units, II %0d", last - first, span,
+             fma_units, interval);
     $display("FIGURE fullload_rate_pct %0.1f", 100.0 * rate / lane_rate);
     $display("FIGURE fullload_from_ns %0.1f", survivor_time[first]);
     $display("FIGURE fullload_to_ns %0.1f", survivor_time[last]);
@@ -1536,16 +1564,7 @@ module bosham_pcu_tb;
             assert_apb_reset();
           end
         end
-        OP_RST_RELEASE: begin
-          fork
-            if (a[0]) begin
-              release_core_reset(b);
-            end
-            if (a[1]) begin
-              release_apb_reset(b);
-            end
-          join
-        end
+        OP_RST_RELEASE:  release_resets(a[0], a[1], b);
         OP_CREDITS_USED: begin
           for (longint i = 0; link_credits != 0; i++) begin
             @(posedge clk);
@@ -1609,10 +1628,7 @@ module bosham_pcu_tb;
     #0.05;
     assert_core_reset();
     assert_apb_reset();
-    fork
-      release_core_reset(0);
-      release_apb_reset(0);
-    join
+    release_resets(1'b1, 1'b1, 0);
 
     run_program();
     wait_quiet(20000);

@@ -14,7 +14,7 @@ package pcu_tb_pkg;
   localparam int TAGS          = 65536;
 
   localparam logic [7:0]  VECTOR_MAGIC   = 8'hA5;
-  localparam logic [15:0] VECTOR_VERSION = 16'd3;
+  localparam logic [15:0] VECTOR_VERSION = 16'd4;
 
   // ---------------------------------------------------------------------------
   // Program codes, one 64-bit word each: {code[7:0], a[15:0], b[39:0]}

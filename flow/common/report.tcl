@@ -2,7 +2,8 @@
 # report.tcl : placed timing and area in one mode
 # =============================================================================
 source [file join [file dirname [info script]] open.tcl]
-read_constraints $::env(SDC_FILE) [expr {$::env(MODE) ne "func"}]
+set untimed_allowed [expr {[info exists ::env(MODE)] && $::env(MODE) ne "func"}]
+read_constraints $::env(SDC_FILE) $untimed_allowed
 estimate_parasitics -placement
 
 set report $::env(REPORT)

@@ -153,7 +153,7 @@ for chain in chains:
 # -----------------------------------------------------------------------------
 # Connect
 # -----------------------------------------------------------------------------
-buffer_master = block.getDb().findMaster(os.environ["SCAN_OUT_BUFFER"])
+buffer_master = block.getDb().findMaster(os.environ.get("SCAN_OUT_BUFFER", "BUFx2_ASAP7_75t_R"))
 
 
 def output_net(flop):

@@ -7,10 +7,6 @@ set level      $::env(LEVEL)
 set out_dir    $::env(OUT_DIR)
 set lib_dir    $::env(PLATFORM_DIR)/lib/NLDM
 set vt_list    $::env(VT_LIST)
-set period_ps  $::env(CLOCK_PERIOD_PS)
-if {[info exists ::env(ABC_DELAY_PS)]} {
-  set period_ps $::env(ABC_DELAY_PS)
-}
 file mkdir $out_dir
 
 # -----------------------------------------------------------------------------
@@ -51,8 +47,8 @@ foreach pattern $dont_use {
 # Read and elaborate
 # -----------------------------------------------------------------------------
 set slang_args [list --top $level --ignore-assertions --threads $::env(THREADS)]
-foreach parameter [split [string trim [expr {[info exists ::env(LEVEL_PARAMS)] ? $::env(LEVEL_PARAMS) : ""}]]] {
-  if {$parameter ne ""} {
+if {[info exists ::env(LEVEL_PARAMS)]} {
+  foreach parameter $::env(LEVEL_PARAMS) {
     lappend slang_args -G $parameter
   }
 }
@@ -82,6 +78,8 @@ opt_clean -purge
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 opt
 
+# ABC drives its inputs from a small buffer and loads each output with four
+# buffer inputs (3.898 fF).
 set constraints $out_dir/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_$primary_tag"
@@ -96,7 +94,11 @@ foreach lib $cell_libs {
 # the target and then sizes and buffers the result. ABC sees no wires, clock
 # to output, setup or uncertainty, so a level may give it a target below the
 # period in ABC_DELAY_PS.
-abc -D $period_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
+set delay_target_ps $::env(CLOCK_PERIOD_PS)
+if {[info exists ::env(ABC_DELAY_PS)]} {
+  set delay_target_ps $::env(ABC_DELAY_PS)
+}
+abc -D $delay_target_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
 
 setundef -zero
 splitnets

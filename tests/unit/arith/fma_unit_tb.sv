@@ -4,7 +4,7 @@
 module fma_unit_tb;
 
   localparam int COUNT   = 100000;
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 5;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -38,7 +38,7 @@ module fma_unit_tb;
     .result         (result)
   );
 
-  // Expected results, delayed by the pipeline (result four cycles after issue)
+  // Expected results, delayed by the pipeline (result five cycles after issue)
   logic [15:0] expected [LATENCY];
   logic        pending [LATENCY];
 

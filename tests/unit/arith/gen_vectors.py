@@ -2,11 +2,8 @@
 # =============================================================================
 # gen_vectors.py : vectors for the arithmetic unit benches
 # =============================================================================
-"""Writes tests/cases/arith/*.hex from model/fp16.py and model/lane_math.py.
-
-    python3 tests/unit/arith/gen_vectors.py fma 120000
-    python3 tests/unit/arith/gen_vectors.py lane 400
-"""
+"""Expected values come from model/fp16.py and model/lane_math.py (make
+arith-vectors)."""
 
 import math
 import random
@@ -126,14 +123,21 @@ def lane_vectors(count, seed=21):
     return lines
 
 
+def banner(name, what):
+    return [f"// {name} : {what}, generated",
+            "// Written by tests/unit/arith/gen_vectors.py (make arith-vectors)."]
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     what = sys.argv[1]
     count = int(sys.argv[2])
     if what == "fma":
-        (CASES / "fma_vectors.hex").write_text("\n".join(fma_vectors(count)) + "\n")
+        lines = banner("fma_vectors.hex", "FMA operand sets and results") + fma_vectors(count)
+        (CASES / "fma_vectors.hex").write_text("\n".join(lines) + "\n")
     else:
-        (CASES / "lane_vectors.hex").write_text("\n".join(lane_vectors(count)) + "\n")
+        lines = banner("lane_vectors.hex", "Gaussians and survivor beats") + lane_vectors(count)
+        (CASES / "lane_vectors.hex").write_text("\n".join(lines) + "\n")
 
 
 if __name__ == "__main__":

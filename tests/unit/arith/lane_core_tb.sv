@@ -75,8 +75,10 @@ module lane_core_tb;
   int           gap_percent = 0;
 
   initial begin
-    int file;
+    int           file;
+    string        line;
     logic [127:0] fields [8];
+    bit           have_camera;
     void'($value$plusargs("vectors=%s", path));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("extra=%d", extra_max));
@@ -87,11 +89,20 @@ module lane_core_tb;
     if (file == 0) begin
       $fatal(1, "cannot open %s", path);
     end
-    if ($fscanf(file, "%h\n", camera) != 1) begin
-      $fatal(1, "no camera line");
-    end
-    while ($fscanf(file, "%h %h %h %h %h %h %h %h\n", fields[0], fields[1], fields[2],
-                   fields[3], fields[4], fields[5], fields[6], fields[7]) == 8) begin
+    have_camera = 1'b0;
+    while ($fgets(line, file) != 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if (!have_camera) begin
+        void'($sscanf(line, "%h", camera));
+        have_camera = 1'b1;
+        continue;
+      end
+      if ($sscanf(line, "%h %h %h %h %h %h %h %h", fields[0], fields[1], fields[2],
+                  fields[3], fields[4], fields[5], fields[6], fields[7]) != 8) begin
+        $fatal(1, "bad line in %s", path);
+      end
       records[count] = fields[0];
       cov_words[count] = fields[1];
       sh_words[count][2] = fields[2];
