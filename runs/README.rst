@@ -1,0 +1,17 @@
+.. =============================================================================
+.. README.rst : table of flow runs
+.. =============================================================================
+
+=========
+Flow Runs
+=========
+
+Each run that decided something has a record beside this table. Timing is at
+SS in ``func`` unless a record says otherwise.
+
+====  =======  ===============  ==========  ========  ========  ==========  =========  ==========  ====================
+Run   Level    Stage reached    Commit      WNS (ps)  TNS (ps)  Hold (ps)   Overflow   DRC count   Area (um2)
+====  =======  ===============  ==========  ========  ========  ==========  =========  ==========  ====================
+R01   lane     synthesis        d2642d0     n/a       n/a       n/a         n/a        n/a         15,588 (with macros)
+R02   lane     placement        1edf223     +0.5      0         -10.9       n/a        n/a         16,901 (53.2%)
+====  =======  ===============  ==========  ========  ========  ==========  =========  ==========  ====================
