@@ -15,6 +15,8 @@ began. The review worked concrete cases through the architecture and reported
 only faults that it could show with a failing case. Findings DR-01 to DR-12
 come from that review. Findings DR-13 to DR-17 come from a second review of
 the architecture, and each states the rule that the design now follows.
+Findings DR-18 to DR-20 come from the design work itself: two changes to the
+architecture and one fault seen in gate-level simulation.
 Every fix is part of the Bosham-PCU Specification and the Bosham-PCU
 Interface.
 
@@ -45,9 +47,9 @@ DR-02   Owner 5 takes an SH lookup and a covariance     high      A 16-entry que
 DR-03   Clock-gate enables come from state that is      high      Every gate enable is forced on by the           test=resets,seed=1,
         itself in reset, so gated registers see no                registered local reset, and the minimum rst_n   test=resets,seed=2,
         edge during reset. A stray valid bit survives             length counts that stage and the lane reset     four-state reset
-        and sends a ghost lookup or survivor.                     pipeline.                                       simulation (make xcheck)
+        and sends a ghost lookup or survivor.                     pipeline.                                       simulation (make check-reset4)
 
-DR-04   The TAP has no reset pin and powers up holding  high      BIST state lives in mbist_ctl on clk and is     test=tap, test=mbist
+DR-04   The TAP has no reset pin and powers up holding  high      BIST state lives in mbist_ctl on clk and is     test=mbist
         MBIST, so rs_ready stays low or a march starts            cleared by rst_n. Only a synchronized start
         after rst_n. A TAP reset mid-march hands the              sets it, after a drain. The march then owns
         SRAMs back to a running engine. A march                   the SRAM selects and holds rs_ready low until
@@ -76,7 +78,7 @@ DR-07   rst_n falls mid-cycle with rs_valid and         medium    rs_ready and a
         binning unit.
 
 DR-08   With every enable registered a cycle early,     high      A wide capture bank at a port is gated by its   clock-gating share
-        the top's capture banks (about 2,200 flops)               own incoming valid, which comes from a          script (make gating)
+        the top's capture banks (about 2,200 flops)               own incoming valid, which comes from a          script (make check-gating)
         run free, and the top is only 50 to 70% gated             register on the other side and is timed as a
         against 92%.                                              port path into the gate.
 
@@ -86,10 +88,10 @@ DR-09   A lookup issued about ten cycles before its     medium    The scheduler 
         lane to about 91% of its rate.                            reports the rate, whose shortfall from 8 / II
                                                                   bounds the time the array waits for beats.
 
-DR-10   At the busiest cut the spine carries about      medium    Spine 74 um, partition 186.4 x 156.9 um at      top global route (make
-        1,780 wires once BIST, status, scan and the M6            53%, die about 776 x 388 um, derived again      top_groute), floorplan
-        straps are counted, so a 69 um spine overflows            from a wire list counted from the RTL.          check (make
-        and a taller one breaks the 2:1 outline.                                                                  floorplan_check)
+DR-10   At the busiest cut the spine carries about      medium    Spine 74 um, partition 186.4 x 156.9 um at      top global route (not yet
+        1,780 wires once BIST, status, scan and the M6            53%, die about 776 x 388 um, derived again      run), floorplan check
+        straps are counted, so a 69 um spine overflows            from a wire list counted from the RTL.          (make lane-check)
+        and a taller one breaks the 2:1 outline.                                                                  
 
 DR-11   The east outputs have 299.5 ps inside the       medium    The figure is corrected. Insertion delay is     top timing in func and
         block, not 327 ps. The clock tree's insertion             not a fault, because port budgets count from    bist at SS and FF (make
@@ -108,9 +110,9 @@ DR-13   At quarter load the dealer sends a frame's      high      A drain ends o
         follows the frame end and may use the wrong
         camera.
 
-DR-14   TCK never runs and the TAP start bit powers up  high      The start synchronizer's previous-value         test=tap, gate-level
-        at 1, or is left at 1 after a march. After                register follows the start bit while the core   runs from an all-ones
-        rst_n the synchronized start looks like a new             is in reset, so only a rise after reset starts  start (make signoff)
+DR-14   TCK never runs and the TAP start bit powers up  high      The start synchronizer's previous-value         test=mbist, gate-  
+        at 1, or is left at 1 after a march. After                register follows the start bit while the core   level runs from an  
+        rst_n the synchronized start looks like a new             is in reset, so only a rise after reset starts  all-ones start      
         request, a march starts and the codebooks are             a march.
         overwritten.
 
@@ -119,8 +121,8 @@ DR-15   A codebook word arrives inside frame N after a  medium    A committed ca
         drain applies the new camera, and the rest of             codebook drain sends no frame-end beat and
         frame N is projected with it.                             applies no camera.
 
-DR-16   The at-speed march touches all 96 macros every  high      Each lane marches one macro at a time. March    march IR run (make
-        cycle, 32 times the codebook access rate of               power is bounded from energy per access (160    ir_march), not yet run
+DR-16   The at-speed march touches all 96 macros every  high      Each lane marches one macro at a time. March    march IR run, not
+        cycle, 32 times the codebook access rate of               power is bounded from energy per access (160    yet run
         full load, so the drop could reach several                mW of SRAM a lane, 1.28 W in all), and a
         times the budget while the IR runs see full               static IR run with that power map is needed at
         load only.                                                both levels.
@@ -131,6 +133,23 @@ DR-17   The core copies a commit and apb_rst_n is       medium    The core's cop
         the core applies it. A core copy that overlaps            request fall before a write can reach them.
         the reset could take cleared or mixed staging
         values.
+
+DR-18   A covariance beat and the first SH beat for     medium    xbar_rsp holds one covariance beat for each     test=link, test=workload
+        one requester arrive from two owners in one               requester and passes SH beats first. A lane
+        cycle. The plan's four-beat buffer for each               has one covariance and one SH lookup
+        requester would take about 9,000 cells at the             outstanding at most, so one held beat is
+        top.                                                      enough, and an assertion fires on a second.
+
+DR-19   The 45 SH coefficient products on the array     medium    The SH dot products run as an integer           test=workload,
+        raise the program to 158 multiply-adds, so II             multiply-accumulate in lane_post, and the       test=frames
+        would be 20 at eight units, not 16.                       array runs 113 operations.
+
+DR-20   In four-state gate simulation the TAP state     low       Four TMS values are kept and the fifth high     make check-reset4
+        stays unknown after five TMS-high edges,                  edge loads Test-Logic-Reset. The state
+        because the gate-level next-state logic of an             machine reaches that state anyway, so nothing
+        unknown state is unknown. The unknown start               changes from a known state.
+        bit reaches the dealer's stop request and
+        rs_ready is unknown after reset.
 ======  ==============================================  ========  ==============================================  ========================
 
 -----------------------------------------------------------------------------
