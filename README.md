@@ -11,7 +11,7 @@ each) and a top level (`bosham_pcu`) that holds the spine.
 
 ![pcu_lane after placement](runs/img/pcu_lane_3_place.png)
 
-The lane after placement (run R02): the SRAM wall along the far edge in facing
+The lane after placement (run R02, commit 08fb75b): the SRAM wall along the far edge in facing
 pairs, the record FIFO pair by the spine edge, and the ports along the spine
 edge at the top of the picture.
 
@@ -23,31 +23,38 @@ power rest on the kit's typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Full-load throughput | at least 90% of the lanes' rate | 100.1% (FMA_UNITS 8, RTL bench) | bench `test=workload`, 1edf223 working tree; not yet a signoff run |
-| First beat of an uncontended lookup | at most 9 cycles | 7 cycles (RTL bench) | bench `test=latency`, as above |
-| Lane cells | about 26,000 | 35,057 at FMA_UNITS 6 | R01, d2642d0 |
-| Top cells | about 16,000 | 38,965 | top synthesis, 1edf223 |
-| Placed lane setup slack, SS, func | no worse than -47 ps | +0.5 ps (ideal clocks) | R02, 1edf223 working tree |
-| Partition utilization | 53% | 53.2% | R02 |
+| Full-load throughput | at least 90% of the lanes' rate | 100.4% at FMA_UNITS 6 (II 22) | `signoff run --only bench`, `test=workload`, in `make ci` at 08fb75b |
+| First beat of an uncontended lookup | at most 9 cycles | 7 cycles | the same run, `test=latency` |
+| Lane cells | about 26,000 | 35,057 at FMA_UNITS 6 (39,880 at 8) | R01, d2642d0 |
+| Top cells | about 16,000 | 39,084 | R03, f3ec084 |
+| Placed lane setup slack, SS, func | no worse than -47 ps | +3.3 ps (ideal clocks, estimate) | R02, 08fb75b |
+| Placed top setup slack, SS, func | no worse than -47 ps | -568.0 ps (missed) | R03, f3ec084 |
+| Partition utilization | 53% | 52% after placement | R02, 08fb75b |
+| Plain channel width | at most 12 um | 10.2 um | R03, f3ec084 |
 | SLVT share of cells | at most 32% | lane 13.9%, top 6.9%, whole 13.0% (synthesis) | `make check-vt`, 1edf223 |
 | Flops behind clock gates | at least 92% | lane 99.3%, top 95.4% (synthesis) | `make check-gating`, 1edf223 |
+| No control output unknown after reset | none unknown | none, RTL and synthesized netlists | `make check-reset4`, `make check-reset4-netlist`, 96d382b |
 | Idle standard-cell power | at most 15% of full load | not measured | open |
 | Quarter-load standard-cell power | at most 40% of full load | not measured | open |
-| SRAM enables without an access | none | wrapper assertions pass in every bench run | bench, RTL only |
+| SRAM enables without an access | none | wrapper assertions hold in every bench run | bench, RTL only |
 | Static IR drop at 1.25 x full load | at most 3% per rail | not measured | open |
-| Sign-off of both levels | SIGNOFF PASS | not run past `lock,design` | open |
+| Sign-off of both levels | SIGNOFF PASS | only `lock`, `design`, `bench` and the early checks run | open |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and integration documents with the review
 table; the reference model and the schedule generator; the RTL of every unit;
-the self-checking bench with eleven runs; constraints for `func`, `shift` and
-`bist` at both levels; the lane flow through placement with its floorplan
-check.
+the self-checking bench, whose ten runs pass in `signoff` at both levels;
+constraints for `func`, `shift` and `bist` at both levels; the lane flow
+through placement with its floorplan check; placement of the top with the
+eight lanes beside a spine sized from the counted wire list.
 
-Open: the sign-off bench runs (see `signoff/pending`), mutants and coverage,
-clock trees, routing and GDS, power, IR drop, and sign-off at both levels.
-Every open item stands in `signoff/pending` with its figure.
+Open: the top's placed timing (R03 gives the cause, an arbitration in the same
+cycle as the lane's request, and the fix), mutants (with no mutant on, the
+lane's RTL as Yosys reads it fails eight of ten runs, so the synthesized lane
+must be checked against the RTL before anything else), coverage, clock trees,
+routing and GDS, power, IR drop, and sign-off at both levels. Every open item
+stands in `signoff/pending` with its figure.
 
 ## Tools
 
@@ -70,6 +77,7 @@ gives the counts of passed and failed steps.
 | `make top-place`, `make top-report` | the same for the top in `build/bosham_pcu/` |
 | `make check-gating`, `make check-vt`, `make check-reset4` | the project's own netlist checks |
 | `make bench-run` | every bench run in Verilator, outside signoff |
+| `make check-bad-inputs` | each own check on a deliberately bad input, which must fail |
 | `make schedule` | regenerates `rtl/lane_sched_pkg.sv` from `model/scheduler.py` |
 
 `build/` is created by the flow. Results of long runs can be kept by making it a
