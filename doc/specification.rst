@@ -25,10 +25,13 @@ are served by another lane's memories through a crossbar in the spine.
 
 The unit is built in ASAP7 at 1066.7 MHz (937.5 ps). One lane partition,
 ``pcu_lane``, is hardened once and placed eight times, as ``u_lane0`` to
-``u_lane7``, inside the top level ``bosham_pcu``. With the default eight
-FP16 multiply-add units a lane accepts a Gaussian every 16 cycles, so the
-unit takes 0.5 Gaussian a cycle, or 533 million a second. Sustained
-throughput at full load must be at least 90% of that rate.
+``u_lane7``, inside the top level ``bosham_pcu``. Each lane has
+``FMA_UNITS`` FP16 multiply-add units, from 6 to 10. The design is built with
+6, the width whose lane comes nearest the planned 26,000 cells, so a lane
+accepts a Gaussian every 22 cycles and the unit takes 0.364 Gaussian a cycle,
+or 388 million a second. With eight units the figures are 16 cycles and 533
+million. Sustained throughput at full load must be at least 90% of the lanes'
+combined rate.
 
 Ports, formats, registers and ordering rules are given in the Bosham-PCU
 Interface document. Notes for the SoC are in the Bosham-PCU Integration
@@ -88,9 +91,10 @@ Wrappers           1,500      SRAM wrappers and clock gates
 Total              26,000
 =================  =========  ===================================================
 
-The first synthesis gives the cell counts of both levels and the setting of
-``FMA_UNITS`` that comes nearest 26,000 cells a lane. Both are recorded in
-the runs table.
+The first synthesis gave 35,057 cells a lane at six units, 39,880 at eight
+and 47,672 at ten, so ``FMA_UNITS`` is 6 and the lane is 35% above the
+estimate. The top's own logic came to 39,084 cells. Both are recorded in the
+runs table.
 
 -----------------------------------------------------------------------------
 3 Lane pipeline and schedule
