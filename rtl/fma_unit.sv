@@ -354,6 +354,7 @@ module fma_unit (
   logic        found [7][64];
   logic [5:0]  zeros [7][64];
   logic [36:0] normalized;
+  logic [36:0] below_round;
   logic signed [8:0] exponent;
 
   always_comb begin
@@ -377,6 +378,9 @@ module fma_unit (
       end
     end
     normalized = magnitude_q << zeros[6][0];
+    // Bits that land below the round bit, found from the count so that the
+    // sticky bit does not wait for the shift
+    below_round = (zeros[6][0] < 6'd25) ? (37'd1 << (6'd25 - zeros[6][0])) - 37'd1 : 37'd0;
     exponent = unit_exp3_q - $signed({3'b0, zeros[6][0]});
   end
 
@@ -402,7 +406,7 @@ module fma_unit (
   always_ff @(posedge gclk4) begin
     significand_q <= normalized[36:26];
     round_q <= normalized[25];
-    sticky_q <= |normalized[24:0];
+    sticky_q <= |(magnitude_q & below_round);
     zero_q <= !found[6][0];
     sign3_q <= sign_q;
     field_q <= exponent[4:0];
