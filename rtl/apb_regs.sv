@@ -407,13 +407,18 @@ module apb_regs
     lat_q <= st_lat_max;
   end
 
+  // Largest by a tree of pairwise comparisons, three deep
+  logic [3:0][3:0] lat_pair;
+  logic [1:0][3:0] lat_quad;
+
   always_comb begin
-    lat_largest = 4'd0;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (lat_q[lane] > lat_largest) begin
-        lat_largest = lat_q[lane];
-      end
+    for (int pair = 0; pair < 4; pair++) begin
+      lat_pair[pair] = (lat_q[2*pair+1] > lat_q[2*pair]) ? lat_q[2*pair+1] : lat_q[2*pair];
     end
+    for (int quad = 0; quad < 2; quad++) begin
+      lat_quad[quad] = (lat_pair[2*quad+1] > lat_pair[2*quad]) ? lat_pair[2*quad+1] : lat_pair[2*quad];
+    end
+    lat_largest = (lat_quad[1] > lat_quad[0]) ? lat_quad[1] : lat_quad[0];
   end
 
   pcu_icg u_snap_icg (

@@ -324,12 +324,21 @@ module cb_server (
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // Checks begin at the first reset, since the flops may start in any state.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   no_queue_overflow : assert property (
-    @(posedge clk) !rst_n || !(push && !pop && (queue_count == 5'(QUEUE_DEPTH)))
+    @(posedge clk) !checks_on || !rst_n || !(push && !pop && (queue_count == 5'(QUEUE_DEPTH)))
   );
 
   no_read_beside_write : assert property (
-    @(posedge clk) !rst_n || ((mem_read_en & mem_write_en) == 10'd0)
+    @(posedge clk) !checks_on || !rst_n || ((mem_read_en & mem_write_en) == 10'd0)
   );
 
 endmodule

@@ -216,13 +216,13 @@ module lane_post
   // ---------------------------------------------------------------------------
   // SH accumulator: multiply, accumulate
   // ---------------------------------------------------------------------------
-  logic        step_b_q;
-  logic        first_b_q;
-  logic        last_b_q;
-  logic [26:0] rows_b_q [3][2];
-  logic [26:0] lane_rows [3][4];
-  logic [26:0] channel_rows [3][2];
-  logic        product_clk;
+  logic                  step_b_q;
+  logic                  first_b_q;
+  logic                  last_b_q;
+  logic [2:0][1:0][26:0] rows_b_q;
+  logic [26:0]           lane_rows [3][4];
+  logic [26:0]           channel_rows [3][2];
+  logic                  product_clk;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
@@ -270,11 +270,11 @@ module lane_post
 
   // The sums stay in carry-save form inside the loop; the carry-propagate
   // add follows the last step.
-  logic [26:0] sums_q [3][2];
-  logic        last_c_q;
-  logic        sum_clk;
-  logic [26:0] carry_rows [3][2];
-  logic [26:0] folded [3][2];
+  logic [2:0][1:0][26:0] sums_q;
+  logic                  last_c_q;
+  logic                  sum_clk;
+  logic [26:0]           carry_rows [3][2];
+  logic [26:0]           folded [3][2];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
@@ -307,11 +307,11 @@ module lane_post
   // ---------------------------------------------------------------------------
   // SH accumulator: sums to FP16, S * 2^-14 rounded to nearest even
   // ---------------------------------------------------------------------------
-  logic        step_c_q;
-  logic        step_d_q;
-  logic        step_e_q;
-  logic [26:0] total_d_q [3];
-  logic        total_clk;
+  logic             step_c_q;
+  logic             step_d_q;
+  logic             step_e_q;
+  logic [2:0][26:0] total_d_q;
+  logic             total_clk;
 
   pcu_icg u_total_icg (
     .clk     (clk),
@@ -326,9 +326,9 @@ module lane_post
     end
   end
 
-  logic [25:0] magnitude_d_q [3];
-  logic        negative_d_q [3];
-  logic        convert_clk;
+  logic [2:0][25:0] magnitude_d_q;
+  logic [2:0]       negative_d_q;
+  logic             convert_clk;
 
   pcu_icg u_convert_icg (
     .clk     (clk),
@@ -375,13 +375,13 @@ module lane_post
     end
   end
 
-  logic [10:0] significand_e_q [3];
-  logic        round_e_q [3];
-  logic        sticky_e_q [3];
-  logic [4:0]  field_e_q [3];
-  logic        zero_e_q [3];
-  logic        negative_e_q [3];
-  logic        normalize_clk;
+  logic [2:0][10:0] significand_e_q;
+  logic [2:0]       round_e_q;
+  logic [2:0]       sticky_e_q;
+  logic [2:0][4:0]  field_e_q;
+  logic [2:0]       zero_e_q;
+  logic [2:0]       negative_e_q;
+  logic             normalize_clk;
 
   pcu_icg u_normalize_icg (
     .clk     (clk),

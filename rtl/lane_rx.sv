@@ -182,16 +182,25 @@ module lane_rx (
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // Checks begin at the first reset, since the flops may start in any state.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   no_fifo_overflow : assert property (
-    @(posedge clk) !rst_n || !(fifo_we && (fill == 7'(FIFO_DEPTH)))
+    @(posedge clk) !checks_on || !rst_n || !(fifo_we && (fill == 7'(FIFO_DEPTH)))
   );
 
   no_unused_kind : assert property (
-    @(posedge clk) !rst_n || !(capture_valid && capture_kind[0])
+    @(posedge clk) !checks_on || !rst_n || !(capture_valid && capture_kind[0])
   );
 
   no_record_before_credits : assert property (
-    @(posedge clk) !rst_n || !(fifo_we && init_active)
+    @(posedge clk) !checks_on || !rst_n || !(fifo_we && init_active)
   );
 
 endmodule

@@ -43,6 +43,15 @@ module rs_dealer
   output logic [31:0]  records_total
 );
 
+  // Checks begin at the first reset, since the flops may start in any state.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   typedef enum logic [2:0] {
     DEAL,
     DRAIN_FRAME,
@@ -177,7 +186,7 @@ module rs_dealer
     assign lane_eligible[lane] = lane_ready[lane] & (credit[lane] != 7'd0);
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(credit_q[lane] && credit[lane] == CREDITS_FULL)) else $error("lane %0d returned more than %0d credits", lane, FIFO_DEPTH);
       end
     end
@@ -488,16 +497,26 @@ module rs_dealer
     .gclk    (count_gclk)
   );
 
+  // The deal only selects the incremented count, so that its fanout stays
+  // off the carry chains.
+  logic [31:0] records_total_next;
+  logic [31:0] frame_records_next;
+
+  assign records_total_next = records_total + 32'd1;
+  assign frame_records_next = frame_records + 32'd1;
+
   always_ff @(posedge count_gclk) begin
     if (!rst_n) begin
       frame_records <= 32'd0;
       records_total <= 32'd0;
     end else begin
-      records_total <= records_total + 32'(dealt_q);
+      if (dealt_q) begin
+        records_total <= records_total_next;
+      end
       if (frame_clear) begin
         frame_records <= 32'd0;
-      end else begin
-        frame_records <= frame_records + 32'(dealt_q);
+      end else if (dealt_q) begin
+        frame_records <= frame_records_next;
       end
     end
   end

@@ -27,6 +27,15 @@ module sv_merge
   output logic [31:0]       frames_total
 );
 
+  // Checks begin at the first reset, since the flops may start in any state.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam logic [4:0] LINK_START = 5'(LINK_CREDITS);
 
   // A survivor is held as beat 0 and the 64 used bits of beat 1.
@@ -132,7 +141,7 @@ module sv_merge
     assign lane_quiet[lane]     = (fill == 2'd0) & ~partial & (returns == 3'd0) & ~sv_valid[lane];
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(sv_valid[lane] && fill == 2'd2 && !lane_pick[lane])) else $error("survivor buffer overflow, lane %0d", lane);
       end
     end
@@ -268,7 +277,7 @@ module sv_merge
   end
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(credit_in_q && link_credits == LINK_START)) else $error("link returned more than %0d credits", LINK_CREDITS);
     end
   end

@@ -16,6 +16,15 @@ module xbar_req (
   output logic [7:0][8:0]  ls_index
 );
 
+  // Checks begin at the first reset, since the flops may start in any state.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Station input register
   // ---------------------------------------------------------------------------
@@ -131,7 +140,7 @@ module xbar_req (
       end
 
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_on) begin
           assert (!(arrive[source] && fill == 2'd2 && !grant[source])) else $error("request queue overflow, owner %0d requester %0d", owner, source);
         end
       end

@@ -18,6 +18,15 @@ module xbar_rsp
   output logic [7:0][127:0] rr_data
 );
 
+  // Checks begin at the first reset, since the flops may start in any state.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Station input register
   // ---------------------------------------------------------------------------
@@ -129,7 +138,7 @@ module xbar_rsp
     end
 
     always @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert ((sh_hit & (sh_hit - 8'd1)) == 8'd0) else $error("two SH beats for requester %0d in one cycle", requester);
         assert ((cov_hit & (cov_hit - 8'd1)) == 8'd0) else $error("two covariance beats for requester %0d in one cycle", requester);
         assert (!(hold_valid && sh_any && cov_any)) else $error("response hold overflow, requester %0d", requester);
