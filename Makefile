@@ -47,7 +47,7 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-lane-build: lane-final lane-views
+signoff-lane-build: lane-final lane-eco lane-views
 
 signoff-lane:
 	signoff run signoff/pcu_lane.toml -j $(THREADS)
@@ -100,10 +100,10 @@ ci-group-lane:
 	$(call ci_step,ci-lane-function,THREADS=$(CI_LANE_THREADS))
 
 ci-group-flow:
-	$(call ci_step,ci-lane-flow,THREADS=$(CI_LANE_THREADS))
-	$(call ci_step,ci-lane-early,THREADS=$(CI_LANE_THREADS))
-	$(call ci_step,ci-floorplan-negative,THREADS=$(CI_LANE_THREADS))
-	$(call ci_step,ci-top-early,THREADS=$(CI_LANE_THREADS))
+	$(call ci_step,ci-lane-flow,THREADS=$(CI_LANE_THREADS) LANE_THREADS=$(CI_LANE_THREADS))
+	$(call ci_step,ci-lane-early,THREADS=$(CI_LANE_THREADS) LANE_THREADS=$(CI_LANE_THREADS))
+	$(call ci_step,ci-floorplan-negative,THREADS=$(CI_LANE_THREADS) LANE_THREADS=$(CI_LANE_THREADS))
+	$(call ci_step,ci-top-early,THREADS=$(CI_LANE_THREADS) LANE_THREADS=$(CI_LANE_THREADS))
 
 ci-lane-function:
 	signoff run signoff/pcu_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-lane-function

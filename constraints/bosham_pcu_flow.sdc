@@ -21,17 +21,3 @@ source [file join $top_constraints bosham_pcu_ports.sdc]
 # on the 10 ns shift clock, so its paths into every clock domain get ten
 # core cycles.
 set_max_delay [expr {10 * $core_period}] -from [get_ports scan_en]
-
-# -----------------------------------------------------------------------------
-# Scan ports
-# -----------------------------------------------------------------------------
-# Scan inputs and outputs carry data only while the chains shift at 10 ns,
-# which is ten core cycles and two APB cycles.
-set_multicycle_path -setup 10 -from $core_scan_in
-set_multicycle_path -hold  9  -from $core_scan_in
-set_multicycle_path -setup 10 -to   $core_scan_out
-set_multicycle_path -hold  9  -to   $core_scan_out
-set_multicycle_path -setup 2  -from $apb_scan_in
-set_multicycle_path -hold  1  -from $apb_scan_in
-set_multicycle_path -setup 2  -to   $apb_scan_out
-set_multicycle_path -hold  1  -to   $apb_scan_out

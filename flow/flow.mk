@@ -5,6 +5,7 @@ include flow/lane/settings.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 4
+LANE_THREADS ?= 8
 LANE_DIR     ?= build/pcu_lane
 LANE_LOGS    := $(LANE_DIR)/logs
 LANE_REPORTS := $(LANE_DIR)/reports
@@ -37,7 +38,7 @@ define stamp
 	@rm -f $@.new
 endef
 
-LANE_ENV = LEVEL=pcu_lane PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+LANE_ENV = LEVEL=pcu_lane PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LANE_THREADS) \
            VT_LIST="$(LANE_VT_LIST)" MACRO_NAMES="$(LANE_MACROS)" CORNERS=slow \
            MIN_ROUTING_LAYER=$(LANE_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(LANE_MAX_ROUTING_LAYER) \
            MIN_CLOCK_ROUTING_LAYER=M4 SDC_FILE=constraints/pcu_lane_flow.sdc
@@ -70,7 +71,7 @@ $(LANE_DIR)/1_synth.v: $(LANE_DIR)/1_synth.stamp
 LANE_SCAN_ENV = SCAN_ENABLE_PORT=scan_en SCAN_CHAINS="$(LANE_SCAN_CHAINS)" \
                 SCAN_OUT_BUFFER=BUFx2_ASAP7_75t_$(subst VT,,$(firstword $(LANE_VT_LIST)))
 LANE_FLOORPLAN_SETTINGS := LANE_UTILIZATION LANE_CELL_GROWTH LANE_SPINE_HEIGHT LANE_COLUMN_CHANNEL LANE_CORE_MARGIN \
-                           LANE_PIN_CHANNEL LANE_MACRO_HALO LANE_ROW_MIN_WIDTH LANE_FIFO_EDGE_GAP \
+                           LANE_PIN_CHANNEL LANE_MACRO_HALO LANE_STACK_GAP LANE_ROW_MIN_WIDTH LANE_FIFO_EDGE_GAP \
                            LANE_TAP_DISTANCE LANE_PIN_EDGE LANE_PIN_LAYER LANE_PIN_ORDER \
                            LANE_SUPPLY_PIN_LAYER LANE_MACROS
 LANE_FLOORPLAN_ENV = $(foreach name,$(LANE_FLOORPLAN_SETTINGS),$(name)="$(strip $($(name)))")
@@ -167,11 +168,11 @@ LANE_BOTH_CORNERS = CORNERS="slow fast"
 LANE_CTS_ENV = CLOCK_WIRE_LAYER=$(LANE_CLOCK_WIRE_LAYER) CTS_BUFFERS="$(LANE_CTS_BUFFERS)" \
                CTS_ROOT_BUFFER=$(LANE_CTS_ROOT_BUFFER) CTS_MACRO_BUFFER=$(LANE_CTS_MACRO_BUFFER) \
                CTS_MACRO_LEAD_PS=$(LANE_CTS_MACRO_LEAD_PS) CTS_DELAY_BUFFER=$(LANE_CTS_DELAY_BUFFER) \
-               CTS_DELAY_STEP_PS=$(LANE_CTS_DELAY_STEP_PS)
+               CTS_DELAY_STEP_PS=$(LANE_CTS_DELAY_STEP_PS) CTS_CLUSTER_DIAMETER=$(LANE_CTS_CLUSTER_DIAMETER)
 LANE_REPAIR_ENV = CLOCK_WIRE_LAYER=$(LANE_CLOCK_WIRE_LAYER) SETUP_MARGIN_PS=$(LANE_SETUP_MARGIN_PS) \
                   HOLD_MARGIN_PS=$(LANE_HOLD_MARGIN_PS) DONT_USE_CELLS="$(LANE_DONT_USE)"
 LANE_CPUS = taskset -c $(LANE_CPU_LIST)
-LANE_CPU_LIST ?= 0-$$(($(THREADS) - 1))
+LANE_CPU_LIST ?= 0-$$(($(LANE_THREADS) - 1))
 
 .PHONY: lane-cts lane-groute lane-route lane-final lane-views lane-eco
 
@@ -325,13 +326,13 @@ $(LANE_REPORTS)/6_final_clock_%.rpt: $(LANE_DIR)/6_final.odb flow/common/clock_r
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# Views come from the last routed database, the ECO's once it exists. Each
+# Views come from the last routed database, the ECO's. Each
 # timing view is written in a session with its own corner loaded, from the
 # views constraints, which leave the clock port undriven.
 LANE_VIEWS_DIR  = $(LANE_DIR)/views
-LANE_HANDOFF    ?= 6_final
+LANE_HANDOFF    ?= 6_1_eco
 LANE_VIEWS_SDC  = constraints/pcu_lane_views.sdc
-LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS_DIR)/pcu_lane,.lef _SS.lib _FF.lib .v _SS.spef _FF.spef .sdc .gds)
+LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS_DIR)/pcu_lane,.lef _SS.lib _TT.lib _FF.lib .v _SS.spef _TT.spef _FF.spef .sdc .gds)
 
 lane-views: $(LANE_VIEW_FILES)
 
@@ -355,7 +356,14 @@ $(LANE_VIEWS_DIR)/pcu_lane_FF.lib: $(LANE_VIEWS_DIR)/views.stamp
 	  $(LANE_CPUS) $(OPENROAD) flow/common/views.tcl > $(LANE_LOGS)/views_FF.log 2>&1 \
 	  || { tail -20 $(LANE_LOGS)/views_FF.log; exit 1; }
 
-# The kit has one set of extraction rules, so both corners share a SPEF.
+$(LANE_VIEWS_DIR)/pcu_lane_TT.lib: $(LANE_VIEWS_DIR)/views.stamp
+	@echo "== $@"
+	@$(LANE_ENV) CORNERS=typical IN_DB=$(LANE_DIR)/$(LANE_HANDOFF).odb SPEF=$(LANE_DIR)/$(LANE_HANDOFF).spef \
+	  SDC_FILE=$(LANE_VIEWS_SDC) LIBRARY_NAME=pcu_lane_TT OUT_LIB=$@ \
+	  $(LANE_CPUS) $(OPENROAD) flow/common/views.tcl > $(LANE_LOGS)/views_TT.log 2>&1 \
+	  || { tail -20 $(LANE_LOGS)/views_TT.log; exit 1; }
+
+# The kit has one set of extraction rules, so every corner shares a SPEF.
 $(LANE_VIEWS_DIR)/pcu_lane_%.spef: $(LANE_VIEWS_DIR)/views.stamp
 	@cp $(LANE_DIR)/$(LANE_HANDOFF).spef $@
 
@@ -370,7 +378,7 @@ $(LANE_VIEWS_DIR)/pcu_lane.gds: $(LANE_VIEWS_DIR)/views.stamp $(LANE_DIR)/$(LANE
 # -----------------------------------------------------------------------------
 # Repairs what the extracted timing of 6_final still misses, reroutes only
 # the nets of changed cells, and writes the 6_1_eco views beside 6_final.
-# Set LANE_HANDOFF=6_1_eco to take the views from it.
+# The hand-off views and sign-off take the ECO's database.
 LANE_ECO_ENV = $(LANE_REPAIR_ENV) FILL_CELLS="$(LANE_FILL_CELLS)" REPORT_DIR=$(LANE_REPORTS) \
                SPEF=$(LANE_DIR)/6_final.spef OUT_DEF=$(LANE_DIR)/6_1_eco.def \
                OUT_VERILOG=$(LANE_DIR)/6_1_eco.v OUT_SPEF=$(LANE_DIR)/6_1_eco.spef

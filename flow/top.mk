@@ -272,7 +272,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp $(TOP_DIR)/5_1_groute.odb
 # -----------------------------------------------------------------------------
 # Final database, parasitics and layout
 # -----------------------------------------------------------------------------
-TOP_LANE_GDS    = $(firstword $(wildcard $(LANE_VIEWS)/pcu_lane.gds build/pcu_lane/6_final.gds))
+TOP_LANE_GDS    = $(wildcard $(LANE_VIEWS)/pcu_lane.gds)
 TOP_CELL_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,$(TOP_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
 TOP_CELL_GDS    = $(foreach vt,$(TOP_VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
@@ -286,7 +286,7 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_route.odb
 
 # The lane's own layout is required here, so a missing one stops the merge.
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/top/gds.py $(TOP_LANE_GDS)
-	@test -n "$(TOP_LANE_GDS)" || { echo "no lane GDS in $(LANE_VIEWS) or build/pcu_lane"; exit 1; }
+	@test -n "$(TOP_LANE_GDS)" || { echo "no lane GDS in $(LANE_VIEWS)"; exit 1; }
 	taskset -c $(TOP_CPUS) $(PYTHON_EXE) flow/top/gds.py --def $(TOP_DIR)/6_final.def \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TOP_CELL_LEFS) $(TOP_LANE_LEF) \
 	  --gds $(TOP_CELL_GDS) $(TOP_LANE_GDS) --top bosham_pcu --allow-empty 'fake.*' --out $@ \

@@ -31,7 +31,7 @@ sdc  = ["constraints/bosham_pcu_bist.sdc"]
 [[macro]]
 name = "pcu_lane"
 lef  = "build/pcu_lane/views/pcu_lane.lef"
-gds  = "build/pcu_lane/6_final.gds"
+gds  = "build/pcu_lane/views/pcu_lane.gds"
 lib  = { slow = "build/pcu_lane/views/pcu_lane_SS.lib", typical = "build/pcu_lane/views/pcu_lane_TT.lib", fast = "build/pcu_lane/views/pcu_lane_FF.lib" }
 
 [[macro]]

@@ -6,8 +6,8 @@ design  = "designs/pcu_lane.json"
 
 [files]
 synth = "build/pcu_lane/1_synth.v"
-odb   = "build/pcu_lane/6_final.odb"
-gds   = "build/pcu_lane/6_final.gds"
+odb   = "build/pcu_lane/6_1_eco.odb"
+gds   = "build/pcu_lane/6_1_eco.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -29,6 +29,7 @@ puts "clock_tree: [llength $macro_clocks] macro clock pins detached"
 # Tree
 # -----------------------------------------------------------------------------
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER)
 
 set_propagated_clock [all_clocks]

@@ -12,6 +12,11 @@ set tie_tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 repair_tie_fanout TIEHIx1_ASAP7_75t_$tie_tag/H
 repair_tie_fanout TIELOx1_ASAP7_75t_$tie_tag/L
 
+# Every port that switches gets a buffer of its own. Registers drive most
+# outputs through the inverter after their QN, and hold chains start at
+# most inputs.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

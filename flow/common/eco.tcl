@@ -27,10 +27,6 @@ global_route -start_incremental
 # overshot the setup window.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Every port that switches gets a buffer of its own. Registers drive most
-# outputs through the inverter after their QN, and hold chains start at
-# most inputs.
-buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 10

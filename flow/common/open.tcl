@@ -9,14 +9,14 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 # -----------------------------------------------------------------------------
 # The macros have one typical view, which stands in at every corner and
 # carries its own derate in the constraints. A level adds the views of its
-# hardened blocks in EXTRA_LIBS_slow and EXTRA_LIBS_fast.
+# hardened blocks in EXTRA_LIBS_slow, EXTRA_LIBS_typical and EXTRA_LIBS_fast.
 set lib_dir   $::env(PLATFORM_DIR)/lib/NLDM
 set lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set vt_list   [lsort -unique [concat $::env(VT_LIST) RVT]]
 
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $vt_list {
     dict for {family date} $lib_dates {
       read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${family}_${vt}_${process}_nldm_${date}.lib*]

@@ -138,12 +138,15 @@ for word in words:
     channels.append((x + sh_width, 0.0, x + sh_width + channel, sh_height))
     x += 2 * sh_width + channel + gap
 
+# Abutted, the upper macro's lowest pins sit too close to the lower one's
+# top edge for M4 spacing, so the stacks are parted.
+stack_gap = setting("LANE_STACK_GAP")
 place(cov_wide[("0",)], x, 0.0, "MY")
-place(cov_wide[("1",)], x, wide_height, "MY")
+place(cov_wide[("1",)], x, wide_height + stack_gap, "MY")
 place(cov_narrow[("0",)], x + wide_width + channel, 0.0, "R0")
-place(cov_narrow[("1",)], x + wide_width + channel, narrow_height, "R0")
-channels.append((x + wide_width, 0.0, x + wide_width + channel, 2 * wide_height))
-wall_top = max(sh_height, 2 * wide_height, 2 * narrow_height)
+place(cov_narrow[("1",)], x + wide_width + channel, narrow_height + stack_gap, "R0")
+channels.append((x + wide_width, 0.0, x + wide_width + channel, 2 * wide_height + stack_gap))
+wall_top = max(sh_height, 2 * wide_height + stack_gap, 2 * narrow_height + stack_gap)
 
 # The record FIFO pair faces across its own channel at the west end of the
 # spine edge, under the record ports, with a strip of rows above it for the

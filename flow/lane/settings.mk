@@ -28,6 +28,7 @@ LANE_COLUMN_CHANNEL   = 10.0
 LANE_CORE_MARGIN      = 0.54
 LANE_PIN_CHANNEL      = 12.0
 LANE_MACRO_HALO       = 2.0
+LANE_STACK_GAP        = 1.08
 LANE_ROW_MIN_WIDTH    = 14.0
 LANE_FIFO_EDGE_GAP    = 10.0
 LANE_TAP_DISTANCE     = 25
@@ -72,6 +73,10 @@ LANE_CTS_MACRO_BUFFER     = BUFx8_ASAP7_75t_L
 LANE_CTS_MACRO_LEAD_PS    = 260
 LANE_CTS_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
 LANE_CTS_DELAY_STEP_PS    = 20
+
+# Leaves of the ungated register tree spread over 74 x 70 um reached
+# 103 ps of clock slew at TT against 60, so clusters are kept smaller.
+LANE_CTS_CLUSTER_DIAMETER = 40
 
 # Repair after the tree keeps these margins at both corners, and uses none
 # of the cells that the kit bars.
