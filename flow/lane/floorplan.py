@@ -55,6 +55,16 @@ row_height = site.getHeight() / dbu
 height = snap_up(height, row_height)
 width = snap_up(width, site_width)
 
+# Once the top is floorplanned on it, the core keeps its size, and a netlist
+# that no longer fits it at the utilization stops the flow.
+if os.environ.get("LANE_CORE_SIZE"):
+    fixed_width, fixed_height = (float(value) for value in os.environ["LANE_CORE_SIZE"].split())
+    if fixed_width * fixed_height < core_area:
+        sys.exit(f"floorplan: the netlist needs {core_area:.1f} um2 of core at {utilization}, "
+                 f"the fixed core gives {fixed_width * fixed_height:.1f} um2")
+    print(f"floorplan: derived core {width:.3f} x {height:.3f} um, fixed core kept")
+    width, height = fixed_width, fixed_height
+
 # The core sits a margin inside the die, so that no rail or strap ends on the
 # partition's edge, where it would become a supply pin.
 margin = setting("LANE_CORE_MARGIN")

@@ -22,6 +22,10 @@ LANE_MACROS           = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfi
 # die at twice its height with four lanes in a row.
 LANE_UTILIZATION      = 0.53
 LANE_CELL_GROWTH      = 1.10
+
+# Core size derived from the scan netlist at the first routed run (R05),
+# fixed since the top's floorplan rests on it
+LANE_CORE_SIZE        = 194.778 165.510
 LANE_SPINE_HEIGHT     = 74.0
 LANE_COLUMN_CHANNEL   = 10.0
 
