@@ -52,7 +52,7 @@ signoff-lane-build: lane-final lane-eco lane-views
 signoff-lane:
 	signoff run signoff/pcu_lane.toml -j $(THREADS)
 
-signoff-top-build: top-final top-final-report
+signoff-top-build: top-final top-final-report top-handoff
 
 signoff-top:
 	signoff run signoff/bosham_pcu.toml -j $(THREADS)
@@ -60,7 +60,7 @@ signoff-top:
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-handoff: lane-views top-final
+handoff: lane-views top-handoff
 
 # -----------------------------------------------------------------------------
 # Continuous integration

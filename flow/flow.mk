@@ -131,11 +131,11 @@ $(LANE_DIR)/3_2_scan.odb: $(LANE_DIR)/3_2_scan.stamp
 	@grep "^scan_" $(LANE_LOGS)/3_2_scan.log
 
 $(LANE_DIR)/3_place.stamp: FORCE | $(LANE_DIR)/3_2_scan.odb
-	$(call stamp,$(LANE_DIR)/3_2_scan.odb flow/common/open.tcl flow/common/detail_place.tcl $(LANE_SDC),$(LANE_ENV))
+	$(call stamp,$(LANE_DIR)/3_2_scan.odb flow/common/open.tcl flow/common/detail_place.tcl $(LANE_SDC),$(LANE_ENV) DONT_USE_CELLS="$(LANE_DONT_USE)")
 
 $(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_place.stamp
 	@echo "== $@"
-	@$(LANE_ENV) IN_DB=$(LANE_DIR)/3_2_scan.odb OUT_DB=$@ \
+	@$(LANE_ENV) DONT_USE_CELLS="$(LANE_DONT_USE)" IN_DB=$(LANE_DIR)/3_2_scan.odb OUT_DB=$@ \
 	  $(OPENROAD) flow/common/detail_place.tcl > $(LANE_LOGS)/3_place.log 2>&1 \
 	  || { tail -20 $(LANE_LOGS)/3_place.log; exit 1; }
 	@grep -E "^(worst slack|tns)" $(LANE_LOGS)/3_place.log

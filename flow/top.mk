@@ -31,7 +31,14 @@ TOP_REPAIR_TNS_PCT        = 20
 TOP_REPAIR_ITERATIONS     = 400
 TOP_CTS_CLUSTER_SIZE      = 20
 TOP_CTS_CLUSTER_DIAMETER  = 40
+TOP_CTS_DELAY_STEP_PS     = 25
+TOP_CTS_LANE_WIRE_UM      = 150
 TOP_ROUTING_ADJUSTMENT    = 0.25
+TOP_DONT_USE              = *x1p*_ASAP7* *xp*_ASAP7*
+TOP_MAX_WIRE_UM           = 80
+TOP_ROUTING_M2_ADJUSTMENT = 0.50
+TOP_ROUTE_THREADS         = 8
+TOP_ROUTE_ITERATIONS      = 20
 
 # The top's own sources, with the shared pcu_* wrappers. The lane stays a
 # black box, read from its Liberty view.
@@ -48,10 +55,12 @@ ifneq ($(wildcard $(LANE_VIEWS)/pcu_lane.lef),)
 TOP_LANE_LEF      = $(LANE_VIEWS)/pcu_lane.lef
 TOP_LANE_LIB_SLOW = $(LANE_VIEWS)/pcu_lane_SS.lib
 TOP_LANE_LIB_FAST = $(LANE_VIEWS)/pcu_lane_FF.lib
+TOP_LANE_LIB_TYP  = $(LANE_VIEWS)/pcu_lane_TT.lib
 else
 TOP_LANE_LEF      = $(TOP_WORKING_VIEW)/pcu_lane.lef
 TOP_LANE_LIB_SLOW = $(TOP_WORKING_VIEW)/pcu_lane.lib
 TOP_LANE_LIB_FAST = $(TOP_WORKING_VIEW)/pcu_lane.lib
+TOP_LANE_LIB_TYP  = $(TOP_WORKING_VIEW)/pcu_lane.lib
 endif
 
 TOP_ENV = LEVEL=bosham_pcu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) VT_LIST="$(TOP_VT_LIST)" \
@@ -62,7 +71,7 @@ TOP_ENV = LEVEL=bosham_pcu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) VT_LI
 TOP_OPENROAD = taskset -c $(TOP_CPUS) openroad -no_init -exit
 TOP_PYTHON   = taskset -c $(TOP_CPUS) openroad -python -no_init -exit
 
-.PHONY: top-views top-wires top-synth top-scan top-floorplan top-global top-place top-report \
+.PHONY: top-handoff top-views top-wires top-synth top-scan top-floorplan top-global top-place top-report \
         top-cts top-groute top-route top-final top-final-report top-bumps FORCE
 FORCE:
 
@@ -205,12 +214,14 @@ $(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_2_scan.stamp $(TOP_DIR)/3_1_global.odb
 	@rm -f $@.stitch
 	@grep -E "^scan_stitch: chain (0|16):" $(TOP_LOGS)/3_2_scan.log
 
+TOP_DETAIL_ENV = COMMON_DIR=$(TOP_COMMON) DONT_USE_CELLS="$(TOP_DONT_USE)" MAX_WIRE_UM=$(TOP_MAX_WIRE_UM)
+
 $(TOP_DIR)/3_place.stamp: FORCE
-	$(call top_stamp,$(TOP_DIR)/3_2_scan.odb $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/open.tcl $(TOP_COMMON)/detail_place.tcl $(TOP_SDC),$(TOP_ENV))
+	$(call top_stamp,$(TOP_DIR)/3_2_scan.odb $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/open.tcl flow/top/place.tcl $(TOP_SDC),$(TOP_ENV) $(TOP_DETAIL_ENV))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp $(TOP_DIR)/3_2_scan.odb
-	$(TOP_ENV) IN_DB=$(TOP_DIR)/3_2_scan.odb OUT_DB=$@ \
-	  $(TOP_OPENROAD) $(TOP_COMMON)/detail_place.tcl > $(TOP_LOGS)/3_place.log 2>&1 \
+	$(TOP_ENV) $(TOP_DETAIL_ENV) IN_DB=$(TOP_DIR)/3_2_scan.odb OUT_DB=$@ \
+	  $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_LOGS)/3_place.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/3_place.log; exit 1; }
 	@grep -E "^(worst slack|tns)" $(TOP_LOGS)/3_place.log
 
@@ -236,7 +247,8 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/top/picture.tcl
 TOP_ROUTE_ENV = $(subst CORNERS=slow,CORNERS="slow fast",$(TOP_ENV)) COMMON_DIR=$(TOP_COMMON) REPORT_DIR=$(TOP_REPORTS) \
                 HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) REPAIR_TNS_PCT=$(TOP_REPAIR_TNS_PCT) \
                 REPAIR_ITERATIONS=$(TOP_REPAIR_ITERATIONS)
-TOP_CTS_ENV   = CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER)
+TOP_CTS_ENV   = CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
+                CTS_DELAY_STEP_PS=$(TOP_CTS_DELAY_STEP_PS) CTS_LANE_WIRE_UM=$(TOP_CTS_LANE_WIRE_UM)
 TOP_STAGE_TCL = flow/top/stage.tcl $(TOP_COMMON)/open.tcl $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) $(TOP_SDC)
 
 $(TOP_DIR)/4_cts.stamp: FORCE
@@ -250,7 +262,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp $(TOP_DIR)/3_place.odb
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-TOP_GROUTE_ENV = ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT)
+TOP_GROUTE_ENV = ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) ROUTING_M2_ADJUSTMENT=$(TOP_ROUTING_M2_ADJUSTMENT)
 
 $(TOP_DIR)/5_1_groute.stamp: FORCE
 	$(call top_stamp,$(TOP_DIR)/4_cts.odb flow/top/global_route.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV) $(TOP_GROUTE_ENV))
@@ -261,12 +273,16 @@ $(TOP_DIR)/5_1_groute.odb: $(TOP_DIR)/5_1_groute.stamp $(TOP_DIR)/4_cts.odb
 	  || { tail -20 $(TOP_LOGS)/5_1_groute.log; exit 1; }
 	@grep -E "^stage|^Total|GRT-0(096|103|115|116)" $(TOP_LOGS)/5_1_groute.log
 
+# Detailed routing takes most of the top's run, so it has a thread count of
+# its own and a CPU list to match.
+TOP_ROUTE_CPUS ?= $(TOP_CPUS)
+
 $(TOP_DIR)/5_route.stamp: FORCE
-	$(call top_stamp,$(TOP_DIR)/5_1_groute.odb flow/top/route.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV))
+	$(call top_stamp,$(TOP_DIR)/5_1_groute.odb flow/top/route.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp $(TOP_DIR)/5_1_groute.odb
-	$(TOP_ROUTE_ENV) IN_DB=$(TOP_DIR)/5_1_groute.odb OUT_DB=$@ \
-	  $(TOP_OPENROAD) flow/top/route.tcl > $(TOP_LOGS)/5_route.log 2>&1 || { tail -20 $(TOP_LOGS)/5_route.log; exit 1; }
+	$(TOP_ROUTE_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) IN_DB=$(TOP_DIR)/5_1_groute.odb OUT_DB=$@ \
+	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit flow/top/route.tcl > $(TOP_LOGS)/5_route.log 2>&1 || { tail -20 $(TOP_LOGS)/5_route.log; exit 1; }
 	@grep -E "DRT-0199|ANT-|violations" $(TOP_LOGS)/5_route.log | tail -5
 
 # -----------------------------------------------------------------------------
@@ -304,6 +320,47 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/top/picture.tcl
 	IN_DB=$(TOP_DIR)/6_final.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(TOP_OPENROAD) flow/top/picture.tcl > $(TOP_LOGS)/6_picture.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/6_picture.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Each timing view is written in a session with its own corner loaded, from
+# the views constraints, which leave the clock port undriven.
+TOP_VIEWS_DIR  = $(TOP_DIR)/views
+TOP_VIEWS_SDC  = constraints/bosham_pcu_views.sdc
+TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS_DIR)/bosham_pcu,.lef _SS.lib _TT.lib _FF.lib .v _SS.spef _TT.spef _FF.spef .sdc .gds)
+TOP_VIEW_ENV   = $(TOP_ENV) EXTRA_LIBS_typical="$(TOP_LANE_LIB_TYP)" IN_DB=$(TOP_DIR)/6_final.odb \
+                 SPEF=$(TOP_DIR)/6_final_slow.spef SDC_FILE=$(TOP_VIEWS_SDC)
+
+top-handoff: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS_DIR)/views.stamp: FORCE | $(TOP_DIR)/6_final.odb
+	$(call top_stamp,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final_slow.spef $(TOP_COMMON)/open.tcl $(TOP_COMMON)/views.tcl $(TOP_VIEWS_SDC) $(TOP_SDC) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_TYP) $(TOP_LANE_LIB_FAST),$(TOP_VIEW_ENV))
+
+$(TOP_VIEWS_DIR)/bosham_pcu_SS.lib: $(TOP_VIEWS_DIR)/views.stamp
+	$(TOP_VIEW_ENV) LIBRARY_NAME=bosham_pcu_SS OUT_LIB=$@ \
+	  OUT_LEF=$(TOP_VIEWS_DIR)/bosham_pcu.lef OUT_SDC=$(TOP_VIEWS_DIR)/bosham_pcu.sdc \
+	  $(TOP_OPENROAD) $(TOP_COMMON)/views.tcl > $(TOP_LOGS)/views_SS.log 2>&1 || { tail -20 $(TOP_LOGS)/views_SS.log; exit 1; }
+
+$(TOP_VIEWS_DIR)/bosham_pcu.lef $(TOP_VIEWS_DIR)/bosham_pcu.sdc: $(TOP_VIEWS_DIR)/bosham_pcu_SS.lib
+
+$(TOP_VIEWS_DIR)/bosham_pcu_TT.lib: $(TOP_VIEWS_DIR)/views.stamp
+	$(subst CORNERS=slow,CORNERS=typical,$(TOP_VIEW_ENV)) LIBRARY_NAME=bosham_pcu_TT OUT_LIB=$@ \
+	  $(TOP_OPENROAD) $(TOP_COMMON)/views.tcl > $(TOP_LOGS)/views_TT.log 2>&1 || { tail -20 $(TOP_LOGS)/views_TT.log; exit 1; }
+
+$(TOP_VIEWS_DIR)/bosham_pcu_FF.lib: $(TOP_VIEWS_DIR)/views.stamp
+	$(subst CORNERS=slow,CORNERS=fast,$(TOP_VIEW_ENV)) LIBRARY_NAME=bosham_pcu_FF OUT_LIB=$@ \
+	  $(TOP_OPENROAD) $(TOP_COMMON)/views.tcl > $(TOP_LOGS)/views_FF.log 2>&1 || { tail -20 $(TOP_LOGS)/views_FF.log; exit 1; }
+
+# The kit has one set of extraction rules, so every corner shares a SPEF.
+$(TOP_VIEWS_DIR)/bosham_pcu_%.spef: $(TOP_VIEWS_DIR)/views.stamp
+	cp $(TOP_DIR)/6_final_slow.spef $@
+
+$(TOP_VIEWS_DIR)/bosham_pcu.v: $(TOP_VIEWS_DIR)/views.stamp
+	cp $(TOP_DIR)/6_final.v $@
+
+$(TOP_VIEWS_DIR)/bosham_pcu.gds: $(TOP_VIEWS_DIR)/views.stamp $(TOP_DIR)/6_final.gds
+	cp $(TOP_DIR)/6_final.gds $@
 
 # -----------------------------------------------------------------------------
 # Bump feed points for sign-off

@@ -484,40 +484,43 @@ module rs_dealer
   // ---------------------------------------------------------------------------
   // Record counters
   // ---------------------------------------------------------------------------
-  // Counted a cycle after the deal so that the gate enable is a register.
-  logic count_gclk;
+  // Counted a cycle after the deal so that the gate enables are registers.
+  // Each counter has its own gate, and the deal reaches the counters only
+  // through the gates. Mapping folded a deal in the data path into the
+  // carry-in of a 32-bit ripple chain, behind its fanout buffers.
+  logic total_gclk;
+  logic frame_gclk;
   logic frame_clear;
 
   assign frame_clear = (state == FRAME_END) & frame_end_done;
+
+  pcu_icg u_total_icg (
+    .clk     (clk),
+    .en      (dealt_q | ~rst_n),
+    .test_en (test_en),
+    .gclk    (total_gclk)
+  );
 
   pcu_icg u_count_icg (
     .clk     (clk),
     .en      (dealt_q | frame_clear | ~rst_n),
     .test_en (test_en),
-    .gclk    (count_gclk)
+    .gclk    (frame_gclk)
   );
 
-  // The deal only selects the incremented count, so that its fanout stays
-  // off the carry chains.
-  logic [31:0] records_total_next;
-  logic [31:0] frame_records_next;
-
-  assign records_total_next = records_total + 32'd1;
-  assign frame_records_next = frame_records + 32'd1;
-
-  always_ff @(posedge count_gclk) begin
+  always_ff @(posedge total_gclk) begin
     if (!rst_n) begin
-      frame_records <= 32'd0;
       records_total <= 32'd0;
     end else begin
-      if (dealt_q) begin
-        records_total <= records_total_next;
-      end
-      if (frame_clear) begin
-        frame_records <= 32'd0;
-      end else if (dealt_q) begin
-        frame_records <= frame_records_next;
-      end
+      records_total <= records_total + 32'd1;
+    end
+  end
+
+  always_ff @(posedge frame_gclk) begin
+    if (!rst_n || frame_clear) begin
+      frame_records <= 32'd0;
+    end else begin
+      frame_records <= frame_records + 32'd1;
     end
   end
 

@@ -10,7 +10,11 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
+# M2 holds back half its tracks, as in the lane. With a quarter, a trial
+# route put 35.7% of M2 to use, and its first detailed iteration left 12,078
+# end-of-line and 3,676 short faults on M2.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment M2 $::env(ROUTING_M2_ADJUSTMENT)
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing

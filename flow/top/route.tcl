@@ -10,10 +10,12 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
+# The router stops after a set number of iterations, so that a run that is
+# not converging still leaves a database whose faults can be read.
 detailed_route \
   -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt \
-  -drc_report_iter_step 10 \
-  -droute_end_iter 64 \
+  -drc_report_iter_step 5 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -verbose 1
 
 # -----------------------------------------------------------------------------
