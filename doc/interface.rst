@@ -502,9 +502,13 @@ Step    Event
         (request or synchronized acknowledge) reads 0.
 ======  ========================================================================
 
-The core takes a request whenever it sees the synchronized request high
-while its own acknowledge is low. The committed set is applied to the lanes
-as section 9.3 gives.
+The core takes a request when it sees the synchronized request high while
+its own acknowledge is low, except while the dealer holds the camera, from
+the start of a frame-end drain, or of the drain before a set is applied
+with no frame open, through the application (section 9.3). A
+request seen then waits until the set has been applied, and COMMIT_PENDING
+stays 1 meanwhile. The committed set is applied to the lanes as section 9.3
+gives.
 
 10.4 Snapshot
 =============

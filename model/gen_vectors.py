@@ -79,6 +79,11 @@ PROC_MBIST_HOLD_START  = 14
 PROC_MBIST_CLEARED     = 15
 PROC_SNAP_RESET        = 16
 PROC_START_RESET       = 17
+PROC_APB_RESET_HELD    = 18
+
+# PROC_MBIST_START argument bits
+START_CREDITS_HELD = 1
+START_TAP_RESET    = 2
 
 EXPECT_CODE = {"survive": 1, "cull": 2, "free": 3}
 
@@ -793,6 +798,25 @@ def run_link(s):
     s.quiet()
     s.op(OP_SNAP_CHECK)
 
+    # Lanes out of step at owner 0. Seven records are dealt a cycle apart and
+    # the eighth three cycles later, so its covariance lookup meets the SH
+    # backlog of the others and waits while its own SH lookup is issued. A
+    # culled record after each round moves the late one to the next lane.
+    # Each lane is late twice, once with each slot of its queue at the head.
+    hot_cov = spread_indices(s.rng, 4, lanes=[0])
+    hot_sh = spread_indices(s.rng, 4, lanes=[0])
+    s.load(hot_cov, hot_sh)
+    for _ in range(16):
+        for position in range(8):
+            record = s.record(cov_set=hot_cov, sh_set=hot_sh)
+            s.send([(KIND_ONE_RECORD, record | s.rng.getrandbits(128) << 128)],
+                   3 if position == 7 else 1)
+        s.send([(KIND_ONE_RECORD, s.record("opacity") | s.rng.getrandbits(128) << 128)])
+        s.quiet()
+    s.frame_end()
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+
 
 def run_apb(s):
     s.setup(8, 8)
@@ -838,6 +862,33 @@ def run_apb(s):
     s.records(24, ("survive", "frustum"))
     s.frame_end()
     s.quiet()
+    s.op(OP_SNAP_CHECK)
+
+    # APB reset while a commit waits in a frame-end drain that has no link
+    # credits, so the core may not have copied the set yet
+    s.link(LINK_HOLD)
+    s.records(40)
+    s.frame_end()
+    s.op(OP_CREDITS_USED, 0, 4000)
+    s.cycles(100)
+    camera = camera_variant(s.rng, s.camera_a)
+    s.stage(camera)
+    s.call(PROC_APB_RESET_HELD, 150)
+
+    def held_copied(branch, camera=camera):
+        branch.model.commit(camera)
+        branch.link(LINK_PROMPT, 2)
+        branch.records(16, ("survive", "survive", "extent"))
+        branch.frame_end()
+        branch.quiet()
+
+    def held_dropped(branch):
+        branch.link(LINK_PROMPT, 2)
+        branch.records(16, ("survive", "survive", "extent"))
+        branch.frame_end()
+        branch.quiet()
+
+    s.select(held_copied, held_dropped)
     s.op(OP_SNAP_CHECK)
 
 
@@ -993,7 +1044,7 @@ def run_mbist(s):
     s.link(LINK_HOLD)
     s.records(48)
     s.op(OP_FAULT, every_lane, fault_macro << 24 | 37 << 8 | 1)
-    s.call(PROC_MBIST_START, 1)
+    s.call(PROC_MBIST_START, START_CREDITS_HELD)
     s.link(LINK_PROMPT, 2)
     s.quiet()
     s.model.march()
@@ -1039,7 +1090,10 @@ def run_mbist(s):
     for offset in range(8):
         s.call(PROC_START_RESET, offset)
         s.model.core_reset()
-    s.call(PROC_MBIST_START, 0)
+
+    # TMS high from the Update-DR that sets the start bit until after the
+    # results have crossed back, so the TAP is reset through both crossings
+    s.call(PROC_MBIST_START, START_TAP_RESET)
     s.call(PROC_MBIST_FINISH, 0)
     s.model.march()
     s.load(s.cov_set, s.sh_set)

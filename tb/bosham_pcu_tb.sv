@@ -1226,9 +1226,53 @@ module bosham_pcu_tb;
     ready_low_until = cycle + 64'd20000;
   endtask
 
-  task automatic mbist_finish(int unsigned fail_expected);
+  // The start bit is shifted in and TMS then stays high from Update-DR on, so
+  // the TAP reaches Test-Logic-Reset three TCK edges after the update and
+  // stays there while the march runs and its results cross back. The start
+  // rise must still run a whole march.
+  bit tap_held = 1'b0;
+
+  task automatic mbist_start_tap_reset();
     logic [97:0] captured;
-    logic [97:0] expected;
+    logic        out;
+    longint      start;
+    tap_idle();
+    tap_instruction(IR_MBIST);
+    if (start_bit) begin
+      mbist_scan(1'b0, captured);
+    end
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    for (int i = 0; i < MBIST_BITS; i++) begin
+      tap_clock(i == MBIST_BITS - 1, i == 0, out);
+    end
+    tap_clock(1'b1, 1'b0, out);
+    tap_held = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      tap_clock(1'b1, 1'b0, out);
+    end
+    start_bit = 1'b0;
+    #1;
+    if (tap_state != TAP_RESET) begin
+      fail("TAP model did not reach Test-Logic-Reset after the start");
+    end
+
+    start = cycle;
+    while (rs_ready) begin
+      @(posedge clk);
+      if (cycle - start > 200) begin
+        fatal("no march after a start followed by a TAP reset");
+      end
+    end
+    ready_low_until = cycle + 64'd20000;
+  endtask
+
+  task automatic mbist_finish(int unsigned fail_expected);
+    logic [97:0]  captured;
+    logic [97:0]  expected;
+    logic [127:0] data_out;
+    logic         out;
     longint start;
     start = cycle;
     while (!rs_ready) begin
@@ -1238,6 +1282,21 @@ module bosham_pcu_tb;
       end
     end
     ready_low_until = 0;
+
+    // Done reaches TCK two edges after it rises, so four more edges in
+    // Test-Logic-Reset cover its whole crossing
+    if (tap_held) begin
+      for (int i = 0; i < 4; i++) begin
+        tap_clock(1'b1, 1'b0, out);
+      end
+      tap_held = 1'b0;
+      tap_idle();
+      tap_shift_dr(32, '0, data_out);
+      if (data_out[31:0] !== IDCODE) begin
+        fail($sformatf("IDCODE after a TAP reset in a march reads %h", data_out[31:0]));
+      end
+    end
+
     tap_idle();
     tap_instruction(IR_MBIST);
     mbist_scan(start_bit, captured);
@@ -1428,6 +1487,31 @@ module bosham_pcu_tb;
     end
   endtask
 
+  // The frame-end drain is held up by the link, so the core may hold the
+  // request without copying it. An APB reset then ends it either way, and
+  // COMMITS tells which.
+  task automatic apb_reset_held_commit(int unsigned delay);
+    logic [31:0] status;
+    snapshot_t   later;
+    apb_write(ADDR_CTRL, 32'h1, 1'b0);
+    repeat (delay) @(posedge clk);
+    apb_read(ADDR_STATUS, status, 1'b0);
+    reset_phase();
+    assert_apb_reset();
+    release_apb_reset(0);
+    apb_expect(ADDR_ID, BLOCK_ID);
+    wait_status_clear(0, 40);
+    check_changed_staging();
+    snapshot(later);
+    if (later.commits != commits_expected && later.commits != commits_expected + 1) begin
+      fail($sformatf("COMMITS went from %0d to %0d", commits_expected, later.commits));
+    end
+    select_copied = (later.commits == commits_expected + 1);
+    commits_expected += select_copied;
+    $display("apb_rst_n %0d clk cycles after a commit in a held frame-end drain (COMMIT_PENDING %0b): set %s",
+             delay, status[0], select_copied ? "copied" : "dropped");
+  endtask
+
   // A core reset lands in one cycle of the commit handshake. A request still
   // high when the core leaves reset is copied after it.
   task automatic core_reset_in_commit(int unsigned offset);
@@ -1593,7 +1677,13 @@ module bosham_pcu_tb;
       end
       PROC_TAP_BASIC:         tap_basic();
       PROC_TAP_RESET:         tap_reset();
-      PROC_MBIST_START:       mbist_start(argument != 0);
+      PROC_MBIST_START: begin
+        if ((argument & START_TAP_RESET) != 0) begin
+          mbist_start_tap_reset();
+        end else begin
+          mbist_start((argument & START_CREDITS_HELD) != 0);
+        end
+      end
       PROC_MBIST_FINISH:      mbist_finish(argument);
       PROC_START_HELD:        start_held_across_reset();
       PROC_MBIST_IDLE:        mbist_idle_check();
@@ -1602,6 +1692,7 @@ module bosham_pcu_tb;
       PROC_MBIST_CLEARED:     mbist_cleared_check();
       PROC_SNAP_RESET:        reset_in_snapshot(argument);
       PROC_START_RESET:       start_in_reset(argument);
+      PROC_APB_RESET_HELD:    apb_reset_held_commit(argument);
       default:                fatal($sformatf("unknown procedure %0d", procedure));
     endcase
   endtask

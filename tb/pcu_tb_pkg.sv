@@ -66,7 +66,7 @@ package pcu_tb_pkg;
   localparam int PROC_APB_BACKGROUND    = 6;   // b 1 starts, 0 stops
   localparam int PROC_TAP_BASIC         = 7;
   localparam int PROC_TAP_RESET         = 8;
-  localparam int PROC_MBIST_START       = 9;   // b 1 expects the drain to wait for credits
+  localparam int PROC_MBIST_START       = 9;   // b as below
   localparam int PROC_MBIST_FINISH      = 10;  // b {lane, 3'b0, every lane, macro plus one}, 0 for none
   localparam int PROC_START_HELD        = 11;  // rst_n with the start bit at 1 and TCK stopped
   localparam int PROC_MBIST_IDLE        = 12;  // no march requested or run
@@ -75,6 +75,11 @@ package pcu_tb_pkg;
   localparam int PROC_MBIST_CLEARED     = 15;  // results after rst_n in a march
   localparam int PROC_SNAP_RESET        = 16;  // b {core, offset[7:0]}, else apb_rst_n
   localparam int PROC_START_RESET       = 17;  // b offset in clk cycles after Update-DR
+  localparam int PROC_APB_RESET_HELD    = 18;  // b clk cycles from the commit, in a held drain
+
+  // PROC_MBIST_START arguments
+  localparam int START_CREDITS_HELD = 1;  // the drain waits for link credits
+  localparam int START_TAP_RESET    = 2;  // TMS high from Update-DR to the end of the march
 
   // Expectation kinds
   localparam logic [3:0] EXPECT_NONE    = 4'd0;
