@@ -15,9 +15,10 @@ began. The review worked concrete cases through the architecture and reported
 only faults that it could show with a failing case. Findings DR-01 to DR-12
 come from that review. Findings DR-13 to DR-17 come from a second review of
 the architecture, and each states the rule that the design now follows.
-Findings DR-18 to DR-22 come from the design work itself: three changes to the
-architecture, one fault seen in gate-level simulation and one difference
-between the synthesis reader and the simulators.
+Findings DR-18 to DR-26 come from the design work itself: changes to the
+architecture, faults seen in gate-level simulation and in the sign-off
+comparison of RTL and netlist, and timing faults found by placement and the
+clock tree.
 Every fix is part of the Bosham-PCU Specification and the Bosham-PCU
 Interface.
 
@@ -166,6 +167,33 @@ DR-22   The first top placement missed setup by 568 ps  high      The spine regi
         With the request registered, the response
         beat from rp_* to the requester's station
         still missed by 306 ps.
+
+DR-23   The routed lane's RTL comparison matched 236    medium    The post-processing registers are packed        signoff rtl, R08
+        of 7,579 registers to the wrong bits.                     arrays, which no reader takes for a memory.
+        Synthesis took lane_post's unpacked register
+        arrays for memories, widened them and named
+        their bits after the first element, while the
+        RTL reader kept one name for each element.
+
+DR-24   Every gate-level run from flops at ones failed  low       The checks of xbar_rsp, xbar_req, sv_merge,     signoff gatesim, R08
+        on an RTL assertion (two SH beats for one                 rs_dealer, lane_rx and cb_server begin at the
+        requester in one cycle) before the first                  first reset. The SRAM wrappers have no reset
+        reset reached the spine. The assertions waited            input, so their checks still run from time 0.
+        for the local reset only.
+
+DR-25   The placed top missed setup by 212.2 ps on an   high      The maximum is a tree of pairwise               test=latency, R09
+        eight-way latency maximum compared in                     comparisons. Each record counter has its own
+        sequence, and by 106.6 ps on the record                   clock gate and no deal in its data path.
+        counters, where mapping folded the deal into
+        the carry-in of a 32-bit ripple chain.
+
+DR-26   The top's clock gates were clocked up to        high      The lanes are taken off the clock while the     R10
+        400 ps before the registers driving their                 top's tree is built. They get a balanced
+        enables (-643 ps after the tree). Given the               branch of their own, and the early side is
+        lanes as sinks, the tree builder met their                delayed at the root.
+        Liberty insertion delay with delay chains
+        after the gates.
+
 ======  ==============================================  ========  ==============================================  ========================
 
 -----------------------------------------------------------------------------

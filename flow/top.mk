@@ -36,9 +36,10 @@ TOP_CTS_LANE_WIRE_UM      = 150
 TOP_ROUTING_ADJUSTMENT    = 0.25
 TOP_DONT_USE              = *x1p*_ASAP7* *xp*_ASAP7*
 TOP_MAX_WIRE_UM           = 80
+TOP_SCAN_REPEATER_STEP_UM = 50
 TOP_ROUTING_M2_ADJUSTMENT = 0.50
 TOP_ROUTE_THREADS         = 8
-TOP_ROUTE_ITERATIONS      = 20
+TOP_ROUTE_ITERATIONS      = 12
 
 # The top's own sources, with the shared pcu_* wrappers. The lane stays a
 # black box, read from its Liberty view.
@@ -203,15 +204,20 @@ $(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/3_1_global.stamp $(TOP_DIR)/2_floorplan.od
 	  || { tail -20 $(TOP_LOGS)/3_1_global.log; exit 1; }
 	@grep -E "^(worst slack|tns)" $(TOP_LOGS)/3_1_global.log
 
+TOP_REPEATER_ENV = SCAN_REPEATER_CELL=BUFx4_ASAP7_75t_$(TOP_VT_TAG) SCAN_REPEATER_STEP_UM=$(TOP_SCAN_REPEATER_STEP_UM) \
+                   SCAN_OUT_CHAINS=17
+
 $(TOP_DIR)/3_2_scan.stamp: FORCE
-	$(call top_stamp,$(TOP_DIR)/3_1_global.odb $(TOP_COMMON)/scan_stitch.py flow/top/scan_lanes.py,$(TOP_ENV) $(TOP_SCAN_ENV))
+	$(call top_stamp,$(TOP_DIR)/3_1_global.odb $(TOP_COMMON)/scan_stitch.py flow/top/scan_lanes.py flow/top/scan_repeaters.py,$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_REPEATER_ENV))
 
 $(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_2_scan.stamp $(TOP_DIR)/3_1_global.odb
 	$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_PYTHON) $(TOP_COMMON)/scan_stitch.py $(TOP_DIR)/3_1_global.odb $@.stitch \
 	  $(TOP_DIR)/scan_chains.txt > $(TOP_LOGS)/3_2_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/3_2_scan.log; exit 1; }
-	$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_PYTHON) flow/top/scan_lanes.py $@.stitch $@ $(TOP_DIR)/scan_chains.txt \
+	$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_PYTHON) flow/top/scan_lanes.py $@.stitch $@.lanes $(TOP_DIR)/scan_chains.txt \
 	  >> $(TOP_LOGS)/3_2_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/3_2_scan.log; exit 1; }
-	@rm -f $@.stitch
+	$(TOP_ENV) $(TOP_REPEATER_ENV) $(TOP_PYTHON) flow/top/scan_repeaters.py $@.lanes $@ \
+	  >> $(TOP_LOGS)/3_2_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/3_2_scan.log; exit 1; }
+	@rm -f $@.stitch $@.lanes
 	@grep -E "^scan_stitch: chain (0|16):" $(TOP_LOGS)/3_2_scan.log
 
 TOP_DETAIL_ENV = COMMON_DIR=$(TOP_COMMON) DONT_USE_CELLS="$(TOP_DONT_USE)" MAX_WIRE_UM=$(TOP_MAX_WIRE_UM)
@@ -288,7 +294,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp $(TOP_DIR)/5_1_groute.odb
 # -----------------------------------------------------------------------------
 # Final database, parasitics and layout
 # -----------------------------------------------------------------------------
-TOP_LANE_GDS    = $(wildcard $(LANE_VIEWS)/pcu_lane.gds)
+TOP_LANE_GDS    ?= $(wildcard $(LANE_VIEWS)/pcu_lane.gds)
 TOP_CELL_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,$(TOP_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
 TOP_CELL_GDS    = $(foreach vt,$(TOP_VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)

@@ -6,8 +6,8 @@ design  = "designs/pcu_lane.json"
 
 [files]
 synth = "build/pcu_lane/1_synth.v"
-odb   = "build/pcu_lane/6_1_eco.odb"
-gds   = "build/pcu_lane/6_1_eco.gds"
+odb   = "build/pcu_lane/$handoff.odb"
+gds   = "build/pcu_lane/$handoff.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -88,8 +88,9 @@ reason = "the lane has synchronous resets only, so no reset bypass or test multi
 # -D test=idle -D window=idle or test=quarter, window=quarter is given
 # -----------------------------------------------------------------------------
 [vars]
-test   = "workload"
-window = "fullload"
+test    = "workload"
+window  = "fullload"
+handoff = "6_1_eco"
 
 [power]
 workload = "test=$test"

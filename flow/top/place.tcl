@@ -8,6 +8,16 @@ set tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+# The scan outputs' repeaters down the channel stay as placed. Repair
+# removed them and rebuffered the route through a far channel (-219.7 ps at
+# scan_out[8]).
+set scan_repeaters [get_cells -quiet {scan_out_tap_* scan_out_repeater_*}]
+if {[llength $scan_repeaters] == 0} {
+  error "place: no scan output repeaters; run scan_repeaters.py first"
+}
+set_dont_touch $scan_repeaters
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_repeaters -filter "direction == output"]]
+
 repair_tie_fanout TIEHIx1_ASAP7_75t_$tag/H
 repair_tie_fanout TIELOx1_ASAP7_75t_$tag/L
 set_dont_use $::env(DONT_USE_CELLS)

@@ -73,6 +73,27 @@ def is_first_stage(flop):
     return any(fnmatch.fnmatchcase(flop.getName(), pattern) for pattern in first_stages)
 
 
+# The last flop's output also feeds its functional loads, which pulled the
+# route to its port through a far channel (scan_out[8], -126.6 ps). A tap
+# buffer beside the flop gives the port a net of its own.
+tap_master = db.findMaster(os.environ["SCAN_OUT_BUFFER"])
+
+
+def tap_net(chain, flop):
+    name = f"scan_out_tap_{chain}"
+    tap = block.findInst(name)
+    if tap is None:
+        tap = odb.dbInst_create(block, tap_master, name)
+    x, y = flop.getLocation()
+    tap.setLocation(x, y)
+    tap.setPlacementStatus("PLACED")
+    tap.findITerm("A").disconnect()
+    tap.findITerm("A").connect(flop.findITerm("QN").getNet())
+    net = fresh_net(f"{name}_y")
+    tap.findITerm("Y").connect(net)
+    return net
+
+
 # Once placed, the stitcher's chains start and end at the west end of their
 # slabs, far from the scan ports in the middle of the south edge. Each chain
 # is turned round its own order so that it starts at the flop nearest its
@@ -101,7 +122,7 @@ for chain in range(core_chains + 1):
     flops[0].findITerm("SI").disconnect()
     flops[0].findITerm("SI").connect(flops[-1].findITerm("QN").getNet())
     port_buffer.findITerm("A").disconnect()
-    port_buffer.findITerm("A").connect(flops[start - 1].findITerm("QN").getNet())
+    port_buffer.findITerm("A").connect(tap_net(chain, flops[start - 1]))
     flops[start].findITerm("SI").disconnect()
     flops[start].findITerm("SI").connect(scan_in_net)
     rotated += 1
