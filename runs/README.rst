@@ -20,4 +20,7 @@ R04   top      placement        61c2a99     -276.0    -465,600  -8.5        n/a 
 R05   lane     routed, GDS      dd9c1e8     -5.0      -5.7      -4.7 (FF)   0          2           17,714 (55%)
 R06   top      trial route      61c2a99     -642.8    -750,600  -60.4 (FF)  0          37,812      332,417 (die)
 R07   top      placement        090f369     -212.2    -1,131    -8.4        n/a        n/a         332,417 (die)
+R08   lane     routed, GDS      d02a7b4     -76.4     -1,619    -2.2 (FF)   0          0           17,702 (55%)
+R09   top      placement        eaa66ac     +0.2      0         +18.5       n/a        n/a         332,417 (die)
+R10   top      clock tree       eaa66ac     -230.2    -96,906   -72.5 (FF)  not done   n/a         332,417 (die)
 ====  =======  ===============  ==========  ========  ========  ==========  =========  ==========  ====================
