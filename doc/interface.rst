@@ -387,9 +387,9 @@ MBIST start. The drain ends when the conditions below have held together for
 * every lane's ``st_busy`` is low,
 * the merge is empty.
 
-A beat is visible in a lane's ``st_busy`` at the top at most three cycles
-after it is dealt (lane port register, ``st_busy`` register, top status
-register), and a survivor keeps its lane busy until its credit returns from
+A beat is visible in a lane's ``st_busy`` at the top at most four cycles
+after it is dealt (spine stage, lane port register, ``st_busy`` register,
+top status register), and a survivor keeps its lane busy until its credit returns from
 the merge. The quiet time therefore covers the status return with margin.
 
 9.2 Action after a drain

@@ -571,6 +571,13 @@ merge stage and the east ports at its east end. The APB registers, TAP, BIST
 control and reset synchronizers sit at its middle, where the south pins come
 up the channel between lanes 1 and 2.
 
+The record and camera buses take one register stage between the dealer's
+output registers and the lanes, because 600 um of spine from the west end to
+the east column does not fit in one cycle once the top's tree is balanced to
+the lanes (setup -230.2 ps at SS in run R10). Both buses are delayed alike, so
+a camera still reaches every lane ahead of the records dealt after it, and
+the FIFO credits cover the longer loop with no loss of rate.
+
 8.3 Clocking
 ============
 

@@ -418,15 +418,20 @@ module rs_dealer
     .gclk    (rx_gclk)
   );
 
+  logic [7:0]   deal_valid;
+  logic [1:0]   deal_kind;
+  logic [127:0] deal_data;
+  logic [13:0]  deal_addr;
+
   always_ff @(posedge rx_gclk) begin
     if (head_kind == KIND_CODEBOOK) begin
-      rx_kind <= KIND_CODEBOOK;
-      rx_data <= head_data[127:0];
-      rx_addr <= head_data[141:128];
+      deal_kind <= KIND_CODEBOOK;
+      deal_data <= head_data[127:0];
+      deal_addr <= head_data[141:128];
     end else begin
-      rx_kind <= KIND_TWO_RECORDS;
-      rx_data <= head_record;
-      rx_addr <= 14'd0;
+      deal_kind <= KIND_TWO_RECORDS;
+      deal_data <= head_record;
+      deal_addr <= 14'd0;
     end
   end
 
@@ -438,9 +443,9 @@ module rs_dealer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_valid <= 8'd0;
+      deal_valid <= 8'd0;
     end else begin
-      rx_valid <= deal_onehot | word_onehot;
+      deal_valid <= deal_onehot | word_onehot;
     end
   end
 
@@ -456,17 +461,21 @@ module rs_dealer
     .gclk    (cf_gclk)
   );
 
+  logic        config_valid;
+  logic [5:0]  config_addr;
+  logic [31:0] config_data;
+
   always_ff @(posedge cf_gclk) begin
-    cf_addr <= {1'b0, camera_index};
-    cf_data <= camera_word;
+    config_addr <= {1'b0, camera_index};
+    config_data <= camera_word;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cf_valid     <= 1'b0;
+      config_valid <= 1'b0;
       camera_index <= 5'd0;
     end else begin
-      cf_valid <= state == APPLY;
+      config_valid <= state == APPLY;
       if (state == APPLY) begin
         camera_index <= camera_index + 5'd1;
       end
@@ -480,6 +489,51 @@ module rs_dealer
   assign camera_taken  = (state == APPLY) & apply_last;
   assign camera_hold   = (state == DRAIN_FRAME) | (state == DRAIN_CAMERA) | (state == FRAME_END) | (state == APPLY);
   assign frame_end_req = state == FRAME_END;
+
+  // ---------------------------------------------------------------------------
+  // Spine stage
+  // ---------------------------------------------------------------------------
+  // The record and config buses cross the die from the west end, so both
+  // take one more register stage on the way to every lane. Both buses are
+  // delayed alike, so a camera still reaches the lanes ahead of the records
+  // dealt after it.
+  logic stage_rx_gclk;
+  logic stage_cf_gclk;
+
+  pcu_icg u_stage_rx_icg (
+    .clk     (clk),
+    .en      ((deal_valid != 8'd0) | ~rst_n),
+    .test_en (test_en),
+    .gclk    (stage_rx_gclk)
+  );
+
+  pcu_icg u_stage_cf_icg (
+    .clk     (clk),
+    .en      (config_valid | ~rst_n),
+    .test_en (test_en),
+    .gclk    (stage_cf_gclk)
+  );
+
+  always_ff @(posedge stage_rx_gclk) begin
+    rx_kind <= deal_kind;
+    rx_data <= deal_data;
+    rx_addr <= deal_addr;
+  end
+
+  always_ff @(posedge stage_cf_gclk) begin
+    cf_addr <= config_addr;
+    cf_data <= config_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_valid <= 8'd0;
+      cf_valid <= 1'b0;
+    end else begin
+      rx_valid <= deal_valid;
+      cf_valid <= config_valid;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Record counters

@@ -33,29 +33,97 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buf
 detailed_placement
 global_route -end_incremental
 
+proc release_nets {inst nets_name} {
+  upvar $nets_name nets
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+
+# The cells beside a changed cell lose their wires too. A pin whose wire
+# was kept beside a new neighbour lost its access point (DRT-1231) and
+# stopped the router after 40 minutes.
+set margin [ord::microns_to_dbu 1.0]
 set changed {}
+set boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
+  release_nets $inst changed
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set moved [dict size $changed]
+
+# Cells are binned by 5 um squares to find the neighbours.
+set bin [ord::microns_to_dbu 5.0]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend bins $x,$y $inst
     }
   }
 }
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+foreach box $boxes {
+  lassign $box x0 y0 x1 y1
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} continue
+      foreach inst [dict get $bins $x,$y] {
+        set other [$inst getBBox]
+        if {[$other xMax] >= $x0 && [$other xMin] <= $x1 && [$other yMax] >= $y0 && [$other yMin] <= $y1} {
+          release_nets $inst changed
+        }
+      }
+    }
   }
 }
-puts "eco: [dict size $changed] nets rerouted"
+
+proc destroy_wires {nets} {
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+destroy_wires $changed
+puts "eco: [dict size $changed] nets rerouted, $moved of them on changed cells"
 
 # -----------------------------------------------------------------------------
 # Route and fill
 # -----------------------------------------------------------------------------
-detailed_route -output_drc $::env(REPORT_DIR)/6_1_eco_drc.rpt -verbose 1
+# Should a kept wire still leave a pin without access, the router's message
+# names the pin; that net is released as well and routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/6_1_eco_drc.rpt -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$attempt == 3 || $pins eq ""} {
+    error "eco: detailed route failed on attempt $attempt: $message"
+  }
+  set blocked {}
+  foreach {match pin} $pins {
+    set pin [string map {\\ ""} $pin]
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for $pin"
+    }
+    release_nets $inst blocked
+  }
+  destroy_wires $blocked
+  puts "eco: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins, [dict size $blocked] more nets released"
+}
 if {[check_antennas -report_file $::env(REPORT_DIR)/6_1_eco_antenna.rpt]} {
   error "eco: antenna violations after rerouting"
 }

@@ -214,8 +214,12 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT) -max_iterations $::env(REPAIR_ITERATIONS)
 # Scan shift paths from QN to SI take most of the hold buffers, so the
-# buffer count is allowed to exceed the resizer's default.
+# buffer count is allowed to exceed the resizer's default. The kit's delay
+# cells are freed for this repair alone, because 16,079 plain buffers
+# crowded the spine until global route could not converge.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+set_dont_use $::env(DONT_USE_CELLS)
 global_connect
 
 # -----------------------------------------------------------------------------

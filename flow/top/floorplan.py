@@ -153,12 +153,14 @@ def spread(names, low, high, pitch, offset):
 
 def place(names, layer, side, coordinates):
     for name, coordinate in zip(names, coordinates):
+        # The location is the pin's centre, so it stands half a pin in from
+        # the edge to keep the whole shape on the die.
         if side == "west":
-            location, size = (0.0, coordinate), (0.5, 0.024)
+            location, size = (0.25, coordinate), (0.5, 0.024)
         elif side == "east":
-            location, size = (die_width, coordinate), (0.5, 0.024)
+            location, size = (die_width - 0.25, coordinate), (0.5, 0.024)
         else:
-            location, size = (coordinate, 0.0), (0.024, 0.5)
+            location, size = (coordinate, 0.25), (0.024, 0.5)
         design.evalTclString(
             f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{location[0]:.3f} {location[1]:.3f}}}"
             f" -pin_size {{{size[0]} {size[1]}}} -placed_status")
