@@ -208,16 +208,18 @@ TOP_REPEATER_ENV = SCAN_REPEATER_CELL=BUFx4_ASAP7_75t_$(TOP_VT_TAG) SCAN_REPEATE
                    SCAN_OUT_CHAINS=17
 
 $(TOP_DIR)/3_2_scan.stamp: FORCE
-	$(call top_stamp,$(TOP_DIR)/3_1_global.odb $(TOP_COMMON)/scan_stitch.py flow/top/scan_lanes.py flow/top/scan_repeaters.py,$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_REPEATER_ENV))
+	$(call top_stamp,$(TOP_DIR)/3_1_global.odb flow/top/scan_ports.py $(TOP_COMMON)/scan_stitch.py flow/top/scan_lanes.py flow/top/scan_repeaters.py,$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_REPEATER_ENV))
 
 $(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_2_scan.stamp $(TOP_DIR)/3_1_global.odb
-	$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_PYTHON) $(TOP_COMMON)/scan_stitch.py $(TOP_DIR)/3_1_global.odb $@.stitch \
-	  $(TOP_DIR)/scan_chains.txt > $(TOP_LOGS)/3_2_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/3_2_scan.log; exit 1; }
+	$(TOP_ENV) $(TOP_PYTHON) flow/top/scan_ports.py $(TOP_DIR)/3_1_global.odb $@.ports \
+	  > $(TOP_LOGS)/3_2_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/3_2_scan.log; exit 1; }
+	$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_PYTHON) $(TOP_COMMON)/scan_stitch.py $@.ports $@.stitch \
+	  $(TOP_DIR)/scan_chains.txt >> $(TOP_LOGS)/3_2_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/3_2_scan.log; exit 1; }
 	$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_PYTHON) flow/top/scan_lanes.py $@.stitch $@.lanes $(TOP_DIR)/scan_chains.txt \
 	  >> $(TOP_LOGS)/3_2_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/3_2_scan.log; exit 1; }
 	$(TOP_ENV) $(TOP_REPEATER_ENV) $(TOP_PYTHON) flow/top/scan_repeaters.py $@.lanes $@ \
 	  >> $(TOP_LOGS)/3_2_scan.log 2>&1 || { tail -20 $(TOP_LOGS)/3_2_scan.log; exit 1; }
-	@rm -f $@.stitch $@.lanes
+	@rm -f $@.ports $@.stitch $@.lanes
 	@grep -E "^scan_stitch: chain (0|16):" $(TOP_LOGS)/3_2_scan.log
 
 TOP_DETAIL_ENV = COMMON_DIR=$(TOP_COMMON) DONT_USE_CELLS="$(TOP_DONT_USE)" MAX_WIRE_UM=$(TOP_MAX_WIRE_UM)

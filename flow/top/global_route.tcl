@@ -15,7 +15,16 @@ set_propagated_clock [all_clocks]
 # end-of-line and 3,676 short faults on M2.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(ROUTING_M2_ADJUSTMENT)
-global_route -congestion_iterations 50 -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt -verbose
+# The route is let finish with overflow, so that its congestion report and
+# database are written, and the stage then stops on any overflow left.
+utl::teeStringBegin
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt
+set route_log [utl::teeStringEnd]
+if {[regexp {GRT-011[56]|finished with (congestion|overflow)} $route_log]} {
+  write_db [file rootname $::env(OUT_DB)]_overflow.odb
+  error "global route left overflow, see 5_1_congestion.rpt"
+}
 estimate_parasitics -global_routing
 report_stage_timing
 write_db [file rootname $::env(OUT_DB)]_unrepaired.odb
