@@ -272,11 +272,11 @@ $(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def flow/common/stream.py
 	  > $(LANE_LOGS)/6_gds.log 2>&1 || { tail -20 $(LANE_LOGS)/6_gds.log; exit 1; }
 	@grep "^stream" $(LANE_LOGS)/6_gds.log
 
-$(LANE_DIR)/6_final.png: $(LANE_DIR)/6_final.odb flow/common/image.tcl
+$(LANE_DIR)/6_final.png $(LANE_DIR)/6_1_eco.png: $(LANE_DIR)/%.png: $(LANE_DIR)/%.odb flow/common/image.tcl
 	@echo "== $@"
-	@IN_DB=$(LANE_DIR)/6_final.odb IMAGE=$@.full.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) flow/common/image.tcl > $(LANE_LOGS)/6_image.log 2>&1 \
-	  || { tail -20 $(LANE_LOGS)/6_image.log; exit 1; }
+	@IN_DB=$< IMAGE=$@.full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/common/image.tcl > $(LANE_LOGS)/$*_image.log 2>&1 \
+	  || { tail -20 $(LANE_LOGS)/$*_image.log; exit 1; }
 	@convert $@.full.png -resize 640x -colors 32 $@
 	@rm -f $@.full.png
 

@@ -23,4 +23,5 @@ R07   top      placement        090f369     -212.2    -1,131    -8.4        n/a 
 R08   lane     routed, GDS      d02a7b4     -76.4     -1,619    -2.2 (FF)   0          0           17,702 (55%)
 R09   top      placement        eaa66ac     +0.2      0         +18.5       n/a        n/a         332,417 (die)
 R10   top      clock tree       eaa66ac     -230.2    -96,906   -72.5 (FF)  not done   n/a         332,417 (die)
+R11   lane     ECO, GDS         d02a7b4     -38.6     -276      +0.3 (FF)   0          0           17,718 (55%)
 ====  =======  ===============  ==========  ========  ========  ==========  =========  ==========  ====================
