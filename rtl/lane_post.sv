@@ -79,29 +79,29 @@ module lane_post
   endfunction
 
   // Magnitude of FP16 to integer: {fraction lost, integer part}
-  function automatic logic [17:0] whole_part(input logic [15:0] x);
+  function automatic logic [16:0] whole_part(input logic [15:0] x);
     logic [10:0] man;
     logic [4:0]  shift;
     man = {1'b1, x[9:0]};
     if (x[14:10] == 5'd0) begin
-      return 18'd0;
+      return 17'd0;
     end
     if (x[14:10] == 5'd31) begin
-      return {1'b0, 17'd65504};
+      return {1'b0, 16'd65504};
     end
     if (x[14:10] >= 5'd25) begin
-      return {1'b0, 17'(man) << (x[14:10] - 5'd25)};
+      return {1'b0, 16'(man) << (x[14:10] - 5'd25)};
     end
     shift = 5'd25 - x[14:10];
-    return {|(man & ((11'd1 << shift) - 11'd1)), 17'(man >> shift)};
+    return {|(man & ((11'd1 << shift) - 11'd1)), 16'(man >> shift)};
   endfunction
 
   // Signed floor from whole_part and the sign
-  function automatic logic signed [18:0] floor_of(input logic [17:0] whole, input logic negative);
+  function automatic logic signed [16:0] floor_of(input logic [16:0] whole, input logic negative);
     if (negative) begin
-      return -$signed({2'b0, whole[16:0]}) - 19'(whole[17]);
+      return -$signed({1'b0, whole[15:0]}) - 17'(whole[16]);
     end
-    return $signed({2'b0, whole[16:0]});
+    return $signed({1'b0, whole[15:0]});
   endfunction
 
   // |b| * 2^14 truncated toward zero, saturated to 15 bits
@@ -480,15 +480,15 @@ module lane_post
   logic [14:0]        nine_q;
   logic [4:0]         nine_exp_q;
   logic               empty_q;
-  logic [17:0]        left_whole_q;
-  logic [17:0]        top_whole_q;
-  logic [17:0]        width_whole_q;
-  logic [17:0]        height_whole_q;
+  logic [16:0]        left_whole_q;
+  logic [16:0]        top_whole_q;
+  logic [16:0]        width_whole_q;
+  logic [16:0]        height_whole_q;
   logic [19:0]        operand_q;
-  logic signed [18:0] left_q;
-  logic signed [18:0] top_q;
-  logic signed [18:0] right_gap_q;
-  logic signed [18:0] bottom_gap_q;
+  logic signed [16:0] left_q;
+  logic signed [16:0] top_q;
+  logic signed [17:0] right_gap_q;
+  logic signed [17:0] bottom_gap_q;
   logic [9:0]         root_q;
   logic [11:0]        remainder_q;
   logic [19:0]        scaled;
@@ -533,8 +533,8 @@ module lane_post
 
   always_comb begin
     up = fraction_q || (remainder_q != 12'd0);
-    left_sum = left_q + $signed({9'd0, root_q});
-    top_sum = top_q + $signed({9'd0, root_q});
+    left_sum = 19'(left_q) + $signed({9'd0, root_q});
+    top_sum = 19'(top_q) + $signed({9'd0, root_q});
     right_sum = right_gap_q - $signed({9'd0, root_q});
     bottom_sum = bottom_gap_q - $signed({9'd0, root_q});
   end
@@ -553,8 +553,8 @@ module lane_post
       fraction_q <= fraction;
       left_q <= floor_of(left_whole_q, u_q[15]);
       top_q <= floor_of(top_whole_q, v_q[15]);
-      right_gap_q <= floor_of(width_whole_q, width[15]);
-      bottom_gap_q <= floor_of(height_whole_q, height[15]);
+      right_gap_q <= 18'(floor_of(width_whole_q, width[15]));
+      bottom_gap_q <= 18'(floor_of(height_whole_q, height[15]));
       root_q <= '0;
       remainder_q <= '0;
     end else if (radius_count_q <= 4'd12) begin

@@ -163,23 +163,45 @@ def output_net(flop):
     return pin.getNet()
 
 
+def unused_name(name, find):
+    candidate = name
+    index = 1
+    while find(candidate) is not None:
+        candidate = f"{name}_{index}"
+        index += 1
+    return candidate
+
+
 def drive_port(port_name, net):
-    # The port keeps its own buffer, which buffer removal leaves alone
-    # because it drives a port. The tie cell that held it low in the RTL goes.
-    port_net = block.findBTerm(port_name).getNet()
+    # A buffer that drives only the port is reused. Placement removes the
+    # buffer put in before it and may buffer the chain's last net so that
+    # one buffer drives the port and logic, so a port on a shared net moves
+    # to a new net and the logic keeps its driver. The tie cell that held
+    # the port low in the RTL goes.
+    port = block.findBTerm(port_name)
+    port_net = port.getNet()
     driver = driver_of(port_net)
-    if driver is not None and driver.getInst().getMaster().getName().startswith("BUF"):
+    shared = any(iterm.isInputSignal() for iterm in port_net.getITerms())
+    stem = port_name.replace("[", "_").replace("]", "")
+    if driver is not None and not shared and driver.getInst().getMaster().getName().startswith("BUF"):
         buffer = driver.getInst()
         old_input = buffer.findITerm("A").getNet()
         buffer.findITerm("A").disconnect()
     else:
         old_input = None
-        if driver is not None:
+        if shared:
+            port.disconnect()
+            port_net = odb.dbNet_create(block, unused_name(stem, block.findNet))
+            port.connect(port_net)
+        elif driver is not None:
             driver.disconnect()
             if driver.getInst().getMaster().getName().startswith("TIE"):
                 odb.dbInst_destroy(driver.getInst())
-        buffer = odb.dbInst_create(block, buffer_master, port_name.replace("[", "_").replace("]", "") + "_buffer")
+        buffer = odb.dbInst_create(block, buffer_master, unused_name(stem + "_buffer", block.findInst))
         buffer.findITerm("Y").connect(port_net)
+        if placed:
+            buffer.setLocation(*driver_of(net).getInst().getLocation())
+            buffer.setPlacementStatus("PLACED")
     buffer.findITerm("A").connect(net)
     if old_input is not None and old_input != net and not any(i.isInputSignal() for i in old_input.getITerms()):
         tie = driver_of(old_input)

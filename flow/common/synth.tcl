@@ -59,8 +59,10 @@ hierarchy -check -top $level
 # Generic synthesis
 # -----------------------------------------------------------------------------
 # The coarse ABC pass is skipped so that the only mapping is the timed one
-# against the Liberty below.
-synth -top $level -flatten -noabc
+# against the Liberty below. Flops are not merged into ROM read ports,
+# because that moves a table lookup ahead of its register and leaves
+# unnamed flops that match no RTL register.
+synth -top $level -flatten -noabc -nordff
 opt_clean -purge
 
 # -----------------------------------------------------------------------------
