@@ -153,7 +153,7 @@ TOP_SCAN_ENV = SCAN_ENABLE_PORT=scan_en SCAN_CHAINS="$(TOP_SCAN_CHAINS)" SCAN_EX
                SCAN_SYNC_FIRST="$(TOP_SCAN_SYNC_FIRST)" SCAN_OUT_BUFFER=BUFx2_ASAP7_75t_$(TOP_VT_TAG) \
                SCAN_LOCKUP_CELL=$(TOP_LOCKUP_CELL)
 
-$(TOP_DIR)/2_1_scan.stamp: FORCE $(TOP_LANE_LEF)
+$(TOP_DIR)/2_1_scan.stamp: FORCE $(TOP_LANE_LEF) | $(TOP_DIR)/1_synth.v
 	$(call top_stamp,$(TOP_DIR)/1_synth.v $(TOP_LANE_LEF) $(TOP_COMMON)/scan_swap.py $(TOP_COMMON)/scan_stitch.py flow/top/scan_lanes.py,$(TOP_ENV) $(TOP_SCAN_ENV))
 
 $(TOP_DIR)/2_1_scan.odb: $(TOP_DIR)/2_1_scan.stamp $(TOP_DIR)/1_synth.v
@@ -169,7 +169,7 @@ $(TOP_DIR)/2_1_scan.odb: $(TOP_DIR)/2_1_scan.stamp $(TOP_DIR)/1_synth.v
 # -----------------------------------------------------------------------------
 # Floorplan and power grid
 # -----------------------------------------------------------------------------
-$(TOP_DIR)/2_2_floorplan.stamp: FORCE
+$(TOP_DIR)/2_2_floorplan.stamp: FORCE | $(TOP_DIR)/2_1_scan.odb $(TOP_DIR)/wire_count.json
 	$(call top_stamp,$(TOP_DIR)/2_1_scan.odb $(TOP_DIR)/wire_count.json flow/top/floorplan.py,$(TOP_ENV) $(TOP_TAP_CELL))
 
 $(TOP_DIR)/2_2_floorplan.odb: $(TOP_DIR)/2_2_floorplan.stamp $(TOP_DIR)/2_1_scan.odb $(TOP_DIR)/wire_count.json
@@ -178,7 +178,7 @@ $(TOP_DIR)/2_2_floorplan.odb: $(TOP_DIR)/2_2_floorplan.stamp $(TOP_DIR)/2_1_scan
 	  > $(TOP_LOGS)/2_2_floorplan.log 2>&1 || { tail -20 $(TOP_LOGS)/2_2_floorplan.log; exit 1; }
 	@grep -E "^floorplan" $(TOP_LOGS)/2_2_floorplan.log
 
-$(TOP_DIR)/2_floorplan.stamp: FORCE
+$(TOP_DIR)/2_floorplan.stamp: FORCE | $(TOP_DIR)/2_2_floorplan.odb
 	$(call top_stamp,$(TOP_DIR)/2_2_floorplan.odb flow/top/pdn.tcl flow/top/bumps.py,)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/2_floorplan.stamp $(TOP_DIR)/2_2_floorplan.odb
@@ -195,7 +195,7 @@ $(TOP_DIR)/bumps.toml: $(TOP_DIR)/2_floorplan.odb
 # -----------------------------------------------------------------------------
 TOP_PLACE_ENV = PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
-$(TOP_DIR)/3_1_global.stamp: FORCE
+$(TOP_DIR)/3_1_global.stamp: FORCE | $(TOP_DIR)/2_floorplan.odb
 	$(call top_stamp,$(TOP_DIR)/2_floorplan.odb $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/open.tcl $(TOP_COMMON)/global_place.tcl $(TOP_SDC),$(TOP_ENV) $(TOP_PLACE_ENV))
 
 $(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/3_1_global.stamp $(TOP_DIR)/2_floorplan.odb
@@ -207,7 +207,7 @@ $(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/3_1_global.stamp $(TOP_DIR)/2_floorplan.od
 TOP_REPEATER_ENV = SCAN_REPEATER_CELL=BUFx4_ASAP7_75t_$(TOP_VT_TAG) SCAN_REPEATER_STEP_UM=$(TOP_SCAN_REPEATER_STEP_UM) \
                    SCAN_OUT_CHAINS=17
 
-$(TOP_DIR)/3_2_scan.stamp: FORCE
+$(TOP_DIR)/3_2_scan.stamp: FORCE | $(TOP_DIR)/3_1_global.odb
 	$(call top_stamp,$(TOP_DIR)/3_1_global.odb flow/top/scan_ports.py $(TOP_COMMON)/scan_stitch.py flow/top/scan_lanes.py flow/top/scan_repeaters.py,$(TOP_ENV) $(TOP_SCAN_ENV) $(TOP_REPEATER_ENV))
 
 $(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_2_scan.stamp $(TOP_DIR)/3_1_global.odb
@@ -224,7 +224,7 @@ $(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_2_scan.stamp $(TOP_DIR)/3_1_global.odb
 
 TOP_DETAIL_ENV = COMMON_DIR=$(TOP_COMMON) DONT_USE_CELLS="$(TOP_DONT_USE)" MAX_WIRE_UM=$(TOP_MAX_WIRE_UM)
 
-$(TOP_DIR)/3_place.stamp: FORCE
+$(TOP_DIR)/3_place.stamp: FORCE | $(TOP_DIR)/3_2_scan.odb
 	$(call top_stamp,$(TOP_DIR)/3_2_scan.odb $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/open.tcl flow/top/place.tcl $(TOP_SDC),$(TOP_ENV) $(TOP_DETAIL_ENV))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp $(TOP_DIR)/3_2_scan.odb
@@ -259,7 +259,7 @@ TOP_CTS_ENV   = CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(
                 CTS_DELAY_STEP_PS=$(TOP_CTS_DELAY_STEP_PS) CTS_LANE_WIRE_UM=$(TOP_CTS_LANE_WIRE_UM)
 TOP_STAGE_TCL = flow/top/stage.tcl $(TOP_COMMON)/open.tcl $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) $(TOP_SDC)
 
-$(TOP_DIR)/4_cts.stamp: FORCE
+$(TOP_DIR)/4_cts.stamp: FORCE | $(TOP_DIR)/3_place.odb
 	$(call top_stamp,$(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV) $(TOP_CTS_ENV))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp $(TOP_DIR)/3_place.odb
@@ -272,7 +272,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp $(TOP_DIR)/3_place.odb
 # -----------------------------------------------------------------------------
 TOP_GROUTE_ENV = ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) ROUTING_M2_ADJUSTMENT=$(TOP_ROUTING_M2_ADJUSTMENT)
 
-$(TOP_DIR)/5_1_groute.stamp: FORCE
+$(TOP_DIR)/5_1_groute.stamp: FORCE | $(TOP_DIR)/4_cts.odb
 	$(call top_stamp,$(TOP_DIR)/4_cts.odb flow/top/global_route.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV) $(TOP_GROUTE_ENV))
 
 $(TOP_DIR)/5_1_groute.odb: $(TOP_DIR)/5_1_groute.stamp $(TOP_DIR)/4_cts.odb
@@ -285,7 +285,7 @@ $(TOP_DIR)/5_1_groute.odb: $(TOP_DIR)/5_1_groute.stamp $(TOP_DIR)/4_cts.odb
 # its own and a CPU list to match.
 TOP_ROUTE_CPUS ?= $(TOP_CPUS)
 
-$(TOP_DIR)/5_route.stamp: FORCE
+$(TOP_DIR)/5_route.stamp: FORCE | $(TOP_DIR)/5_1_groute.odb
 	$(call top_stamp,$(TOP_DIR)/5_1_groute.odb flow/top/route.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV) THREADS=$(TOP_ROUTE_THREADS) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.stamp $(TOP_DIR)/5_1_groute.odb
@@ -301,7 +301,7 @@ TOP_CELL_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,$(TOP_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
 TOP_CELL_GDS    = $(foreach vt,$(TOP_VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-$(TOP_DIR)/6_final.stamp: FORCE
+$(TOP_DIR)/6_final.stamp: FORCE | $(TOP_DIR)/5_route.odb
 	$(call top_stamp,$(TOP_DIR)/5_route.odb flow/top/final.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp $(TOP_DIR)/5_route.odb

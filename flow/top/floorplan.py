@@ -127,8 +127,9 @@ design.evalTclString(
 # -----------------------------------------------------------------------------
 # Channels
 # -----------------------------------------------------------------------------
-# Channels carry wires, buffers and the south pins' route, so the placer
-# keeps logic out of them. Repair buffers may still go there.
+# Channels carry wires, buffers and the south pins' route. The blockages are
+# soft, so that repair buffers may still go there, and the global placer
+# ignores them, so the placement stage moves logic out afterwards.
 for column in range(3):
     left = dbu(column * column_pitch + lane_width)
     right = dbu((column + 1) * column_pitch)

@@ -6,6 +6,44 @@ read_constraints $::env(SDC_FILE)
 set tag [string map {VT ""} [lindex $::env(VT_LIST) 0]]
 
 # -----------------------------------------------------------------------------
+# Logic out of the channels
+# -----------------------------------------------------------------------------
+# The global placer does not honour the channels' soft blockages, and it put
+# the APB read mux and reset logic beside the south pins. Legalization also
+# pushes cells left over a lane into the nearest channel. Such cells are moved
+# into the spine beyond the edge of their channel, straight up or down, and
+# only buffers, inverters, delay cells and ties stay for the repairs. Where
+# the spine's edge rows are full, legalization puts a cell back in the
+# channel's top row, so each later pass moves cells further into the spine.
+proc clear_channels {rows} {
+  set block [ord::get_db_block]
+  set bottom [[$block getDieArea] yMin]
+  set moved 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|HB|INV|TAPCELL|TIEHI|TIELO)} [$master getName]]} continue
+      if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
+      set cell [$inst getBBox]
+      if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax]
+          || [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} continue
+      set depth [expr {$rows * [$master getHeight]}]
+      if {[$box yMin] == $bottom} {
+        set y [expr {[$box yMax] + $depth}]
+      } else {
+        set y [expr {[$box yMin] - [$master getHeight] - $depth}]
+      }
+      $inst setLocation [$cell xMin] $y
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "place: [clear_channels 0] logic cells moved out of the channels"
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 # The scan outputs' repeaters down the channel stay as placed. Repair
@@ -38,6 +76,12 @@ repair_timing -setup
 global_connect
 
 detailed_placement
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set moved [clear_channels [expr {4 * $pass}]]
+  puts "place: pass $pass, $moved logic cells moved out of the channels"
+  if {$moved == 0} break
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 
