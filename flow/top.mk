@@ -256,7 +256,8 @@ TOP_ROUTE_ENV = $(subst CORNERS=slow,CORNERS="slow fast",$(TOP_ENV)) COMMON_DIR=
                 HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) REPAIR_TNS_PCT=$(TOP_REPAIR_TNS_PCT) \
                 REPAIR_ITERATIONS=$(TOP_REPAIR_ITERATIONS)
 TOP_CTS_ENV   = CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
-                CTS_DELAY_STEP_PS=$(TOP_CTS_DELAY_STEP_PS) CTS_LANE_WIRE_UM=$(TOP_CTS_LANE_WIRE_UM)
+                CTS_DELAY_STEP_PS=$(TOP_CTS_DELAY_STEP_PS) CTS_LANE_WIRE_UM=$(TOP_CTS_LANE_WIRE_UM) \
+                DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_STAGE_TCL = flow/top/stage.tcl $(TOP_COMMON)/open.tcl $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) $(TOP_SDC)
 
 $(TOP_DIR)/4_cts.stamp: FORCE | $(TOP_DIR)/3_place.odb
@@ -270,7 +271,8 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp $(TOP_DIR)/3_place.odb
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-TOP_GROUTE_ENV = ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) ROUTING_M2_ADJUSTMENT=$(TOP_ROUTING_M2_ADJUSTMENT)
+TOP_GROUTE_ENV = ROUTING_ADJUSTMENT=$(TOP_ROUTING_ADJUSTMENT) ROUTING_M2_ADJUSTMENT=$(TOP_ROUTING_M2_ADJUSTMENT) \
+                 DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 $(TOP_DIR)/5_1_groute.stamp: FORCE | $(TOP_DIR)/4_cts.odb
 	$(call top_stamp,$(TOP_DIR)/4_cts.odb flow/top/global_route.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV) $(TOP_GROUTE_ENV))

@@ -211,6 +211,7 @@ write_db [file rootname $::env(OUT_DB)]_tree.odb
 # -----------------------------------------------------------------------------
 detailed_placement
 estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT) -max_iterations $::env(REPAIR_ITERATIONS)
 # Scan shift paths from QN to SI take most of the hold buffers, so the

@@ -36,6 +36,7 @@ write_db [file rootname $::env(OUT_DB)]_unrepaired.odb
 # twenty minutes on its first hold endpoint (an input port path), so hold is
 # reported and left to the tree stage's margin.
 global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT) -max_iterations $::env(REPAIR_ITERATIONS)
 detailed_placement
