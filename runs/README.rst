@@ -24,4 +24,6 @@ R08   lane     routed, GDS      d02a7b4     -76.4     -1,619    -2.2 (FF)   0   
 R09   top      placement        eaa66ac     +0.2      0         +18.5       n/a        n/a         332,417 (die)
 R10   top      clock tree       eaa66ac     -230.2    -96,906   -72.5 (FF)  not done   n/a         332,417 (die)
 R11   lane     ECO, GDS         d02a7b4     -38.6     -276      +0.3 (FF)   0          0           17,718 (55%)
+R12   top      clock tree       1acba63     -289.6    -123,623  -46.6 (FF)  not done   n/a         272,627 (82%)
+R13   lane     routed, GDS      a3bb50d     -23.9     -54       +0.4 (FF)   0          0           17,734 (55%)
 ====  =======  ===============  ==========  ========  ========  ==========  =========  ==========  ====================

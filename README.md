@@ -9,13 +9,13 @@ conic and radius with its view-dependent colour, and sends the splats on a
 one hardened lane partition (`pcu_lane`, placed eight times with twelve SRAMs
 each) and a top level (`bosham_pcu`) that holds the spine.
 
-![pcu_lane after the ECO](runs/img/pcu_lane_6_1_eco.png)
+![pcu_lane routed](runs/img/pcu_lane_6_final.png)
 
-The lane after its ECO on the routed database (run R11, lane RTL of commit
-d02a7b4 with the ECO script of commit 1acba63): the SRAM wall along the far
-edge in facing pairs, the record FIFO pair by the spine edge, and the ports
-along the spine edge at the top of the picture. The placed top of run R09 is
-in [runs/img/bosham_pcu_3_place.png](runs/img/bosham_pcu_3_place.png).
+The routed lane of run R13 (lane RTL and flow of commit a3bb50d): the SRAM
+wall along the far edge in facing pairs, the record FIFO pair by the spine
+edge, and the ports along the spine edge at the top of the picture. The
+placed top of run R12, with the lanes as blocks and the spine's cell density,
+is in [runs/img/bosham_pcu_3_place.png](runs/img/bosham_pcu_3_place.png).
 
 ## Targets and results
 
@@ -27,31 +27,31 @@ power rest on the kit's typical-only SRAM views and are estimates.
 |---|---|---|---|
 | Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22) | `signoff run --only bench`, `test=workload`, at 546c54b |
 | First beat of an uncontended lookup | at most 9 cycles | 9 cycles | the same run, `test=latency` |
-| Bench runs | all pass | 9 of 9 at both levels | top: `signoff run --only bench` at 1acba63 (record stage); lane: sign-off run R11 |
-| Coverage, lines and branches | at least 90% | lane 99.5% and 98.2% (R11), top 99.6% and 98.7% | `signoff run --only coverage`, lane RTL of d02a7b4, top RTL of 1acba63 |
-| Mutants caught | at least 85% | lane 93.3% (control 90%), top 93.3% (control 95%) | `signoff run --only mutants`, bench of 546c54b, lane RTL of d02a7b4 (R11), top RTL of 1acba63 |
-| Lane cells | about 26,000 | 35,473 at FMA_UNITS 6 | lane synthesis in R08, d02a7b4 |
-| Top cells | about 16,000 | 40,809 | top synthesis in R09, eaa66ac |
-| Placed lane setup slack, SS, func | no worse than -47 ps | +2.0 ps | R08, d02a7b4 |
-| Placed top setup slack, SS, func | no worse than -47 ps | +0.2 ps (bist +0.2, shift +597.9) | R09 F, eaa66ac with the flow of 2955018 |
-| Routed lane setup and hold | no negative slack | setup -38.6 ps at SS (24 endpoints, missed), hold +0.3 ps at FF | R11 sign-off run, ECO of 1acba63 |
-| Routed lane DRC and LVS | clean | 0 router markers; drc and lvs pass | R11 sign-off run |
-| Routed lane slew | at most 320 ps | 36 pins over, worst 363.3 ps at SS | R11 sign-off run |
-| Top clock tree balanced to the lanes | lanes' registers at the top's mean | -1.5 to +4.8 ps at SS, -11.1 to -9.7 ps at FF | R10, eaa66ac |
-| Routed top | routed GDS, sign-off run | not routed; with the record stage (1acba63) the top was rebuilt to global placement and stopped at the scan stitch, which 89b971a fixes (R12) | R10, R12 |
-| Partition utilization | 53% | 55% after routing | R08 |
-| Plain channel width | at most 12 um | 10.638 um | R04, `make check-partitions` |
-| SLVT share of cells | at most 32% | lane 4.2% (routed); 4.4% in all (placed) | `make check-final-netlists`, `make check-vt`, 50121d4 (R05 lane) |
-| Flops behind clock gates | at least 92% | lane 99.3% (routed), top 95.2% (placed) | the same |
-| No control output unknown after reset | none unknown | none, RTL and placed netlists | `make check-reset4-netlist`, 50121d4 |
-| Scan shift through every chain | every bit returns | lane 2 chains of 7,289 flops (R11 ECO netlist), top 17 chains (placed, R05 lane) | `check_scan.py` on the R11 lane; `make check-scan`, 50121d4 |
+| Bench runs | all pass | 9 of 9 at both levels on RTL; 18 of 18 gate-level items on the R13 lane | `make ci` at 7234dcf (`signoff run --only lock,design,bench,coverage,mutants` at both levels); R13 sign-off run |
+| Coverage, lines and branches | at least 90% | lane 99.5% and 98.2%, top 99.6% and 98.7% | `make ci` at 7234dcf |
+| Mutants caught | at least 85% | lane 93.3% (control 90%), top 93.3% (control 95%) | `make ci` at 7234dcf |
+| Lane cells | about 26,000 | 35,372 at FMA_UNITS 6 | lane synthesis in R13, a3bb50d |
+| Top cells | about 16,000 | 41,118 | top synthesis in R12, top RTL of 1acba63 with the synthesis of a3bb50d |
+| Placed lane setup slack, SS, func | no worse than -47 ps | +0.7 ps | R13, a3bb50d |
+| Placed top setup slack, SS, func | no worse than -47 ps | 0.0 ps (bist 0.0, shift +564.0) | R12, 1acba63 with the flow of 7234dcf |
+| Routed lane setup and hold | no negative slack | setup -23.9 ps at SS (4 endpoints, missed), hold +0.4 ps at FF, before the ECO | R13 sign-off run on `6_final`, a3bb50d |
+| Routed lane DRC and LVS | clean | 0 router violations; drc and lvs pass | R13 sign-off run |
+| Routed lane slew | at most 320 ps | 200 pins over, worst 395.1 ps at SS, before the ECO (R11's ECO left 36 of 380) | R13 sign-off run |
+| Top clock tree balanced to the lanes | lanes' registers at the top's mean | -4.5 to +1.7 ps at SS, -7.7 to -5.0 ps at FF | R12, 1acba63 with the flow of 9f1d83c |
+| Routed top | routed GDS, sign-off run | not routed; after the tree, setup -289.6 ps at SS on the record stage's last net to u_lane3, hold -46.6 ps at FF | R12 |
+| Partition utilization | 53% | 55% after routing | R13 |
+| Plain channel width | at most 12 um | 10.638 um; no logic cell in a channel | `check_channels.py` on the placed top of R12 |
+| SLVT share of cells | at most 32% | lane 8.7%, top 7.9%, 8.6% in all (synthesized) | `make check-vt` on the R13 and R12 netlists, a3bb50d |
+| Flops behind clock gates | at least 92% | lane 99.3%, top 95.6% (synthesized) | `make check-gating`, the same |
+| No control output unknown after reset | none unknown | none on the placed netlists; the RTL run does not compile in Icarus (pending `reset4-rtl`) | `make check-reset4-netlist` at 50121d4; `make check-reset4` at 9f1d83c |
+| Scan shift through every chain | every bit returns | lane 2 chains of 7,269 flops (R13 routed netlist), top 17 chains (placed, R05 lane) | `check_scan.py` on the R13 lane; `make check-scan`, 50121d4 |
 | MBIST march through the TAP on netlists | passes, and fails on a fault | passes; the stuck-at bit is found | `make check-mbist`, R05 lane and R07 top, 50121d4 |
 | No SRAM enabled without an access | none, in three workloads | none in workload, idle and quarter load | `make check-sram-enable`, R05 lane and R07 top, 50121d4 |
 | Idle standard-cell power | at most 15% of full load | not measured | open, needs the routed top |
 | Quarter-load standard-cell power | at most 40% of full load | not measured | open, needs the routed top |
-| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane | lane 0.78% (estimate); top not measured | R11 sign-off run |
-| Lane full-load power | for the ratios and IR | 95.9 mW, 77.7 mW of it in SRAMs (estimate) | the same |
-| Sign-off of both levels | SIGNOFF PASS | lane OPEN: equiv, rtl, slack, clocks and electrical open; top not run | R11 |
+| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane | lane 0.78% (estimate); top not measured | R13 sign-off run |
+| Lane full-load power | for the ratios and IR | 95.6 mW, 77.7 mW of it in SRAMs (estimate) | the same |
+| Sign-off of both levels | SIGNOFF PASS | lane FAIL on `record` only (figures newer than `runs/signoff.csv`), with slack, clocks and electrical open; top not run | R13 sign-off run on `6_final` |
 
 ## What is closed and what is open
 
@@ -61,23 +61,24 @@ RTL of every unit; the self-checking bench, whose nine runs pass in `signoff`
 at both levels with coverage and mutants above their bars; constraints for
 `func`, `shift` and `bist` at both levels; placed timing of both levels within
 -47 ps; the lane flow from synthesis to a routed GDS, an ECO on the routed
-database and hand-off views, with a full sign-off run (R11) in which routing,
-drc, lvs, gatesim, ir and record pass; the top's clock tree balanced to the
-lanes (R10); the own checks for flat timing, partitions, power ratios, SRAM
-enables, the netlist march, scan shift, clock gating, SLVT share and the
-four-state reset, each with its bad-input case.
+database and hand-off views. In the lane's sign-off run on its routed
+database (R13), equiv and rtl now pass, with routing, drc, lvs, gatesim, ir
+and 17 more checks. The top's clock tree is balanced to the lanes (R12), and
+its channels hold no logic. The own checks for flat timing, partitions,
+power ratios, SRAM enables, the netlist march, scan shift, clock gating,
+SLVT share and the four-state reset exist, each with its bad-input case.
 
-Open: in the lane, one register that equiv finds different from the
-synthesized netlist and 41 that the RTL comparison finds different, neither
-traced; setup -38.6 ps at SS on the post-processing registers, most of it
-clock skew; 36 slew pins up to 363.3 ps; a clock slew of 100.2 ps at TT
-against 60 ps. At the top, the record and camera buses now take a register
-stage in the spine (commit 1acba63), because the tree of R10 left the dealer
-to far-lane path at -230.2 ps. The rebuilt top (R12) has not yet reached its
-tree, so global route, routing and GDS, and with them power, IR, flat timing
-and the top's sign-off, are open. RTL freeze is not declared until the tree
-confirms the stage. Every open item stands in `signoff/pending` with its
-figure.
+Open: in the lane, setup -23.9 ps at SS on four SRAM-to-BIST-register paths,
+200 slew pins before the ECO, and a clock slew of 78.0 ps at TT against 60
+ps. The ECO of R13 and the sign-off run on it, with `--record`, are still to
+be made. At the top, the record stage (commit 1acba63) moved the start of
+the record path into the spine, but after the tree the stage's last net to
+the far lanes still misses by 289.6 ps, with a slew that the tree stage's
+repair left at 1.9 ns. Global route, routing and GDS, and with them power,
+IR, flat timing and the top's sign-off, are open. The four-state reset run
+on RTL does not compile in Icarus. RTL freeze is not declared: the record
+path at the top may still call for an RTL change. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Tools
 
