@@ -112,10 +112,14 @@ for {set attempt 1} {1} {incr attempt} {
     error "eco: detailed route failed on attempt $attempt: $message"
   }
   set blocked {}
+  # The router prints the name as the database holds it, with escaped
+  # brackets, so the name is looked up as printed first.
   foreach {match pin} $pins {
-    set pin [string map {\\ ""} $pin]
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: no instance for $pin"
     }
