@@ -54,7 +54,7 @@ Four faults of the top flow were found and fixed before or during the run.
 ---------
 
 The table below compares the tree stage with R10, whose top had no record
-stage. Global route had not finished when this record was written.
+stage.
 
 ===============================  ====================  ====================
 Figure                           R10                   R12
@@ -68,7 +68,7 @@ Setup WNS after the tree, SS     -230.2 ps             -289.6 ps
 Setup TNS after the tree, SS     -96.9 ns              -123.6 ns
 Hold WNS after the tree, FF      -72.5 ps              -46.6 ps
 Hold TNS after the tree, FF      -18.2 ns              -0.06 ns
-Design area, cells and lanes      not recorded          272,627 um2 (82%)
+Design area, cells and lanes     not recorded          272,627 um2 (82%)
 ===============================  ====================  ====================
 
 The delay cells take the hold repair from 16,079 buffers to 7,404, and hold
@@ -89,10 +89,28 @@ at placement the same route met timing. Why the tree stage's repair left it
 has not been traced. The stage itself is therefore not yet shown to close
 the record path, and RTL freeze waits for it.
 
-4 Not checked
+4 Global route
+--------------
+
+Global route ran its 30 extra iterations without removing the overflow,
+disabled the non-default rule of ``clknet_0_tck``, and was in its third
+round of iterations after 90 minutes when it was stopped, before its
+congestion report was written:
+
+.. code-block:: text
+
+   [INFO GRT-0102] Start extra iteration 29/30
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_tck
+   [INFO GRT-0102] Start extra iteration 1/30
+
+The congestion was therefore not located. With half of M2 held back, the
+top's 7,404 hold buffers and the spine's repair buffers share the 74.5 um
+spine with about 1,780 wires, which is the first place to look.
+
+5 Not checked
 -------------
 
-Global route, detailed routing, the final database, the top's views and its
+Detailed routing, the final database, the top's views and its
 sign-off run were not reached. Hold paths other than the worst were not
 sorted. The placed top's slew report names one pin over the limit
 (``wire31725/A``, 582.2 ps), which was not followed.

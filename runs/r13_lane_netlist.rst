@@ -72,16 +72,30 @@ open:
                      13 of 7269 pins over
    OPEN  electrical  slew/func/SS: 200 pins over; worst load_slew1853/A 0.3951 ns
 
-``record`` fails, since ``runs/signoff.csv`` still holds the R08 figures
-(-76.4 ps setup). The worst setup path is an SRAM read into the BIST fail
+``record`` failed against the R08 figures (-76.4 ps setup) in
+``runs/signoff.csv``. A second run with ``--record`` wrote the new figures and
+ended ``SIGNOFF OPEN pcu_lane (not signed off): 24 passed; open: slack,
+clocks, electrical``. The worst setup path is an SRAM read into the BIST fail
 register, launched 62 ps later than captured. The slew pins are those that
 the ECO stage repairs, as in R11.
 
 4 Not checked
 -------------
 
-The sign-off run on the ECO database had not been made when this record was
-written. The change of the post-processing widths was compared with the old
+The ECO stage on ``6_final`` (``eco: 11035 nets rerouted, 1605 of them on
+changed cells``) failed after 76 minutes. Its router found a pin without
+access, and the retry could not name the cell:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_core.u_array.g_reg\[110\].value_q\[11\]$_DFF_P_/D does not have access point
+   Error: eco.tcl, 126 eco: no instance for u_core.u_array.g_reg[110].value_q[11]$_DFF_P_/D
+
+The retry removed the escapes from the printed name, while the database
+holds the name with them. It now looks the name up as printed first, which
+finds this cell in the R13 database. The ECO has not been run again, so the
+sign-off run on an ECO database was not made, and the lane's hand-off views
+are still those of R08's ``6_final``. The change of the post-processing widths was compared with the old
 arithmetic over 4.2 million random and swept operands outside the bench,
 and the bench passed on the new RTL in CI (commit ``7234dcf``); the gate
 level bench passed in this sign-off run.

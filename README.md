@@ -51,7 +51,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Quarter-load standard-cell power | at most 40% of full load | not measured | open, needs the routed top |
 | Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane | lane 0.78% (estimate); top not measured | R13 sign-off run |
 | Lane full-load power | for the ratios and IR | 95.6 mW, 77.7 mW of it in SRAMs (estimate) | the same |
-| Sign-off of both levels | SIGNOFF PASS | lane FAIL on `record` only (figures newer than `runs/signoff.csv`), with slack, clocks and electrical open; top not run | R13 sign-off run on `6_final` |
+| Sign-off of both levels | SIGNOFF PASS | lane OPEN, 24 checks pass and slack, clocks and electrical are open; top not run | R13 sign-off run on `6_final` with `--record` |
 
 ## What is closed and what is open
 
@@ -69,16 +69,17 @@ power ratios, SRAM enables, the netlist march, scan shift, clock gating,
 SLVT share and the four-state reset exist, each with its bad-input case.
 
 Open: in the lane, setup -23.9 ps at SS on four SRAM-to-BIST-register paths,
-200 slew pins before the ECO, and a clock slew of 78.0 ps at TT against 60
-ps. The ECO of R13 and the sign-off run on it, with `--record`, are still to
-be made. At the top, the record stage (commit 1acba63) moved the start of
-the record path into the spine, but after the tree the stage's last net to
-the far lanes still misses by 289.6 ps, with a slew that the tree stage's
-repair left at 1.9 ns. Global route, routing and GDS, and with them power,
-IR, flat timing and the top's sign-off, are open. The four-state reset run
-on RTL does not compile in Icarus. RTL freeze is not declared: the record
-path at the top may still call for an RTL change. Every open item stands in
-`signoff/pending` with its figure.
+200 slew pins before the ECO, and a clock slew of 78.0 ps at TT against 60 ps.
+The ECO of R13 stopped on a fault in its retry, now fixed, and is still to be
+made with its sign-off run; the figures of `runs/signoff.csv` are those of
+`6_final`. At the top, the record stage (commit 1acba63) moved the start of the
+record path into the spine, but after the tree the stage's last net to the far
+lanes still misses by 289.6 ps, with a slew that the tree stage's repair left
+at 1.9 ns. Global route, routing and GDS, and with them power, IR, flat timing
+and the top's sign-off, are open. The four-state reset run on RTL does not
+compile in Icarus. RTL freeze is not declared: the record path at the top may
+still call for an RTL change. Every open item stands in `signoff/pending` with
+its figure.
 
 ## Tools
 
