@@ -10,6 +10,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0  [all_outputs]
 set_load 10.0 [get_ports {lk_valid lk_end lk_data[*]}]
 
+# The lanes' timing views carry no slew limit on their pins, so the kit's
+# cell limit of 320 ps is set on the whole design, which holds it at the
+# lanes' inputs as well. Without it, repair left a spine net into four lanes
+# with 1.9 ns of slew at the slow corner.
+set_max_transition 320 [current_design]
+
 # -----------------------------------------------------------------------------
 # Interfaces
 # -----------------------------------------------------------------------------

@@ -37,7 +37,9 @@ write_db [file rootname $::env(OUT_DB)]_unrepaired.odb
 # reported and left to the tree stage's margin.
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design
+# Wires are cut to the placement stage's length here too: the tree stage
+# otherwise left a 400 um spine net into four lanes on one buffer.
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT) -max_iterations $::env(REPAIR_ITERATIONS)
 detailed_placement
 global_connect
