@@ -17,8 +17,6 @@ TOP_VT_LIST               = LVT RVT SLVT
 TOP_PERIOD_PS             = 937.5
 TOP_ABC_DELAY_PS          = 700
 TOP_PLACE_DENSITY         = 0.45
-TOP_STATION_GAP_UM        = 0.5
-TOP_STATION_EDGE_ROWS     = 4
 TOP_SCAN_CHAINS           = clk:16 apb_clk:1
 TOP_SCAN_EXCLUDE          = u_tap.*
 TOP_SCAN_SYNC_FIRST       = *sync.stage1*
@@ -35,11 +33,11 @@ TOP_CTS_CLUSTER_SIZE      = 20
 TOP_CTS_CLUSTER_DIAMETER  = 40
 TOP_CTS_DELAY_STEP_PS     = 25
 TOP_CTS_LANE_WIRE_UM      = 150
-TOP_ROUTING_ADJUSTMENT    = 0.25
+TOP_ROUTING_ADJUSTMENT    = 0.10
 TOP_DONT_USE              = *x1p*_ASAP7* *xp*_ASAP7*
 TOP_MAX_WIRE_UM           = 80
 TOP_SCAN_REPEATER_STEP_UM = 50
-TOP_ROUTING_M2_ADJUSTMENT = 0.50
+TOP_ROUTING_M2_ADJUSTMENT = 0.35
 TOP_ROUTE_THREADS         = 8
 TOP_ROUTE_ITERATIONS      = 12
 
@@ -195,19 +193,15 @@ $(TOP_DIR)/bumps.toml: $(TOP_DIR)/2_floorplan.odb
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-TOP_PLACE_ENV = COMMON_DIR=$(TOP_COMMON) PLACE_DENSITY=$(TOP_PLACE_DENSITY) STATION_GAP_UM=$(TOP_STATION_GAP_UM) STATION_EDGE_ROWS=$(TOP_STATION_EDGE_ROWS)
+TOP_PLACE_ENV = PLACE_DENSITY=$(TOP_PLACE_DENSITY)
 
 $(TOP_DIR)/3_1_global.stamp: FORCE | $(TOP_DIR)/2_floorplan.odb
-	$(call top_stamp,$(TOP_DIR)/2_floorplan.odb $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/open.tcl flow/top/global_place.tcl flow/top/stations.py $(TOP_SDC),$(TOP_ENV) $(TOP_PLACE_ENV))
+	$(call top_stamp,$(TOP_DIR)/2_floorplan.odb $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/open.tcl $(TOP_COMMON)/global_place.tcl $(TOP_SDC),$(TOP_ENV) $(TOP_PLACE_ENV))
 
 $(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/3_1_global.stamp $(TOP_DIR)/2_floorplan.odb
-	$(TOP_ENV) $(TOP_PLACE_ENV) $(TOP_PYTHON) flow/top/stations.py $(TOP_DIR)/2_floorplan.odb $@.stations \
-	  > $(TOP_LOGS)/3_1_global.log 2>&1 || { tail -20 $(TOP_LOGS)/3_1_global.log; exit 1; }
-	$(TOP_ENV) $(TOP_PLACE_ENV) IN_DB=$@.stations OUT_DB=$@ \
-	  $(TOP_OPENROAD) flow/top/global_place.tcl >> $(TOP_LOGS)/3_1_global.log 2>&1 \
+	$(TOP_ENV) $(TOP_PLACE_ENV) IN_DB=$(TOP_DIR)/2_floorplan.odb OUT_DB=$@ \
+	  $(TOP_OPENROAD) $(TOP_COMMON)/global_place.tcl > $(TOP_LOGS)/3_1_global.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/3_1_global.log; exit 1; }
-	@rm -f $@.stations
-	@grep "^stations:" $(TOP_LOGS)/3_1_global.log
 	@grep -E "^(worst slack|tns)" $(TOP_LOGS)/3_1_global.log
 
 TOP_REPEATER_ENV = SCAN_REPEATER_CELL=BUFx4_ASAP7_75t_$(TOP_VT_TAG) SCAN_REPEATER_STEP_UM=$(TOP_SCAN_REPEATER_STEP_UM) \

@@ -10,9 +10,12 @@ set_propagated_clock [all_clocks]
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
-# M2 holds back half its tracks, as in the lane. With a quarter, a trial
-# route put 35.7% of M2 to use, and its first detailed iteration left 12,078
-# end-of-line and 3,676 short faults on M2.
+# M2 holds back 35% of its tracks and the other layers 10%. With a quarter
+# on M2, a trial route put 35.7% of M2 to use, and its first detailed
+# iteration left 12,078 end-of-line and 3,676 short faults there. With half
+# on M2 and a quarter above, the tree database of R12 kept 28,451 gcells of
+# overflow before its extra iterations, most of them horizontal at the
+# switches in the spine's middle, and 3,359 with the present values.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(ROUTING_M2_ADJUSTMENT)
 # The route is let finish with overflow, so that its congestion report and

@@ -41,15 +41,6 @@ proc clear_channels {rows} {
   }
   return $moved
 }
-# The switch registers were seeded FIRM for global placement alone.
-set seeded 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-    incr seeded
-  }
-}
-puts "place: $seeded seeded registers released"
 puts "place: [clear_channels 0] logic cells moved out of the channels"
 
 # -----------------------------------------------------------------------------
