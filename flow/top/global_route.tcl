@@ -43,6 +43,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Wires are cut to the placement stage's length here too: the tree stage
 # otherwise left a 400 um spine net into four lanes on one buffer.
 repair_design -max_wire_length $::env(MAX_WIRE_UM)
+# The resizer skips nets held by case analysis, and the placed top's test
+# mode net reached the lanes with 2.5 to 4.0 ns of slew, so it is repaired
+# with its case analysis lifted.
+unset_case_analysis [get_ports test_mode]
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT) -max_iterations $::env(REPAIR_ITERATIONS)
 detailed_placement
 global_connect
