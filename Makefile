@@ -47,7 +47,7 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-lane-build: lane-final lane-eco lane-views
+signoff-lane-build: lane-final lane-views
 
 signoff-lane:
 	signoff run signoff/pcu_lane.toml -j $(THREADS)

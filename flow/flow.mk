@@ -326,11 +326,13 @@ $(LANE_REPORTS)/6_final_clock_%.rpt: $(LANE_DIR)/6_final.odb flow/common/clock_r
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# Views come from the last routed database, the ECO's. Each
-# timing view is written in a session with its own corner loaded, from the
-# views constraints, which leave the clock port undriven.
+# Views come from the routed database, 6_final. The ECO of R13 left 2,549
+# router faults that 64 iterations did not clear, so it is not handed off
+# until it routes clean. Each timing view is written in a session with its
+# own corner loaded, from the views constraints, which leave the clock port
+# undriven.
 LANE_VIEWS_DIR  = $(LANE_DIR)/views
-LANE_HANDOFF    ?= 6_1_eco
+LANE_HANDOFF    ?= 6_final
 LANE_VIEWS_SDC  = constraints/pcu_lane_views.sdc
 LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS_DIR)/pcu_lane,.lef _SS.lib _TT.lib _FF.lib .v _SS.spef _TT.spef _FF.spef .sdc .gds)
 
@@ -378,7 +380,8 @@ $(LANE_VIEWS_DIR)/pcu_lane.gds: $(LANE_VIEWS_DIR)/views.stamp $(LANE_DIR)/$(LANE
 # -----------------------------------------------------------------------------
 # Repairs what the extracted timing of 6_final still misses, reroutes only
 # the nets of changed cells, and writes the 6_1_eco views beside 6_final.
-# The hand-off views and sign-off take the ECO's database.
+# The hand-off views and sign-off take it with LANE_HANDOFF=6_1_eco and
+# -D handoff=6_1_eco.
 LANE_ECO_ENV = $(LANE_REPAIR_ENV) FILL_CELLS="$(LANE_FILL_CELLS)" REPORT_DIR=$(LANE_REPORTS) \
                SPEF=$(LANE_DIR)/6_final.spef OUT_DEF=$(LANE_DIR)/6_1_eco.def \
                OUT_VERILOG=$(LANE_DIR)/6_1_eco.v OUT_SPEF=$(LANE_DIR)/6_1_eco.spef

@@ -90,7 +90,7 @@ reason = "the lane has synchronous resets only, so no reset bypass or test multi
 [vars]
 test    = "workload"
 window  = "fullload"
-handoff = "6_1_eco"
+handoff = "6_final"
 
 [power]
 workload = "test=$test"
