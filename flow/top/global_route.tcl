@@ -20,14 +20,17 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_global_routing_layer_adjustment M2 $::env(ROUTING_M2_ADJUSTMENT)
 # The route is let finish with overflow, so that its congestion report and
 # database are written, and the stage then stops on any overflow left.
-utl::teeStringBegin
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORT_DIR)/5_1_congestion.rpt
-set route_log [utl::teeStringEnd]
-if {[regexp {GRT-011[56]|finished with (congestion|overflow)} $route_log]} {
-  write_db [file rootname $::env(OUT_DB)]_overflow.odb
-  error "global route left overflow, see 5_1_congestion.rpt"
+proc route_or_stop {name} {
+  utl::teeStringBegin
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORT_DIR)/$name.rpt
+  set route_log [utl::teeStringEnd]
+  if {[regexp {GRT-011[56]|finished with (congestion|overflow)} $route_log]} {
+    write_db [file rootname $::env(OUT_DB)]_overflow.odb
+    error "global route left overflow, see $name.rpt"
+  }
 }
+route_or_stop 5_1_congestion
 estimate_parasitics -global_routing
 report_stage_timing
 write_db [file rootname $::env(OUT_DB)]_unrepaired.odb
@@ -38,7 +41,10 @@ write_db [file rootname $::env(OUT_DB)]_unrepaired.odb
 # Hold is repaired after the tree only. Here the resizer stopped for over
 # twenty minutes on its first hold endpoint (an input port path), so hold is
 # reported and left to the tree stage's margin.
-global_route -start_incremental
+# The repairs work on the route's parasitics without incremental routing,
+# and the design is routed again after them. In R16 the incremental router
+# stopped the setup repair with GRT-0229, an edge usage of 65535 against a
+# limit of 3400.
 set_dont_use $::env(DONT_USE_CELLS)
 # Wires are cut to the placement stage's length here too: the tree stage
 # otherwise left a 400 um spine net into four lanes on one buffer.
@@ -52,7 +58,7 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT) -max_iterations $::env(REPAIR_ITERATIONS)
 detailed_placement
 global_connect
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_congestion_repair.rpt
+route_or_stop 5_1_congestion_repair
 
 estimate_parasitics -global_routing
 check_placement -verbose
