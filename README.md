@@ -13,9 +13,10 @@ each) and a top level (`bosham_pcu`) that holds the spine.
 
 The routed lane of run R13 (lane RTL and flow of commit a3bb50d): the SRAM
 wall along the far edge in facing pairs, the record FIFO pair by the spine
-edge, and the ports along the spine edge at the top of the picture. The
-placed top of run R12, with the lanes as blocks and the spine's cell density,
-is in [runs/img/bosham_pcu_3_place.png](runs/img/bosham_pcu_3_place.png).
+edge, and the ports along the spine edge at the top of the picture. This
+routed database, not the ECO of R15, is the lane's hand-off. The placed top of
+run R16 (commit 4be7e77), with the lanes as blocks and the spine's cell
+density, is in [runs/img/bosham_pcu_3_place.png](runs/img/bosham_pcu_3_place.png).
 
 ## Targets and results
 
@@ -31,16 +32,16 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Coverage, lines and branches | at least 90% | lane 99.5% and 98.2%, top 99.6% and 98.7% | `make ci` at 7234dcf |
 | Mutants caught | at least 85% | lane 93.3% (control 90%), top 93.3% (control 95%) | `make ci` at 7234dcf |
 | Lane cells | about 26,000 | 35,372 at FMA_UNITS 6 | lane synthesis in R13, a3bb50d |
-| Top cells | about 16,000 | 41,118 | top synthesis in R12, top RTL of 1acba63 with the synthesis of a3bb50d |
+| Top cells | about 16,000 | 41,126 | top synthesis in R14, RTL of a3bb50d, flow of 4c03d54 |
 | Placed lane setup slack, SS, func | no worse than -47 ps | +0.7 ps | R13, a3bb50d |
-| Placed top setup slack, SS, func | no worse than -47 ps | 0.0 ps (bist 0.0, shift +564.0) | R12, 1acba63 with the flow of 7234dcf |
-| Routed lane setup and hold | no negative slack | setup -23.9 ps at SS (4 endpoints, missed), hold +0.4 ps at FF, before the ECO | R13 sign-off run on `6_final`, a3bb50d |
-| Routed lane DRC and LVS | clean | 0 router violations; drc and lvs pass | R13 sign-off run |
-| Routed lane slew | at most 320 ps | 200 pins over, worst 395.1 ps at SS, before the ECO (R11's ECO left 36 of 380) | R13 sign-off run |
-| Top clock tree balanced to the lanes | lanes' registers at the top's mean | -4.5 to +1.7 ps at SS, -7.7 to -5.0 ps at FF | R12, 1acba63 with the flow of 9f1d83c |
-| Routed top | routed GDS, sign-off run | not routed; after the tree, setup -289.6 ps at SS on the record stage's last net to u_lane3, hold -46.6 ps at FF | R12 |
+| Placed top setup slack, SS, func | no worse than -47 ps | -106.1 ps, on the `rs_ready` output (R12: 0.0 ps) | R16, a3bb50d with the flow of 4be7e77 |
+| Routed lane setup and hold | no negative slack | setup -23.9 ps at SS (4 endpoints, missed), hold +0.4 ps at FF on the hand-off `6_final`; the ECO gave -12.0 ps and -8.1 ps | R13 sign-off run on `6_final`, a3bb50d; R15 sign-off run on `6_1_eco` |
+| Routed lane DRC and LVS | clean | 0 router violations, drc and lvs pass on `6_final`; the ECO left 2,549 router faults, which sign-off's sampled drc did not flag | R13 and R15 sign-off runs |
+| Routed lane slew | at most 320 ps | 200 pins over, worst 395.1 ps at SS, on `6_final`; 27 (355.9 ps) after the ECO | R13 and R15 sign-off runs |
+| Top clock tree balanced to the lanes | lanes' registers at the top's mean | -6.6 to -1.0 ps at SS, -22.4 to -19.5 ps at FF as built; +45.5 to +51.9 ps at SS after the tree stage's repairs (not traced) | R16, a3bb50d with the flow of 4be7e77 |
+| Routed top | routed GDS, sign-off run | not routed; global route converged with no overflow, setup -313.3 ps at SS there before repair, hold -48.5 ps at FF after the tree | R16, flow of ea08c36 |
 | Partition utilization | 53% | 55% after routing | R13 |
-| Plain channel width | at most 12 um | 10.638 um; no logic cell in a channel | `check_channels.py` on the placed top of R12 |
+| Plain channel width | at most 12 um | 10.638 um; no logic cell in a channel | `check_channels.py` on the placed top of R12 (R16 moved 16 and then 10 cells out) |
 | SLVT share of cells | at most 32% | lane 8.7%, top 7.9%, 8.6% in all (synthesized) | `make check-vt` on the R13 and R12 netlists, a3bb50d |
 | Flops behind clock gates | at least 92% | lane 99.3%, top 95.6% (synthesized) | `make check-gating`, the same |
 | No control output unknown after reset | none unknown | none on the placed netlists; the RTL run does not compile in Icarus (pending `reset4-rtl`) | `make check-reset4-netlist` at 50121d4; `make check-reset4` at 9f1d83c |
@@ -51,7 +52,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Quarter-load standard-cell power | at most 40% of full load | not measured | open, needs the routed top |
 | Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane | lane 0.78% (estimate); top not measured | R13 sign-off run |
 | Lane full-load power | for the ratios and IR | 95.6 mW, 77.7 mW of it in SRAMs (estimate) | the same |
-| Sign-off of both levels | SIGNOFF PASS | lane OPEN, 24 checks pass and slack, clocks and electrical are open; top not run | R13 sign-off run on `6_final` with `--record` |
+| Sign-off of both levels | SIGNOFF PASS | lane OPEN, 24 checks pass and slack, clocks and electrical are open; top not run | R13 sign-off run on `6_final` with `--record`; R15 on `6_1_eco` alike |
 
 ## What is closed and what is open
 
@@ -59,27 +60,31 @@ Closed: the specification, interface and integration documents with the review
 table (DR-01 to DR-26); the reference model and the schedule generator; the
 RTL of every unit; the self-checking bench, whose nine runs pass in `signoff`
 at both levels with coverage and mutants above their bars; constraints for
-`func`, `shift` and `bist` at both levels; placed timing of both levels within
--47 ps; the lane flow from synthesis to a routed GDS, an ECO on the routed
+`func`, `shift` and `bist` at both levels; placed timing within -47 ps in the
+lane and in the top of R12; the lane flow from synthesis to a routed GDS, an ECO on the routed
 database and hand-off views. In the lane's sign-off run on its routed
 database (R13), equiv and rtl now pass, with routing, drc, lvs, gatesim, ir
-and 17 more checks. The top's clock tree is balanced to the lanes (R12), and
-its channels hold no logic. The own checks for flat timing, partitions,
+and 17 more checks. The top's clock tree is balanced to the lanes as built
+(R12, R16), its channels hold no logic, and its global route converges with
+no overflow (R16). The own checks for flat timing, partitions,
 power ratios, SRAM enables, the netlist march, scan shift, clock gating,
 SLVT share and the four-state reset exist, each with its bad-input case.
 
-Open: in the lane, setup -23.9 ps at SS on four SRAM-to-BIST-register paths,
-200 slew pins before the ECO, and a clock slew of 78.0 ps at TT against 60 ps.
-The ECO of R13 stopped on a fault in its retry, now fixed, and is still to be
-made with its sign-off run; the figures of `runs/signoff.csv` are those of
-`6_final`. At the top, the record stage (commit 1acba63) moved the start of the
-record path into the spine, but after the tree the stage's last net to the far
-lanes still misses by 289.6 ps, with a slew that the tree stage's repair left
-at 1.9 ns. Global route, routing and GDS, and with them power, IR, flat timing
-and the top's sign-off, are open. The four-state reset run on RTL does not
-compile in Icarus. RTL freeze is not declared: the record path at the top may
-still call for an RTL change. Every open item stands in `signoff/pending` with
-its figure.
+Open: in the lane's hand-off database (`6_final` of R13), setup -23.9 ps at
+SS on four SRAM-to-BIST-register paths, 200 slew pins, and a clock slew of
+78.0 ps at TT against 60 ps on the leaf net to the port registers. The ECO of
+R15 cut the setup miss to -12.0 ps and the slew pins to 27, but its hold
+repair missed by 8.1 ps after rerouting and its detailed route ended with
+2,549 faults, so it is not handed off. At the top, seeding the switch
+registers under their columns (R14) made global route eight times worse and
+was withdrawn. With lower routing adjustments, R16 reached a global route
+with no overflow, but setup there is -313.3 ps at SS, on the enables of
+clock gates whose clock pins sit a tree's depth ahead of their launching
+registers. Detailed routing, the GDS and views of the top, the top's sign-off
+run, power, IR, flat timing and the own checks on the final top netlist are
+open. The four-state reset run on RTL does not compile in Icarus. RTL freeze
+is not declared: the clock-gate enables at the top may call for an RTL
+change. Every open item stands in `signoff/pending` with its figure.
 
 ## Tools
 
