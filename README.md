@@ -28,9 +28,9 @@ power rest on the kit's typical-only SRAM views and are estimates.
 |---|---|---|---|
 | Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22) | `signoff run --only bench`, `test=workload`, at 546c54b |
 | First beat of an uncontended lookup | at most 9 cycles | 9 cycles | the same run, `test=latency` |
-| Bench runs | all pass | 9 of 9 at both levels on RTL; 18 of 18 gate-level items on the R13 lane | `make ci` at 7234dcf (`signoff run --only lock,design,bench,coverage,mutants` at both levels); R13 sign-off run |
-| Coverage, lines and branches | at least 90% | lane 99.5% and 98.2%, top 99.6% and 98.7% | `make ci` at 7234dcf |
-| Mutants caught | at least 85% | lane 93.3% (control 90%), top 93.3% (control 95%) | `make ci` at 7234dcf |
+| Bench runs | all pass | 9 of 9 at both levels on RTL; 18 of 18 gate-level items on the R13 lane | `make ci` at 30ce8e6 (`signoff run --only lock,design,bench,coverage,mutants` at both levels); R13 sign-off run |
+| Coverage, lines and branches | at least 90% | lane 99.5% and 98.2%, top 99.6% and 98.7% | `make ci` at 30ce8e6 |
+| Mutants caught | at least 85% | lane 93.3% (control 90%), top 93.3% (control 95%); four survivors have no test yet | `make ci` at 30ce8e6 |
 | Lane cells | about 26,000 | 35,372 at FMA_UNITS 6 | lane synthesis in R13, a3bb50d |
 | Top cells | about 16,000 | 41,126 | top synthesis in R14, RTL of a3bb50d, flow of 4c03d54 |
 | Placed lane setup slack, SS, func | no worse than -47 ps | +0.7 ps | R13, a3bb50d |
@@ -85,6 +85,14 @@ run, power, IR, flat timing and the own checks on the final top netlist are
 open. The four-state reset run on RTL does not compile in Icarus. RTL freeze
 is not declared: the clock-gate enables at the top may call for an RTL
 change. Every open item stands in `signoff/pending` with its figure.
+
+Four mutants survive the bench, and no test has yet been written to catch
+them. In the lane, one inverts `~rst_n` in the enable of the MBIST engine's
+clock gate (`rtl/lane_mbist.sv` line 69), and another holds `!rst_n` at 0 in
+the enable of an array register's clock gate (`rtl/fma_array.sv` line 289).
+At the top, one holds `cb_busy` at 0 in a lane's `st_busy`
+(`rtl/pcu_lane.sv` line 428), and another inverts bit 6 of an SH macro's
+address select (`rtl/sram_256x128.sv` line 33).
 
 ## Tools
 
