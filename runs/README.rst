@@ -28,12 +28,12 @@ R12   top      clock tree       1acba63     -289.6    -123,623  -46.6 (FF)  not 
 R13   lane     routed, GDS      a3bb50d     -23.9     -54       +0.4 (FF)   0          0           17,734 (55%)
 R14   top      global route     a3bb50d     -606.5    -435,825  -96.4 (FF)  233,582    n/a         275,088 (83%)
 R15   lane     ECO, GDS         a3bb50d     -12.0     -15       -8.1 (FF)   0          2,549       17,751 (55%)
-R16   top      global route     a3bb50d     -313.3    -231,181  -54.3 (FF)  0          n/a         272,556 (82%)
+R16   top      global route     a3bb50d     -268.5    -104,651  -70.6 (FF)  0          n/a         272,824 (82%)
 R17   top      trial route      1acba63     n/a       n/a       n/a         0          38,713      272,627 (82%)
 ====  =======  ===============  ==========  ========  ========  ==========  =========  ==========  ====================
 
 R14 stopped in its global route: its timing is that after the tree, and its
 overflow that before the router's extra iterations. R16's timing is that of
-the global route before its repair. R17 is a detailed route of R12's tree
+the global route after its repair. R17 is a detailed route of R12's tree
 database after a global route with the R16 adjustments, run outside the
 flow, whose fault count is that after its first iteration.

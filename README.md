@@ -39,7 +39,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Routed lane DRC and LVS | clean | 0 router violations, drc and lvs pass on `6_final`; the ECO left 2,549 router faults, which sign-off's sampled drc did not flag | R13 and R15 sign-off runs |
 | Routed lane slew | at most 320 ps | 200 pins over, worst 395.1 ps at SS, on `6_final`; 27 (355.9 ps) after the ECO | R13 and R15 sign-off runs |
 | Top clock tree balanced to the lanes | lanes' registers at the top's mean | -6.6 to -1.0 ps at SS, -22.4 to -19.5 ps at FF as built; +45.5 to +51.9 ps at SS after the tree stage's repairs (not traced) | R16, a3bb50d with the flow of 4be7e77 |
-| Routed top | routed GDS, sign-off run | not routed; global route converged with no overflow, setup -313.3 ps at SS there before repair, hold -48.5 ps at FF after the tree | R16, flow of ea08c36 |
+| Routed top | routed GDS, sign-off run | not routed; global route converged with no overflow before and after its repair, setup -268.5 ps at SS and hold -70.6 ps at FF there | R16, flow of 46a4d42 |
 | Partition utilization | 53% | 55% after routing | R13 |
 | Plain channel width | at most 12 um | 10.638 um; no logic cell in a channel | `check_channels.py` on the placed top of R12 (R16 moved 16 and then 10 cells out) |
 | SLVT share of cells | at most 32% | lane 8.7%, top 7.9%, 8.6% in all (synthesized) | `make check-vt` on the R13 and R12 netlists, a3bb50d |
@@ -78,7 +78,7 @@ repair missed by 8.1 ps after rerouting and its detailed route ended with
 2,549 faults, so it is not handed off. At the top, seeding the switch
 registers under their columns (R14) made global route eight times worse and
 was withdrawn. With lower routing adjustments, R16 reached a global route
-with no overflow, but setup there is -313.3 ps at SS, on the enables of
+with no overflow, but setup there is -268.5 ps at SS, on the enables of
 clock gates whose clock pins sit a tree's depth ahead of their launching
 registers. Detailed routing, the GDS and views of the top, the top's sign-off
 run, power, IR, flat timing and the own checks on the final top netlist are
