@@ -104,7 +104,23 @@ The repair's setup moves stopped at -281.1 ps on
 ``u_dealer.g_west[0].u_icg.u_cell/ENA``. Hold at FF moved from -54.3 to
 -70.6 ps, since the stage repairs setup alone.
 
-5 Not done
+5 Early sign-off
+----------------
+
+``signoff run signoff/bosham_pcu.toml --early build/bosham_pcu/5_1_groute.odb
+-j 8`` judged the constraints and taps of the global-route database, with
+ideal clocks and no parasitics:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          34 of 34 items passed
+   figures: timed_endpoints=84376 exceptions=29 excepted_endpoints=7578
+   SIGNOFF PARTIAL bosham_pcu (not signed off): 5 passed
+
+6 Not done
 ----------
 
 Detailed routing was not started: timing at global route is 268.5 ps short,
