@@ -52,7 +52,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Quarter-load standard-cell power | at most 40% of full load | not measured | open, needs the routed top |
 | Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane | lane 0.78% (estimate); top not measured | R13 sign-off run |
 | Lane full-load power | for the ratios and IR | 95.6 mW, 77.7 mW of it in SRAMs (estimate) | the same |
-| Sign-off of both levels | SIGNOFF PASS | lane OPEN, 24 checks pass and slack, clocks and electrical are open; top not run | R13 sign-off run on `6_final` with `--record`; R15 on `6_1_eco` alike |
+| Sign-off of both levels | SIGNOFF PASS | lane OPEN, 24 checks pass and slack, clocks and electrical are open; top PARTIAL, an early run on its global-route database in which 5 checks pass, with no full run | R13 sign-off run on `6_final` with `--record`; R15 on `6_1_eco` alike; R16 early run |
 
 ## What is closed and what is open
 
