@@ -42,7 +42,11 @@ TOP_SCAN_REPEATER_STEP_UM = 50
 TOP_ROUTING_M2_ADJUSTMENT = 0.35
 TOP_SLEW_MARGIN_PCT       = 30
 TOP_ROUTE_THREADS         = 8
-TOP_ROUTE_ITERATIONS      = 12
+# Three detailed-routing passes (0 to 2). In R18 the second and third passes
+# left 10,333 and 10,232 faults, each taking 45 to 57 minutes at eight
+# threads: the faults left are set by the spine's track capacity, and more
+# passes would take the session without removing them.
+TOP_ROUTE_ITERATIONS      = 2
 
 # The top's own sources, with the shared pcu_* wrappers. The lane stays a
 # black box, read from its Liberty view.
