@@ -13,8 +13,9 @@ SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.t
 LIBERTY_DIR = "platforms/asap7/lib/NLDM"
 ROLES = {"SS": "slow", "FF": "fast", "TT": "typical"}
 
-# Nets that extraction leaves without parasitics, such as those between two
-# ports, may stand up to this count in a session.
+# Nets with loads that extraction leaves without parasitics, such as those
+# between two ports, may stand up to this count in a session. Drivers of nets
+# without loads (dummy loads of the clock trees) are not counted.
 UNANNOTATED_LIMIT = 4
 
 parser = argparse.ArgumentParser()
@@ -127,9 +128,10 @@ def judge(session, log, code):
     for line in re.findall(r"^(?:Error|\[ERROR).*$", text, re.M)[:5]:
         problems.append(line)
     figures = dict(re.findall(r"^(setup_wns|setup_tns|hold_wns|hold_tns) (\S+)$", text, re.M))
-    unannotated = sum(int(count) for count in re.findall(r"^Found (\d+) (?:partially )?unannotated drivers", text, re.M))
     annotation = re.search(r"== annotation\n(.*?)== setup", text, re.S)
-    if annotation is None or "unannotated drivers" not in annotation.group(1):
+    counts = dict(re.findall(r"^unannotated_(with|without)_loads (\d+)$", annotation.group(1) if annotation else "", re.M))
+    unannotated = int(counts.get("with", 0))
+    if annotation is None or "unannotated drivers" not in annotation.group(1) or len(counts) != 2:
         problems.append("no annotation report")
     elif unannotated > UNANNOTATED_LIMIT:
         problems.append(f"{unannotated} nets without parasitics (at most {UNANNOTATED_LIMIT})")

@@ -53,8 +53,54 @@ read_parasitics
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
+# A driver whose net has no load, such as a clock tree's dummy load cell or
+# a buffer whose loads a later repair took away, has no net in the SPEF and
+# times nothing. Such drivers are listed apart from those with loads.
 puts "== annotation"
 report_parasitic_annotation
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set listing [sta::redirect_string_end]
+set loaded {}
+set unloaded {}
+# The listing gives each driver after one space, and under a partially
+# annotated driver the load pins without parasitics after two.
+foreach line [split $listing "\n"] {
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name not found"
+  }
+  set loads 0
+  if {$net ne ""} {
+    # The pins of the whole flat net, across the partitions' edges
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+        incr loads
+      }
+    }
+    $pins finish
+  }
+  if {$loads > 0} {
+    lappend loaded $name
+  } else {
+    lappend unloaded $name
+  }
+}
+puts "unannotated_with_loads [llength $loaded]"
+puts "unannotated_without_loads [llength $unloaded]"
+foreach name [lrange $unloaded 0 4] {
+  puts "  no load: $name"
+}
+foreach name [lrange $loaded 0 19] {
+  puts "  no parasitics: $name"
+}
 puts "== setup"
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 puts "== figures"
