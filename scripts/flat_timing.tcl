@@ -76,7 +76,7 @@ foreach line [split $listing "\n"] {
     error "unannotated driver $name not found"
   }
   set loads 0
-  if {$net ne ""} {
+  if {$net ne "" && $net ne "NULL"} {
     # The pins of the whole flat net, across the partitions' edges
     set pins [$net connected_pin_iterator]
     while {[$pins has_next]} {
