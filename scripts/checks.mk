@@ -63,9 +63,12 @@ check-flat-timing:
 	  --top $(FINAL_TOP_NETLIST) --top-spef $(FINAL_TOP_SPEF) \
 	  --partition $(FINAL_LANE_NETLIST) --partition-spef $(FINAL_LANE_SPEF)
 
+# Both checks run, and the target fails if either does.
 check-partitions:
-	openroad -python -exit scripts/check_floorplan.py $(FINAL_LANE_DB) flow/lane/settings.mk
-	openroad -python -exit scripts/check_channels.py $(FINAL_TOP_DB)
+	@status=0; \
+	openroad -python -exit scripts/check_floorplan.py $(FINAL_LANE_DB) flow/lane/settings.mk || status=1; \
+	openroad -python -exit scripts/check_channels.py $(FINAL_TOP_DB) || status=1; \
+	exit $$status
 
 # Each level's power check on each workload, with its bench run and window
 # chosen by the configurations' test and window variables
