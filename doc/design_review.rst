@@ -90,10 +90,11 @@ DR-09   A lookup issued about ten cycles before its     medium    The scheduler 
         lane to about 91% of its rate.                            reports the rate, whose shortfall from 8 / II
                                                                   bounds the time the array waits for beats.
 
-DR-10   At the busiest cut the spine carries about      medium    Spine 74 um, partition 186.4 x 156.9 um at      top global route (not yet
-        1,780 wires once BIST, status, scan and the M6            53%, die about 776 x 388 um, derived again      run), floorplan check
-        straps are counted, so a 69 um spine overflows            from a wire list counted from the RTL.          (make lane-check)
-        and a taller one breaks the 2:1 outline.
+DR-10   At the busiest cut the spine carries about      medium    Spine 74 um, partition 186.4 x 156.9 um at      top global route (R23: no
+        1,780 wires once BIST, status, scan and the M6            53%, die about 776 x 388 um, derived again      overflow; R24's detailed
+        straps are counted, so a 69 um spine overflows            from a wire list counted from the RTL.          route left 7,274 faults,
+        and a taller one breaks the 2:1 outline.                                                                  open), floorplan check
+                                                                                                                  (make check-partitions)
 
 DR-11   The east outputs have 299.5 ps inside the       medium    The figure is corrected. Insertion delay is     top timing in func and
         block, not 327 ps. The clock tree's insertion             not a fault, because port budgets count from    bist at SS and FF (make

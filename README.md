@@ -19,10 +19,11 @@ hand-off.
 
 ![bosham_pcu routed](runs/img/bosham_pcu_6_final.png)
 
-The routed top of run R18 (RTL of a3bb50d, flow of 25c6d47): the eight lanes
-as blocks in two rows, the spine between them with its cell density, and the
-ports on the west and east edges. Its detailed route ended with 10,232 faults,
-most in the middle of the spine.
+The routed top of run R24 (frozen RTL of 47ea4aa, flow of a121aa6, on
+R22's lane views, in the build folder of `make signoff`): the eight lanes
+as blocks in two rows, the spine between them with its cell density, and
+the ports on the west and east edges. Its detailed route ended with 7,274
+faults after three passes, most in the spine around the switches.
 
 ## Targets and results
 
