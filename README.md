@@ -23,7 +23,8 @@ The routed top of run R24 (frozen RTL of 47ea4aa, flow of a121aa6, on
 R22's lane views, in the build folder of `make signoff`): the eight lanes
 as blocks in two rows, the spine between them with its cell density, and
 the ports on the west and east edges. Its detailed route ended with 7,274
-faults after three passes, most in the spine around the switches.
+faults after three passes, 6,667 of them in the middle of the spine, between
+x = 280 and 520 um.
 
 ## Targets and results
 
