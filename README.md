@@ -42,26 +42,26 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Lane cells | about 26,000 | 35,469 at FMA_UNITS 6 | lane synthesis in R22, 9b6fcaa |
 | Top cells | about 16,000 | 41,149 (41,118 in R16) | top synthesis in R19, 47ea4aa |
 | Placed lane setup slack, SS, func | no worse than -47 ps | +0.7 ps | R13, a3bb50d |
-| Placed top setup slack, SS, func | no worse than -47 ps | -304.9 ps with the lanes' insertion delay modelled before the tree (R19's -1.2 ps counted it as slack), on the record bus into lanes 3 and 7 | R20, flow of 9e9be0f |
-| Routed lane setup and hold | no negative slack | setup -13.6 ps at SS (4 endpoints, missed), hold -10.1 ps at FF (6 endpoints, missed) on the hand-off `6_final` | R22 sign-off run, 9b6fcaa |
-| Routed lane DRC and LVS | clean | 0 router violations, drc and lvs pass on `6_final` | R22 sign-off run |
-| Routed lane slew | at most 320 ps | no pin over the limit on `6_final` (200 in R13) | R22 sign-off run |
-| Top clock tree balanced to the lanes | lanes' registers at the top's mean | -5.0 to +1.3 ps at SS and -9.3 to -8.8 ps at FF after the tree's repair; top registers' 5th to 95th percentile 883.0 to 908.0 ps | R20, flow of 4abb463, at global route |
-| Routed top | routed GDS, sign-off run | routed with 10,232 router faults after three iterations; setup -254.1 ps at SS (TNS -148.0 ns), hold -63.4 ps at FF, 1 slew pin (435.4 ps) | R18, RTL of a3bb50d, flow of 25c6d47 with the final stage of e73a3a8 |
-| Flat timing across the hierarchy | no negative slack | setup -254.1 ps at SS in func and bist, hold -65.9 ps at FF in every mode; 4,945 drivers without parasitics, which the check also fails | `make check-flat-timing` on R13 and R18, e73a3a8 |
-| Partition utilization | 53% | 55.0% after routing, which `check-partitions` fails against 53 +- 2%; 55.4% in R22 by the sign-off run's figure | `make check-partitions` on R13, e73a3a8; R22 sign-off run |
-| Plain channel width | at most 12 um | 10.638 um; no logic cell in a channel | `check_channels.py` on R18's final top, e73a3a8 |
-| SLVT share of cells | at most 32% | lane 4.2%, top 7.4%, 4.7% in all (final netlists) | `make check-final-netlists` on R22's lane and R18's top, 437c87f |
-| Flops behind clock gates | at least 92% | lane 99.3%, top 95.6% (final netlists) | the same |
-| No control output unknown after reset | none unknown | none on RTL and on the final netlists | `make check-reset4` at fa0bc74; `make check-final-netlists` on R22's lane and R18's top |
-| Scan shift through every chain | every bit returns | lane 2 chains of 7,269 flops, top 17 chains of 70,630 flops (final netlists) | `make check-scan` on R22's lane and R18's top, 437c87f |
-| MBIST march through the TAP on netlists | passes, and fails on a fault | 3 marches give the expected fail bits, the stuck-at bit included (final netlists) | `make check-mbist` on R22's lane and R18's top, 437c87f |
-| No SRAM enabled without an access | none, in three workloads | none in workload (7,168 reads), idle and quarter load (final netlists) | `make check-sram-enable` on R22's lane and R18's top, 437c87f |
-| Idle standard-cell power | at most 15% of full load | 11.6% (estimate) | `check_power_ratios.py` on the six power runs of R13 and R18 |
-| Quarter-load standard-cell power | at most 40% of full load | 39.3% (estimate) | the same |
-| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane | lane 0.78% (estimate); top not measured | R13 and R22 sign-off runs |
-| Lane and top full-load power | for the ratios and IR | lane 95.6 mW, 77.7 mW of it in SRAMs; top 779.5 mW with eight lanes, 15.0 mW in its own cells (estimates) | `signoff run --only power` on R13 and R18 |
-| Sign-off of both levels | SIGNOFF PASS | lane FAIL, 24 checks pass, slack and clocks are open, record has no row of R22's layout, and electrical failed only on its stale pending row, since removed; top FAIL in its first full run, 16 checks pass and 13 fail (slack, clocks, electrical, routing, drc, lvs, grid, ir, rtl, equiv, crossings, record, and gatesim on a stale pending row) | R22 sign-off run from `make signoff` at 9b6fcaa; R18 sign-off run on `6_final` |
+| Placed top setup slack, SS, func | no worse than -47 ps | -333.8 ps in R23 on R22's lane views, the placement that R24 routed (-304.9 ps in R20 on R13's views), with the lanes' insertion delay modelled before the tree | R23, flow of 6802015 |
+| Routed lane setup and hold | no negative slack | setup -13.6 ps at SS (4 endpoints, missed), hold -10.1 ps at FF (6 endpoints, missed) on the hand-off `6_final` | R22's lane; its sign-off run again in R24, a121aa6 |
+| Routed lane DRC and LVS | clean | 0 router violations, drc and lvs pass on `6_final` | R24's lane sign-off run on R22's lane, a121aa6 |
+| Routed lane slew | at most 320 ps | no pin over the limit on `6_final` (200 in R13) | the same |
+| Top clock tree balanced to the lanes | lanes' registers at the top's mean | -5.0 to +1.3 ps at SS and -9.3 to -8.8 ps at FF after the tree's repair; top registers' 5th to 95th percentile 883.0 to 908.0 ps (R20); on the routed top, port skew 133.6 ps at SS against 46.9 ps (350 of 752 port registers over, `u_dealer.west_write_ptr` at 1,046 ps against a mean of 912 ps) and clock slew up to 66.8 ps at TT against 60 ps (5 of 12,700 pins; 170 in R18) | R20, flow of 4abb463, at global route; R24 sign-off run, c0c49a4 |
+| Routed top | routed GDS, sign-off run | routed with 7,274 router faults after three passes (R18: 10,232); setup -232.4 ps at SS (1,024 endpoints, TNS -51.8 ns; `rs_valid` to the dealer's west clock-gate enables), the `rs_ready` output -128.5 ps, hold -99.0 ps at FF (a lane's scan output into the top's lockup latch), 8 pins over the slew limit (348.1 ps), 340 shorts traced in the GDS | R24, frozen RTL, flow of a121aa6; sign-off run at c0c49a4 |
+| Flat timing across the hierarchy | no negative slack | setup -201.6 ps at SS in func and bist (`rs_ready` from the reset synchronizer), hold -116.5 ps at SS and -114.4 ps at FF in every mode (a lane's last scan flop to the top's lockup latch); every driver with a load has parasitics | `make check-flat-timing` on R22's lane and R24's top, c0c49a4 |
+| Partition utilization | 53% | 55.4% after routing, which `check-partitions` fails against 53 +- 2% | `make check-partitions` on R22's lane, fafe3fa |
+| Plain channel width | at most 12 um | 10.638 um; one clock-tree dummy load (`clkload802`) in the channel between lanes 0 and 1, which the channel check fails | `make check-partitions` on R24's top, fafe3fa |
+| SLVT share of cells | at most 32% | lane 4.2%, top 7.0%, 4.6% in all (final netlists) | `make check-final-netlists` on R22's lane and R24's top, c0c49a4 |
+| Flops behind clock gates | at least 92% | lane 99.3%, top 95.4% (final netlists) | the same |
+| No control output unknown after reset | none unknown | none on RTL and on the final netlists | `make check-reset4` and `make check-final-netlists` on R22's lane and R24's top, c0c49a4 |
+| Scan shift through every chain | every bit returns | lane 2 chains of 7,269 flops, top 17 chains of 70,698 flops (final netlists) | `make check-scan` on R22's lane and R24's top, fafe3fa |
+| MBIST march through the TAP on netlists | passes, and fails on a fault | 3 marches give the expected fail bits, the stuck-at bit included (final netlists) | `make check-mbist` on R22's lane and R24's top, fafe3fa |
+| No SRAM enabled without an access | none, in three workloads | none in workload (7,168 reads), idle and quarter load (final netlists) | `make check-sram-enable` on R22's lane and R24's top, c0c49a4 |
+| Idle standard-cell power | at most 15% of full load | 12.7% (estimate) | `make check-power-ratios` on the six power runs of R22's lane and R24's top, fafe3fa (runs of a121aa6 to fafe3fa) |
+| Quarter-load standard-cell power | at most 40% of full load | 40.35%, missed (estimate; 39.3% on R13 and R18) | the same |
+| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane | lane 0.78% (estimate); top 4.75% at full load against 1.6%, worst in lane 4, with the bump map as sources (estimate) | R22's lane in R24's lane sign-off run, a121aa6; R24's top sign-off run, c0c49a4 |
+| Lane and top full-load power | for the ratios and IR | lane 95.6 mW, 77.7 mW of it in SRAMs; top 781.0 mW with eight lanes, 16.1 mW in its own cells (estimates) | the full-load power runs of R24 (`signoff run --only power`), lane at a121aa6 and top at c0c49a4 |
+| Sign-off of both levels | SIGNOFF PASS | lane OPEN, 25 checks pass, slack, clocks and record are open; top FAIL, 19 checks pass (equiv, rtl, grid, crossings, gatesim, power among them; rtl and grid failed only on their stale pending rows, since removed), open: slack, clocks, electrical, routing, drc, lvs, ir, levels (the lane's run is OPEN) and record | R24's sign-off runs: lane at a121aa6 on R22's lane, top at c0c49a4 |
 
 ## What is closed and what is open
 
@@ -71,78 +71,77 @@ that reason. The last changes before the freeze came from R16's reports (the
 reset pipeline that synthesis had merged into two flops, the response
 switch's destination decode) and from the failing four-state reset run (the
 loops of `rtl/lane_post.sv` that Icarus could not compile, proven equal to
-the hardened lane's RTL by `make check-equiv`). R19 took the frozen RTL to
-global route, and R18 is a routed top of the RTL before it.
+the hardened lane's RTL by `make check-equiv`). R24 is the routed top of the frozen
+RTL, and R18 a routed top of the RTL before it.
 
 Closed: the specification, interface and integration documents with the review
 table (DR-01 to DR-26); the reference model and the schedule generator; the
-RTL of every unit; the self-checking bench, whose nine runs pass in `signoff`
-at both levels with coverage and mutants above their bars; constraints for
+RTL of every unit; the self-checking bench, whose runs pass in `signoff` at
+both levels with coverage and mutants above their bars; constraints for
 `func`, `shift` and `bist` at both levels; the lane flow from synthesis to a
 routed GDS and hand-off views, rebuilt on the frozen RTL by `make signoff`
-from a clean checkout, with its sign-off run (R22); the top flow from
-synthesis to a routed GDS and hand-off views (R18). On the final netlists of
-both levels, scan shifts through every chain, the MBIST march through the
-TAP passes and finds a stuck-at bit, no SRAM is enabled without an access,
-no control output is unknown after reset, and clock gating and the SLVT share
-are within their limits. The idle and quarter-load ratios of standard-cell
-power are within 15% and 40% (estimates).
+from a clean checkout (R22); the top flow from synthesis to a routed GDS and
+hand-off views, run on the frozen RTL in the same build folder (R23, R24).
+On the final netlists of both levels, scan shifts through every chain, the
+MBIST march through the TAP passes and finds a stuck-at bit, no SRAM is
+enabled without an access, no control output is unknown after reset, and
+clock gating and the SLVT share are within their limits. The idle ratio of
+standard-cell power is within 15% (estimate).
 
-The top's first full sign-off run (R18, on its routed database, in a
-checkout of 25c6d47) passed lock, size, design, structure, bench, coverage,
-mutants, gatesim, parasitics, corners, macros, constrained, exceptions, sdc
-and power. It failed on slack (setup
--254.1 ps at SS, hold -63.4 ps at FF), electrical (230 slew pins), lvs (435
-shorts from the router's faults), drc, grid (152 supply pins of late cells on
-no net), rtl (not traced), equiv (the lanes' scan inputs, now held at 0 in the
-comparison, with which an equiv run on the same netlist passes) and crossings
-(the top's clock crossings were not listed; they now are, but have not been
-run). It also failed on clocks (port skew 165.4 ps against 46.9 ps, clock
-slew 191.6 ps at TT) and could not run ir, whose current misses the same
-late cells that grid names. routing found the router's 1,336 shorts and
-spacing faults, record found no row of the top in `runs/signoff.csv`, and
-levels stays open on the lane's OPEN run. The verdict is SIGNOFF FAIL, with
-16 checks passed. The gatesim failure is only that its pending row, now
-removed, named a miss that no longer exists.
+The first full pass ran the steps of `make signoff` as separate make targets
+in one build folder, side by side where they do not depend on each other
+(R24): the lane's stages of R22, its sign-off run again, the top's detailed
+route, final stage, GDS and views, the top's sign-off run, the six power
+runs and every own check. The target has not run end to end in one
+invocation, which takes longer than a session.
 
-Open at the lane: in its hand-off database (`6_final` of R22, frozen RTL),
-setup -13.6 ps at SS on four SRAM-to-BIST-register paths, hold -10.1 ps at
-FF on six scan paths, a clock slew of 136.5 ps at TT against 60 ps at
-`mbist_sel` (18 pins over), and a utilization of 55.4% against 53 +- 2%.
-The slew margin of the repair at global route cleared R13's 200 slew pins.
-`runs/signoff.csv` still holds R13's figures, so `record` fails until a run
-with `--record` rewrites them. The own checks on R22's netlists with R18's
-top pass, utilization aside. Flat timing and the power ratios wait for a
-top built with R22's views.
+The lane's sign-off run (R24, on R22's lane) ends SIGNOFF OPEN with 25
+checks passed. Open at the lane: in its hand-off database (`6_final` of
+R22), setup -13.6 ps at SS on four SRAM-to-BIST-register paths, hold -10.1
+ps at FF on six scan paths, a clock slew of 136.5 ps at TT against 60 ps at
+`mbist_sel` (18 pins over), a utilization of 55.4% against 53 +- 2%, and
+`record`, since `runs/signoff.csv` still holds R13's figures.
 
-Open at the top: R18's detailed route ended with 10,232 faults, most around
-the switches in the middle of the spine, and its timing misses by -254.1 ps
-at SS and -63.4 ps at FF. On the frozen RTL, R20 balanced the top's tree to
-within 25 ps (5th to 95th percentile), kept the clock buffers from being
-swapped to SLVT by the repair, and gave the lanes' pins their insertion
-delay as latency before the tree, so that placement sees the paths into the
-far lanes as they are. At global route its setup TNS is -15.2 ns against
-R19's -132.4 ns, but WNS is still -341.2 ps. The worst endpoints are the
-clock-gate enables of the dealer's two west entries (-317.5 ps), which take
-`rs_valid` from the port budget to a gate placed far from the west pins,
-and then the record bus into lanes 3 and 7 (-99.1 ps), which leaves one
-register bank in the dealer for all eight lanes. Hold misses by 64.9 ps
-after 8,362 hold buffers, most of them on scan shift paths. The top has not
-been routed on the frozen RTL. R18's router faults come from the spine's
-horizontal capacity around the switches: a routability-driven placement
-with the route's real capacities found 40.5% of the routing tiles over
-capacity, could not spread the switches, and was dropped (R21). Flat timing reports 4,945 drivers without parasitics,
-which has not been traced. The static IR run at march power has not been
-made. `signoff` adds a macro's power to every instance of its master, so it
-cannot put the march step's 128 mW on one SH macro of each lane, and the
-item stands open as a tool limitation. An own drop analysis tried in its
-place read 11.0% on R13's lane at full load where `signoff`'s ir reads
-0.78%, so it was not adopted, and no own figure stands in yet. `make signoff` ran from a clean checkout of 9b6fcaa through the lane's
-sign-off run (R22) and was stopped in the top's synthesis. The top's stages
-then ran in the same build folder at 6802015 up to global route (R23, setup
--287.4 ps and TNS -41.6 ns at SS, hold -60.7 ps at FF, no overflow), where
-the next `make signoff` run continues. Every open item
-stands in `signoff/pending` with its figure.
+The top's sign-off run (R24) ends SIGNOFF FAIL with 19 checks passed, among
+them equiv, rtl, grid, crossings, gatesim, mutants and power. rtl and grid
+failed only because their pending rows from R18 named misses that R24 no
+longer has; the rows are removed. Open at the top:
+
+- Routing. The detailed route left 7,274 faults after three passes (R18:
+  10,232), 6,667 of them in the middle of the spine between x = 280 and
+  520 um. Sign-off traces 923 shorts in the database and 340 in the GDS, VDD
+  to VSS among them, and finds 1,052 DRC markers in the windows it samples.
+  The spine's busiest cut carries 2,163 nets against about 2,550 M4 and M6
+  tracks (R21), and the route put less than half as much wire on M6 as on
+  M4. This is the top's main open problem.
+- Timing. Setup misses by 232.4 ps at SS on the dealer's two west
+  clock-gate enables, which take `rs_valid` from the port budget, and 1,024
+  endpoints miss in all (TNS -51.8 ns); at global route the record bus
+  into lanes 3 and 7 and `rr_data` were among them (R23). `rs_ready` misses its output budget by 128.5 ps
+  from the reset synchronizer. Hold misses by 99.0 ps at FF on the scan path
+  from a lane's `scan_out` into the top's lockup latch. Flat timing of both
+  levels reports setup -201.6 ps (`rs_ready`) and hold -116.5 ps on the
+  same scan path.
+- Clocks. Port skew is 133.6 ps at SS against 46.9 ps (`west_write_ptr`
+  late), and clock slew at TT reaches 66.8 ps at 5 of 12,700 pins (R18:
+  191.6 ps at 170 pins).
+- Slew. 8 pins exceed 320 ps at SS (R18: 230).
+- IR drop. The first measured static drop at the top is 4.75% at full load
+  against its 1.6%, worst in lane 4, with the bump map as sources. It has
+  not been traced.
+- Own checks: the quarter-load ratio of standard-cell power is 40.35%
+  against 40% (39.3% in R13 and R18), and one clock-tree dummy load stands
+  in the channel between lanes 0 and 1.
+
+The static IR run at march power has not been made. `signoff` adds a macro's
+power to every instance of its master, and version 1.6d refuses an instance
+as the key, so it cannot put the march step's 128 mW on one SH macro of each
+lane; the item stands open as a tool limitation. An own drop analysis tried
+in its place read 11.0% on the lane at full load where `signoff`'s ir reads
+0.78%: it feeds each FIFO macro's current into the M1 rails just above the
+macro's halo rather than into its M4 supply pins. It was not adopted, and no
+own figure stands in yet. Every open item stands in `signoff/pending` with
+its figure.
 
 Five mutants survive the bench at the two levels, and for each the reason is
 given here. Two more are now caught by the lane's own bench: the one that
