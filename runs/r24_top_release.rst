@@ -145,8 +145,12 @@ Checks passed                      16                       19
 The rtl check now passes: R18's netlist came from the RTL before the
 freeze. grid passes since the scan_out repeaters get their supplies, and
 with it the IR run could count every cell for the first time. Its 4.75%
-against the top's 1.6% has not been traced; the worst points lie at lanes 4
-and 3.
+against the top's 1.6% lies at eight nodes, one for each lane at the lane's
+centre (``u_lane4`` at 97.9, 325.3 um is the worst), where the run draws the
+lane's 95.6 mW. The worst node outside the lanes, a filler by the spine at
+94.1, 238.1 um, drops 1.22%. Whether the top's grid over the lanes or the
+way the lane's current is attached to one node sets the 4.75% has not been
+found.
 
 4 Own checks
 ------------

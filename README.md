@@ -127,8 +127,11 @@ longer has; the rows are removed. Open at the top:
   191.6 ps at 170 pins).
 - Slew. 8 pins exceed 320 ps at SS (R18: 230).
 - IR drop. The first measured static drop at the top is 4.75% at full load
-  against its 1.6%, worst in lane 4, with the bump map as sources. It has
-  not been traced.
+  against its 1.6%, with the bump map as sources. The eight worst nodes are
+  one node of each lane at the lane's centre, where the run draws the lane's
+  95.6 mW; outside the lanes the worst node drops 1.22%. Whether the top's
+  grid or the way the lane's current is attached sets the 4.75% has not
+  been found.
 - Own checks: the quarter-load ratio of standard-cell power is 40.35%
   against 40% (39.3% in R13 and R18), and one clock-tree dummy load stands
   in the channel between lanes 0 and 1.
