@@ -148,9 +148,12 @@ with it the IR run could count every cell for the first time. Its 4.75%
 against the top's 1.6% lies at eight nodes, one for each lane at the lane's
 centre (``u_lane4`` at 97.9, 325.3 um is the worst), where the run draws the
 lane's 95.6 mW. The worst node outside the lanes, a filler by the spine at
-94.1, 238.1 um, drops 1.22%. Whether the top's grid over the lanes or the
-way the lane's current is attached to one node sets the 4.75% has not been
-found.
+94.1, 238.1 um, drops 1.22%. The top's M7 straps reach the lane's M6 supply
+pins through 558 V6 vias on VDD over ``u_lane4`` (a count of the routed
+database's supply wiring inside the lane's outline), so the grid delivers
+the lane's current at many points where the run draws it at one. Whether
+the top's grid over the lanes or that attachment sets the 4.75% has not
+been found.
 
 4 Own checks
 ------------
