@@ -233,7 +233,7 @@ $(TOP_DIR)/3_2_scan.odb: $(TOP_DIR)/3_2_scan.stamp $(TOP_DIR)/3_1_global.odb
 TOP_DETAIL_ENV = COMMON_DIR=$(TOP_COMMON) DONT_USE_CELLS="$(TOP_DONT_USE)" MAX_WIRE_UM=$(TOP_MAX_WIRE_UM)
 
 $(TOP_DIR)/3_place.stamp: FORCE | $(TOP_DIR)/3_2_scan.odb
-	$(call top_stamp,$(TOP_DIR)/3_2_scan.odb $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/open.tcl flow/top/place.tcl $(TOP_SDC),$(TOP_ENV) $(TOP_DETAIL_ENV))
+	$(call top_stamp,$(TOP_DIR)/3_2_scan.odb $(TOP_LANE_LIB_SLOW) $(TOP_COMMON)/open.tcl flow/top/place.tcl flow/top/channels.tcl $(TOP_SDC),$(TOP_ENV) $(TOP_DETAIL_ENV))
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.stamp $(TOP_DIR)/3_2_scan.odb
 	$(TOP_ENV) $(TOP_DETAIL_ENV) IN_DB=$(TOP_DIR)/3_2_scan.odb OUT_DB=$@ \
@@ -270,7 +270,7 @@ TOP_CTS_ENV   = CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(
 TOP_STAGE_TCL = flow/top/stage.tcl $(TOP_COMMON)/open.tcl $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) $(TOP_SDC)
 
 $(TOP_DIR)/4_cts.stamp: FORCE | $(TOP_DIR)/3_place.odb
-	$(call top_stamp,$(TOP_DIR)/3_place.odb flow/top/cts.tcl $(TOP_COMMON)/clock_sinks.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV) $(TOP_CTS_ENV))
+	$(call top_stamp,$(TOP_DIR)/3_place.odb flow/top/cts.tcl flow/top/channels.tcl $(TOP_COMMON)/clock_sinks.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV) $(TOP_CTS_ENV))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp $(TOP_DIR)/3_place.odb
 	$(TOP_ROUTE_ENV) $(TOP_CTS_ENV) IN_DB=$(TOP_DIR)/3_place.odb OUT_DB=$@ \

@@ -407,6 +407,11 @@ global_connect
 # -----------------------------------------------------------------------------
 # Legalization
 # -----------------------------------------------------------------------------
+# The tree builder puts its dummy loads (clock inverters that drive nothing)
+# where the branch needs them, and one stood in a channel in R24. They leave
+# the channels as placement's logic does.
+source [file join [file dirname [info script]] channels.tcl]
+puts "cts: [clear_channels 0] cells moved out of the channels"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
