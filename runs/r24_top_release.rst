@@ -181,7 +181,11 @@ The channel check finds one cell that is neither a repeater, a tap nor
 fill in the channel between lanes 0 and 1, south of the spine:
 ``clkload802``, a dummy load that the clock tree builder placed there. It
 had not run on a routed top before, because the lane's utilization miss
-stopped ``check-partitions`` ahead of it.
+stopped ``check-partitions`` ahead of it. From commit ``0e38105`` the tree
+stage moves such cells out of the channels as placement does; rerun on
+R23's placement (``flow/top/cts.tcl`` at four threads), it moved one cell,
+the channel check passed on its database, and setup stayed at -294.7 ps
+(TNS -67.3 ns) at SS. That database has not been routed.
 
 The power ratios, from the six power runs (standard cells only, mW):
 

@@ -50,7 +50,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Routed top | routed GDS, sign-off run | routed with 7,274 router faults after three passes (R18: 10,232); setup -232.4 ps at SS (1,024 endpoints, TNS -51.8 ns; `rs_valid` to the dealer's west clock-gate enables), the `rs_ready` output -128.5 ps, hold -99.0 ps at FF (a lane's scan output into the top's lockup latch), 8 pins over the slew limit (348.1 ps), 340 shorts traced in the GDS | R24, frozen RTL, flow of a121aa6; sign-off run at c0c49a4 |
 | Flat timing across the hierarchy | no negative slack | setup -201.6 ps at SS in func and bist (`rs_ready` from the reset synchronizer), hold -116.5 ps at SS and -114.4 ps at FF in every mode (a lane's last scan flop to the top's lockup latch); every driver with a load has parasitics | `make check-flat-timing` on R22's lane and R24's top, c0c49a4 |
 | Partition utilization | 53% | 55.4% after routing, which `check-partitions` fails against 53 +- 2% | `make check-partitions` on R22's lane, fafe3fa |
-| Plain channel width | at most 12 um | 10.638 um; one clock-tree dummy load (`clkload802`) in the channel between lanes 0 and 1, which the channel check fails | `make check-partitions` on R24's top, fafe3fa |
+| Plain channel width | at most 12 um | 10.638 um; one clock-tree dummy load (`clkload802`) in the channel between lanes 0 and 1, which the channel check fails; the tree stage now moves it out (0e38105, channel check passing at the tree on R23's placement, not yet routed) | `make check-partitions` on R24's top, fafe3fa |
 | SLVT share of cells | at most 32% | lane 4.2%, top 7.0%, 4.6% in all (final netlists) | `make check-final-netlists` on R22's lane and R24's top, c0c49a4 |
 | Flops behind clock gates | at least 92% | lane 99.3%, top 95.4% (final netlists) | the same |
 | No control output unknown after reset | none unknown | none on RTL and on the final netlists | `make check-reset4` and `make check-final-netlists` on R22's lane and R24's top, c0c49a4 |
@@ -134,7 +134,8 @@ longer has; the rows are removed. Open at the top:
   been found.
 - Own checks: the quarter-load ratio of standard-cell power is 40.35%
   against 40% (39.3% in R13 and R18), and one clock-tree dummy load stands
-  in the channel between lanes 0 and 1.
+  in the channel between lanes 0 and 1, which the tree stage now moves out
+  (not yet routed).
 
 The static IR run at march power has not been made. `signoff` adds a macro's
 power to every instance of its master, and version 1.6d refuses an instance
