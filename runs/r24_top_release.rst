@@ -97,7 +97,11 @@ same database and ended the same way:
    OPEN  record       fail wire_length_um: 5.296e+05, recorded as 5.5102e+05 (within 1.1e+04)
    SIGNOFF OPEN pcu_lane (not signed off): 25 passed; open: slack, clocks, record
 
-Its ir reads 0.78% (an estimate on the typical-only SRAM views).
+Its ir reads 0.78% (an estimate on the typical-only SRAM views). A second
+run with ``--record`` at ``a52c45f`` (``-j 8``) wrote R22's figures to the
+lane's row of ``runs/signoff.csv`` (wire 529,602 um, setup -13.6 ps, hold
+-10.1 ps, power 95.62 mW). It ended SIGNOFF FAIL with 25 checks passed,
+since ``record`` then failed only on its pending row, which is removed.
 
 The top's sign-off run (``build/signoff/bosham_pcu``) took 1 h 52 min at
 six jobs. Short excerpts of its misses:

@@ -61,7 +61,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Quarter-load standard-cell power | at most 40% of full load | 40.35%, missed (estimate; 39.3% on R13 and R18) | the same |
 | Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane | lane 0.78% (estimate); top 4.75% at full load against 1.6%, worst in lane 4, with the bump map as sources (estimate) | R22's lane in R24's lane sign-off run, a121aa6; R24's top sign-off run, c0c49a4 |
 | Lane and top full-load power | for the ratios and IR | lane 95.6 mW, 77.7 mW of it in SRAMs; top 781.0 mW with eight lanes, 16.1 mW in its own cells (estimates) | the full-load power runs of R24 (`signoff run --only power`), lane at a121aa6 and top at c0c49a4 |
-| Sign-off of both levels | SIGNOFF PASS | lane OPEN, 25 checks pass, slack, clocks and record are open; top FAIL, 19 checks pass (equiv, rtl, grid, crossings, gatesim, power among them; rtl and grid failed only on their stale pending rows, since removed), open: slack, clocks, electrical, routing, drc, lvs, ir, levels (the lane's run is OPEN) and record | R24's sign-off runs: lane at a121aa6 on R22's lane, top at c0c49a4 |
+| Sign-off of both levels | SIGNOFF PASS | lane OPEN, 25 checks pass, slack, clocks and record are open (a later run with `--record` at a52c45f rewrote the lane's row of `runs/signoff.csv`, and failed only on the record pending row, since removed); top FAIL, 19 checks pass (equiv, rtl, grid, crossings, gatesim, power among them; rtl and grid failed only on their stale pending rows, since removed), open: slack, clocks, electrical, routing, drc, lvs, ir, levels (the lane's run is OPEN) and record | R24's sign-off runs: lane at a121aa6 on R22's lane, top at c0c49a4 |
 
 ## What is closed and what is open
 
@@ -99,8 +99,9 @@ The lane's sign-off run (R24, on R22's lane) ends SIGNOFF OPEN with 25
 checks passed. Open at the lane: in its hand-off database (`6_final` of
 R22), setup -13.6 ps at SS on four SRAM-to-BIST-register paths, hold -10.1
 ps at FF on six scan paths, a clock slew of 136.5 ps at TT against 60 ps at
-`mbist_sel` (18 pins over), a utilization of 55.4% against 53 +- 2%, and
-`record`, since `runs/signoff.csv` still holds R13's figures.
+`mbist_sel` (18 pins over), and a utilization of 55.4% against 53 +- 2%.
+`record` was open because `runs/signoff.csv` held R13's figures; a sign-off
+run with `--record` on R22's database (a52c45f) rewrote the lane's row.
 
 The top's sign-off run (R24) ends SIGNOFF FAIL with 19 checks passed, among
 them equiv, rtl, grid, crossings, gatesim, mutants and power. rtl and grid
