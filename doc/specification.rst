@@ -395,9 +395,47 @@ Instance                     Clock        Place         Drives
 Behind a synchronizer every flop has a synchronous reset, because the ASAP7
 scan flops have no asynchronous reset. The top pipelines the core reset
 through two more stages to each lane's ``rst_n`` port, and the lane registers
-it once more. Every clock-gate enable is forced on by the registered local
-reset, so gated registers are clocked while reset is asserted. The TAP has no
-reset pin and is reset by five ``tck`` cycles with ``tms`` high.
+it once more. Every clock-gate enable is forced on by a registered copy of the
+local reset, so gated registers are clocked while reset is asserted. The TAP
+has no reset pin and is reset by five ``tck`` cycles with ``tms`` high.
+
+In the spine, each unit's reset is one register in ``u_reset`` whose load
+spans the die, and a gate's clock arrives about 200 ps ahead of its
+registers' clock. A reset path from that register into a gate enable
+therefore missed setup by up to 313.1 ps at SS (the merge's count gate, at
+placement estimates on the globally routed top). Each gate, or each group of
+gates in one place, has its own copy of its unit's reset, a register named
+``*_rst_n`` that synthesis keeps apart. The copy forces the gate on, and the
+registers behind the gate take their reset from it, so the group enters and
+leaves reset together, one cycle after its unit. The copies are listed below.
+
+=============  ==================================  ===========================================================
+Unit           Copy                                Gates and registers
+=============  ==================================  ===========================================================
+``rs_dealer``  ``west_rst_n``                      West entries
+``rs_dealer``  ``deal_rst_n``                      Record and camera output banks
+``rs_dealer``  ``stage_rst_n``                     Spine stage of the record and camera buses
+``rs_dealer``  ``count_rst_n``                     ``records_total``, ``frame_records``
+``xbar_req``   ``g_station[k].station_rst_n``      Station input register of requester k
+``xbar_req``   ``g_owner[k].owner_rst_n``          Requester queues and port register of owner k
+``xbar_rsp``   ``g_station[k].station_rst_n``      Station input register of owner k
+``xbar_rsp``   ``g_requester[k].requester_rst_n``  Covariance hold and port register of requester k
+``sv_merge``   ``g_lane[k].buffer_rst_n``          Survivor buffer of lane k
+``sv_merge``   ``g_station[k].stage_rst_n``        Merge stage k
+``sv_merge``   ``count_rst_n``                     ``survivors_total``, ``frames_total``, frame survivor count
+``sv_merge``   ``east_rst_n``                      ``lk_data``
+``apb_regs``   ``count_rst_n``                     Commit counter
+``apb_regs``   ``snap_rst_n``                      Latency capture and counter snapshot
+``mbist_ctl``  ``fail_rst_n``                      Fail bits
+=============  ==================================  ===========================================================
+
+A gated register that leaves reset a cycle after its unit misses nothing,
+because nothing in its unit can enable it in the first cycle after reset.
+The dealer takes its first beat at edge 5 (section 6.3), the lanes leave
+reset after the spine, and every counter's enable is a register that is
+cleared with its unit. The APB domain's transfer and snapshot-copy gates keep
+the APB local reset in their enables. They run at 200 MHz, and a copy would
+make a transfer taken at edge 4 meet a transfer bank still in reset.
 
 The level synchronizers (``pcu_sync``) that carry the MBIST start, the commit
 request and the snapshot request into the core have no reset. The register
@@ -427,6 +465,10 @@ C      APB side sees an acknowledge raised just before the          16
        assertion and drops its request (3 apb_clk edges, 15 ns)
 C      Fall crosses the core synchronizer and previous register     3
 C      **Sum**                                                      **19**
+D      Unit reset register in ``u_reset``                           1
+D      Gate group's own copy of the unit reset                      1
+D      First gated clock edge with reset seen                       1
+D      **Sum**                                                      **3**
 =====  ===========================================================  ========
 
 Path C is the longest. It makes sure that the request seen by the core when
@@ -634,6 +676,45 @@ the east column does not fit in one cycle once the top's tree is balanced to
 the lanes (setup -230.2 ps at SS in run R10). Both buses are delayed alike, so
 a camera still reaches every lane ahead of the records dealt after it, and
 the FIFO credits cover the longer loop with no loss of rate.
+
+The merge sends the frame-end beat from the east end, and the dealer at the
+west end leaves its frame-end state when the beat has gone. Synthesis once
+made the port's ``lk_end`` and that done into one flop, since they had one
+next state, and the flop was placed between the ends (setup -200.4 ps at SS
+at the dealer's ``frame_records``). ``lk_end`` now drives the port alone, and
+the done crosses the spine as a pulse through its own registers. The
+sequence is given below, counted from the cycle in which ``lk_end`` is high.
+
+=====  ===========================  ================================================
+Cycle  Register                     Event
+=====  ===========================  ================================================
+0      ``lk_end``, ``end_sent``     Frame-end beat on the link
+1      ``end_station_q``            Done pulse in a station register, frame counters
+                                    of the merge stepped
+2      ``u_dealer.end_done_q``      Done seen by the dealer, which leaves its
+                                    frame-end state at the next edge
+3      Dealer state                 ``frame_end_req`` low
+4      ``end_sent``                 Cleared
+5      Dealer state                 Earliest next ``frame_end_req``
+=====  ===========================  ================================================
+
+``frame_end_req`` stays high through cycle 2, and ``end_sent`` keeps the
+merge from sending a second frame-end beat for it meanwhile. The next request
+must pass the dealer's drain state first, so it rises after ``end_sent`` has
+cleared, and each frame end on the stream gives exactly one frame-end beat on
+the link. A frame end takes two cycles more than with the shared flop.
+
+The merge's empty flag is registered at each station. A station's quiet flag
+is high when its merge stage is empty and the survivor buffers of its two
+lanes hold nothing, owe no credit and see no ``sv_valid``. ``merge_empty`` is
+the AND of the four quiet flags, registered again, so it shows the merge as
+it was two cycles earlier. Computed from the lanes' ports across the spine in
+one cycle, the flag missed setup by 213.4 ps at SS (from lane 4's
+``sv_valid``).
+The frame-end beat still follows every survivor of its frame, because the
+drain needs ``merge_empty`` high for 16 cycles in a row (Bosham-PCU
+Interface, section 9.1) and no survivor enters the merge once every lane is
+idle.
 
 8.3 Clocking
 ============

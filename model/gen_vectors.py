@@ -798,6 +798,20 @@ def run_link(s):
     s.quiet()
     s.op(OP_SNAP_CHECK)
 
+    # Frame ends back to back behind held credits. Sixteen survivors leave
+    # the first end beat waiting for a credit, and fifteen leave the second.
+    for survivors in (16, 15):
+        s.link(LINK_HOLD)
+        s.records(survivors)
+        s.frame_end()
+        s.frame_end()
+        s.frame_end()
+        s.op(OP_CREDITS_USED, 0, 4000)
+        s.cycles(300)
+        s.link(LINK_PROMPT, 1)
+        s.quiet()
+    s.op(OP_SNAP_CHECK)
+
     # Lanes out of step at owner 0. Seven records are dealt a cycle apart and
     # the eighth three cycles later, so its covariance lookup meets the SH
     # backlog of the others and waits while its own SH lookup is issued. A
@@ -968,6 +982,7 @@ def run_resets(s, seed):
     s.send(s.codebook_beats(changed, cov=covariance_word(s.rng)))
     s.op(OP_RST_RELEASE, RESET_CORE, 0)
     s.call(PROC_APB_BACKGROUND, 0)
+    s.op(OP_SNAP_CHECK)
     s.stage(s.camera_b)
     s.commit()
     s.records(32, cov_set=[changed])

@@ -315,6 +315,7 @@ module apb_regs
   logic        committed_gclk;
   logic [31:0] commits;
   logic        commits_gclk;
+  logic        count_rst_n;
 
   pcu_sync u_commit_req_sync (
     .clk (clk),
@@ -364,15 +365,21 @@ module apb_regs
 
   assign camera_word = committed[camera_index];
 
+  // Each group of core gates takes its own copy of the unit reset, one cycle
+  // later, so the reset's wire into a gate enable stays local.
+  always_ff @(posedge clk) begin
+    count_rst_n <= rst_n;
+  end
+
   pcu_icg u_commits_icg (
     .clk     (clk),
-    .en      (copy_q | ~rst_n),
+    .en      (copy_q | ~count_rst_n),
     .test_en (test_en),
     .gclk    (commits_gclk)
   );
 
   always_ff @(posedge commits_gclk) begin
-    if (!rst_n) begin
+    if (!count_rst_n) begin
       commits <= 32'd0;
     end else begin
       commits <= commits + 32'd1;
@@ -389,6 +396,7 @@ module apb_regs
   logic [3:0]      lat_largest;
   logic            lat_gclk;
   logic            snap_gclk;
+  logic            snap_rst_n;
 
   pcu_sync u_snap_req_sync (
     .clk (clk),
@@ -412,10 +420,14 @@ module apb_regs
     end
   end
 
+  always_ff @(posedge clk) begin
+    snap_rst_n <= rst_n;
+  end
+
   // Lane latencies are captured at the spine edge before the comparison.
   pcu_icg u_lat_icg (
     .clk     (clk),
-    .en      (snap_wanted | ~rst_n),
+    .en      (snap_wanted | ~snap_rst_n),
     .test_en (test_en),
     .gclk    (lat_gclk)
   );
@@ -440,13 +452,13 @@ module apb_regs
 
   pcu_icg u_snap_icg (
     .clk     (clk),
-    .en      (snap_go_q | ~rst_n),
+    .en      (snap_go_q | ~snap_rst_n),
     .test_en (test_en),
     .gclk    (snap_gclk)
   );
 
   always_ff @(posedge snap_gclk) begin
-    if (!rst_n) begin
+    if (!snap_rst_n) begin
       snap_lat       <= 4'd0;
       snap_frames    <= 32'd0;
       snap_records   <= 32'd0;

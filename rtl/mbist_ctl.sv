@@ -114,16 +114,23 @@ module mbist_ctl (
   // ---------------------------------------------------------------------------
   // Taken while bist_run is still high, one cycle before done rises.
   logic fail_gclk;
+  logic fail_rst_n;
+
+  // The gate and the fail bits take their own copy of the unit reset, one
+  // cycle later, so the reset's wire into the gate enable stays local.
+  always_ff @(posedge clk) begin
+    fail_rst_n <= rst_n;
+  end
 
   pcu_icg u_fail_icg (
     .clk     (clk),
-    .en      ((state == COLLECT) | ~rst_n),
+    .en      ((state == COLLECT) | ~fail_rst_n),
     .test_en (test_en),
     .gclk    (fail_gclk)
   );
 
   always_ff @(posedge fail_gclk) begin
-    if (!rst_n) begin
+    if (!fail_rst_n) begin
       fail <= 96'd0;
     end else begin
       fail <= bist_fail;

@@ -87,10 +87,18 @@ module rs_dealer
   logic         ready_sync_n;
   logic         rs_ready_q;
   logic [1:0]   west_enable_q;
+  logic         west_rst_n;
 
   assign west_accept         = rs_valid & rs_ready;
   assign west_fill_next      = west_fill + 2'(west_accept) - 2'(west_pop);
   assign west_write_ptr_next = west_write_ptr ^ west_accept;
+
+  // Each group of gates takes its own copy of the unit reset, one cycle
+  // later, because the unit reset spans the spine and a gate's clock
+  // arrives ahead of its registers' clock.
+  always_ff @(posedge clk) begin
+    west_rst_n <= rst_n;
+  end
 
   // The entry under the write pointer is clocked in every cycle with
   // rs_ready_q high, whether a beat arrives or not, so that rs_valid reaches
@@ -103,7 +111,7 @@ module rs_dealer
 
     pcu_icg u_icg (
       .clk     (clk),
-      .en      (west_enable_q[entry] | ~rst_n),
+      .en      (west_enable_q[entry] | ~west_rst_n),
       .test_en (test_en),
       .gclk    (west_gclk)
     );
@@ -258,6 +266,27 @@ module rs_dealer
   end
 
   // ---------------------------------------------------------------------------
+  // Frame-end done
+  // ---------------------------------------------------------------------------
+  // The pulse comes from a station register in the merge and is registered
+  // again here, so the state machine sees no wire from the east end.
+  logic end_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_done_q <= 1'b0;
+    end else begin
+      end_done_q <= frame_end_done;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert (!(end_done_q && state != FRAME_END)) else $error("frame-end done outside a frame end");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Dealing decision
   // ---------------------------------------------------------------------------
   logic   deal_record;
@@ -324,9 +353,9 @@ module rs_dealer
         end
       end
       FRAME_END: begin
-        if (frame_end_done && camera_new) begin
+        if (end_done_q && camera_new) begin
           state_next = APPLY;
-        end else if (frame_end_done) begin
+        end else if (end_done_q) begin
           state_next = DEAL;
         end
       end
@@ -340,7 +369,7 @@ module rs_dealer
 
   assign west_pop = (deal_record & (head_half | (head_kind == KIND_ONE_RECORD)))
                   | send_word
-                  | (state == FRAME_END & frame_end_done);
+                  | (state == FRAME_END & end_done_q);
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_onehot
     assign deal_onehot[lane] = deal_record & (pick_lane == 3'(lane));
@@ -376,7 +405,7 @@ module rs_dealer
       if (state == DRAIN_CAMERA && quiet_done) begin
         codebook_mode <= 1'b0;
       end
-      if (state == FRAME_END && frame_end_done) begin
+      if (state == FRAME_END && end_done_q) begin
         codebook_mode <= 1'b0;
         frame_open    <= 1'b0;
       end
@@ -434,6 +463,7 @@ module rs_dealer
   logic       rx_gclk;
   logic       rx_enable_q;
   logic       cf_enable_q;
+  logic       deal_rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -445,9 +475,13 @@ module rs_dealer
     end
   end
 
+  always_ff @(posedge clk) begin
+    deal_rst_n <= rst_n;
+  end
+
   pcu_icg u_rx_icg (
     .clk     (clk),
-    .en      (rx_enable_q | ~rst_n),
+    .en      (rx_enable_q | ~deal_rst_n),
     .test_en (test_en),
     .gclk    (rx_gclk)
   );
@@ -490,7 +524,7 @@ module rs_dealer
 
   pcu_icg u_cf_icg (
     .clk     (clk),
-    .en      (cf_enable_q | ~rst_n),
+    .en      (cf_enable_q | ~deal_rst_n),
     .test_en (test_en),
     .gclk    (cf_gclk)
   );
@@ -533,17 +567,22 @@ module rs_dealer
   // dealt after it.
   logic stage_rx_gclk;
   logic stage_cf_gclk;
+  logic stage_rst_n;
+
+  always_ff @(posedge clk) begin
+    stage_rst_n <= rst_n;
+  end
 
   pcu_icg u_stage_rx_icg (
     .clk     (clk),
-    .en      ((deal_valid != 8'd0) | ~rst_n),
+    .en      ((deal_valid != 8'd0) | ~stage_rst_n),
     .test_en (test_en),
     .gclk    (stage_rx_gclk)
   );
 
   pcu_icg u_stage_cf_icg (
     .clk     (clk),
-    .en      (config_valid | ~rst_n),
+    .en      (config_valid | ~stage_rst_n),
     .test_en (test_en),
     .gclk    (stage_cf_gclk)
   );
@@ -579,25 +618,30 @@ module rs_dealer
   logic total_gclk;
   logic frame_gclk;
   logic frame_clear;
+  logic count_rst_n;
 
-  assign frame_clear = (state == FRAME_END) & frame_end_done;
+  assign frame_clear = (state == FRAME_END) & end_done_q;
+
+  always_ff @(posedge clk) begin
+    count_rst_n <= rst_n;
+  end
 
   pcu_icg u_total_icg (
     .clk     (clk),
-    .en      (dealt_q | ~rst_n),
+    .en      (dealt_q | ~count_rst_n),
     .test_en (test_en),
     .gclk    (total_gclk)
   );
 
   pcu_icg u_count_icg (
     .clk     (clk),
-    .en      (dealt_q | frame_clear | ~rst_n),
+    .en      (dealt_q | frame_clear | ~count_rst_n),
     .test_en (test_en),
     .gclk    (frame_gclk)
   );
 
   always_ff @(posedge total_gclk) begin
-    if (!rst_n) begin
+    if (!count_rst_n) begin
       records_total <= 32'd0;
     end else begin
       records_total <= records_total + 32'd1;
@@ -605,7 +649,7 @@ module rs_dealer
   end
 
   always_ff @(posedge frame_gclk) begin
-    if (!rst_n || frame_clear) begin
+    if (!count_rst_n || frame_clear) begin
       frame_records <= 32'd0;
     end else begin
       frame_records <= frame_records + 32'd1;

@@ -64,6 +64,14 @@ module sv_merge
     logic         credit_q;
     logic         first_beat;
     logic         last_beat;
+    logic         buffer_rst_n;
+
+    // Each group of gates takes its own copy of the unit reset, one cycle
+    // later, because the unit reset spans the spine and a gate's clock
+    // arrives ahead of its registers' clock.
+    always_ff @(posedge clk) begin
+      buffer_rst_n <= rst_n;
+    end
 
     assign first_beat = sv_valid[lane] & ~sv_last[lane];
     assign last_beat  = sv_valid[lane] & sv_last[lane];
@@ -76,14 +84,14 @@ module sv_merge
 
       pcu_icg u_beat0_icg (
         .clk     (clk),
-        .en      ((first_beat & (write_slot == 1'(slot))) | ~rst_n),
+        .en      ((first_beat & (write_slot == 1'(slot))) | ~buffer_rst_n),
         .test_en (test_en),
         .gclk    (beat0_gclk)
       );
 
       pcu_icg u_beat1_icg (
         .clk     (clk),
-        .en      ((last_beat & (write_slot == 1'(slot))) | ~rst_n),
+        .en      ((last_beat & (write_slot == 1'(slot))) | ~buffer_rst_n),
         .test_en (test_en),
         .gclk    (beat1_gclk)
       );
@@ -155,6 +163,7 @@ module sv_merge
   logic [3:0]                    stage_valid;
   logic [3:0][2:0]               stage_lane;
   logic [3:0][SURVIVOR_BITS-1:0] stage_data;
+  logic [3:0]                    station_quiet;
 
   for (genvar station = 0; station < 4; station++) begin : g_station
     localparam int LANE_A = station;
@@ -173,6 +182,8 @@ module sv_merge
     logic [4:0]               select;
     logic [SURVIVOR_BITS-1:0] chosen;
     logic [2:0]               chosen_lane;
+    logic                     stage_rst_n;
+    logic                     quiet;
 
     if (station == 0) begin : g_first
       assign up_valid = 1'b0;
@@ -202,9 +213,13 @@ module sv_merge
       end
     end
 
+    always_ff @(posedge clk) begin
+      stage_rst_n <= rst_n;
+    end
+
     pcu_icg u_stage_icg (
       .clk     (clk),
-      .en      ((~stall & (up_valid | local_any)) | ~rst_n),
+      .en      ((~stall & (up_valid | local_any)) | ~stage_rst_n),
       .test_en (test_en),
       .gclk    (stage_gclk)
     );
@@ -237,9 +252,19 @@ module sv_merge
       slot_data <= chosen;
     end
 
-    assign stage_valid[station] = slot_valid;
-    assign stage_lane[station]  = slot_lane;
-    assign stage_data[station]  = slot_data;
+    // Quiet flag of the station's two lanes and its stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        quiet <= 1'b0;
+      end else begin
+        quiet <= lane_quiet[LANE_A] & lane_quiet[LANE_B] & ~slot_valid;
+      end
+    end
+
+    assign stage_valid[station]   = slot_valid;
+    assign stage_lane[station]    = slot_lane;
+    assign stage_data[station]    = slot_data;
+    assign station_quiet[station] = quiet;
   end
 
   // ---------------------------------------------------------------------------
@@ -250,7 +275,7 @@ module sv_merge
   logic [4:0] link_credits_next;
   logic       send_survivor;
   logic       send_end;
-  logic       end_sent_q;
+  logic       end_sent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -261,7 +286,7 @@ module sv_merge
   end
 
   assign send_survivor     = stage_valid[3] & ~stall;
-  assign send_end          = frame_end_req & ~end_sent_q & merge_empty & ~stall;
+  assign send_end          = frame_end_req & ~end_sent & merge_empty & ~stall;
   assign link_credits_next = link_credits - 5'(send_survivor | send_end) + 5'(credit_in_q);
 
   // The stall flag is its own register, equal to a zero credit count, so that
@@ -283,28 +308,60 @@ module sv_merge
   end
 
   // ---------------------------------------------------------------------------
+  // Frame end
+  // ---------------------------------------------------------------------------
+  // The done pulse crosses the spine through a station register and the
+  // dealer's input register, so the request stays high for two cycles after
+  // the end beat. end_sent holds from the end beat until the request falls,
+  // and none of these registers shares its next state with lk_end.
+  logic end_sent_q;
+  logic end_pulse;
+  logic end_station_q;
+
+  assign end_pulse = end_sent & ~end_sent_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_sent      <= 1'b0;
+      end_sent_q    <= 1'b0;
+      end_station_q <= 1'b0;
+    end else begin
+      end_sent      <= send_end | (end_sent & frame_end_req);
+      end_sent_q    <= end_sent;
+      end_station_q <= end_pulse;
+    end
+  end
+
+  assign frame_end_done = end_station_q;
+
+  // ---------------------------------------------------------------------------
   // Frame counts
   // ---------------------------------------------------------------------------
   logic        sent_q;
   logic [31:0] frame_survivors;
   logic        count_gclk;
+  logic        count_rst_n;
+
+  always_ff @(posedge clk) begin
+    count_rst_n <= rst_n;
+  end
 
   pcu_icg u_count_icg (
     .clk     (clk),
-    .en      (sent_q | end_sent_q | ~rst_n),
+    .en      (sent_q | end_pulse | ~count_rst_n),
     .test_en (test_en),
     .gclk    (count_gclk)
   );
 
   always_ff @(posedge count_gclk) begin
-    if (!rst_n) begin
+    if (!count_rst_n) begin
       survivors_total <= 32'd0;
       frame_survivors <= 32'd0;
       frames_total    <= 32'd0;
     end else begin
       survivors_total <= survivors_total + 32'(sent_q);
-      frames_total    <= frames_total + 32'(end_sent_q);
-      if (end_sent_q) begin
+      frames_total    <= frames_total + 32'(end_pulse);
+      if (end_pulse) begin
         frame_survivors <= 32'd0;
       end else begin
         frame_survivors <= frame_survivors + 32'(sent_q);
@@ -316,10 +373,15 @@ module sv_merge
   // East port registers
   // ---------------------------------------------------------------------------
   logic east_gclk;
+  logic east_rst_n;
+
+  always_ff @(posedge clk) begin
+    east_rst_n <= rst_n;
+  end
 
   pcu_icg u_east_icg (
     .clk     (clk),
-    .en      (send_survivor | send_end | ~rst_n),
+    .en      (send_survivor | send_end | ~east_rst_n),
     .test_en (test_en),
     .gclk    (east_gclk)
   );
@@ -334,28 +396,25 @@ module sv_merge
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lk_valid   <= 1'b0;
-      lk_end     <= 1'b0;
-      sent_q     <= 1'b0;
-      end_sent_q <= 1'b0;
+      lk_valid <= 1'b0;
+      lk_end   <= 1'b0;
+      sent_q   <= 1'b0;
     end else begin
-      lk_valid   <= send_survivor | send_end;
-      lk_end     <= send_end;
-      sent_q     <= send_survivor;
-      end_sent_q <= send_end;
+      lk_valid <= send_survivor | send_end;
+      lk_end   <= send_end;
+      sent_q   <= send_survivor;
     end
   end
-
-  assign frame_end_done = end_sent_q;
 
   // ---------------------------------------------------------------------------
   // Merge empty
   // ---------------------------------------------------------------------------
+  // Each station registers its own quiet flag, so the flag is two cycles old
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_empty <= 1'b0;
     end else begin
-      merge_empty <= (&lane_quiet) & (stage_valid == 4'd0);
+      merge_empty <= &station_quiet;
     end
   end
 

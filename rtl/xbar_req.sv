@@ -43,12 +43,20 @@ module xbar_req (
     end
   end
 
+  // Each group of gates takes its own copy of the unit reset, one cycle
+  // later, because the unit reset spans the spine and a gate's clock
+  // arrives ahead of its registers' clock.
   for (genvar source = 0; source < 8; source++) begin : g_station
     logic station_gclk;
+    logic station_rst_n;
+
+    always_ff @(posedge clk) begin
+      station_rst_n <= rst_n;
+    end
 
     pcu_icg u_icg (
       .clk     (clk),
-      .en      (lq_valid[source] | ~rst_n),
+      .en      (lq_valid[source] | ~station_rst_n),
       .test_en (test_en),
       .gclk    (station_gclk)
     );
@@ -81,6 +89,11 @@ module xbar_req (
     logic [8:0]      port_index;
     logic [2:0]      port_src;
     logic            port_gclk;
+    logic            owner_rst_n;
+
+    always_ff @(posedge clk) begin
+      owner_rst_n <= rst_n;
+    end
 
     // -------------------------------------------------------------------------
     // Requester queues
@@ -105,7 +118,7 @@ module xbar_req (
 
         pcu_icg u_icg (
           .clk     (clk),
-          .en      ((arrive[source] & (write_ptr == 1'(entry))) | ~rst_n),
+          .en      ((arrive[source] & (write_ptr == 1'(entry))) | ~owner_rst_n),
           .test_en (test_en),
           .gclk    (slot_gclk)
         );
@@ -181,7 +194,7 @@ module xbar_req (
     // -------------------------------------------------------------------------
     pcu_icg u_port_icg (
       .clk     (clk),
-      .en      ((|candidate) | ~rst_n),
+      .en      ((|candidate) | ~owner_rst_n),
       .test_en (test_en),
       .gclk    (port_gclk)
     );

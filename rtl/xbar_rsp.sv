@@ -50,12 +50,20 @@ module xbar_rsp
     end
   end
 
+  // Each group of gates takes its own copy of the unit reset, one cycle
+  // later, because the unit reset spans the spine and a gate's clock
+  // arrives ahead of its registers' clock.
   for (genvar owner = 0; owner < 8; owner++) begin : g_station
     logic station_gclk;
+    logic station_rst_n;
+
+    always_ff @(posedge clk) begin
+      station_rst_n <= rst_n;
+    end
 
     pcu_icg u_icg (
       .clk     (clk),
-      .en      (rp_valid[owner] | ~rst_n),
+      .en      (rp_valid[owner] | ~station_rst_n),
       .test_en (test_en),
       .gclk    (station_gclk)
     );
@@ -89,6 +97,11 @@ module xbar_rsp
     logic [7:0]   port_hit;
     logic         hold_gclk;
     logic         port_gclk;
+    logic         requester_rst_n;
+
+    always_ff @(posedge clk) begin
+      requester_rst_n <= rst_n;
+    end
 
     // -------------------------------------------------------------------------
     // Arrivals
@@ -124,7 +137,7 @@ module xbar_rsp
 
     pcu_icg u_hold_icg (
       .clk     (clk),
-      .en      (hold_load | ~rst_n),
+      .en      (hold_load | ~requester_rst_n),
       .test_en (test_en),
       .gclk    (hold_gclk)
     );
@@ -154,7 +167,7 @@ module xbar_rsp
     // -------------------------------------------------------------------------
     pcu_icg u_port_icg (
       .clk     (clk),
-      .en      (sh_any | cov_any | hold_valid | ~rst_n),
+      .en      (sh_any | cov_any | hold_valid | ~requester_rst_n),
       .test_en (test_en),
       .gclk    (port_gclk)
     );

@@ -191,6 +191,9 @@ module tb_mbist_ctl;
     if (busy || done || bist_run || stop_req) begin
       fail("core reset did not clear the BIST state");
     end
+    if (fail_bits !== 96'd0) begin
+      fail("core reset did not clear the fail bits");
+    end
     #0.3;
     rst_n = 1'b1;
     expect_no_march(300, "a march restarted after a core reset");

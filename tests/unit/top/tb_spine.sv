@@ -64,6 +64,7 @@ module tb_spine;
   logic              camera_hold;
   logic              camera_taken;
   logic              stop_req;
+  logic              stop_seen;
   logic              stopped;
 
   logic [7:0]        holds_records;
@@ -213,6 +214,13 @@ module tb_spine;
     script_data.push_back({128'd0, make_record(1'b0)});
     script_kind.push_back(KIND_FRAME_END);
     script_data.push_back(256'd0);
+  endtask
+
+  task automatic add_frame_ends(input int count);
+    for (int frame = 0; frame < count; frame++) begin
+      script_kind.push_back(KIND_FRAME_END);
+      script_data.push_back(256'd0);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -384,9 +392,12 @@ module tb_spine;
           end
         endcase
       end
-      if (stop_req && rs_ready) begin
+      // rs_ready comes from a register, so it falls at the edge after the
+      // dealer sees the stop request
+      if (stop_seen && stop_req && rs_ready) begin
         fail("rs_ready high during a BIST stop");
       end
+      stop_seen = stop_req;
 
       // Record bus
       for (int lane = 0; lane < 8; lane++) begin
@@ -459,6 +470,9 @@ module tb_spine;
         end
       end
       if (lk_valid && lk_end) begin
+        if (link_frame >= source_frame) begin
+          fail($sformatf("frame-end beat %0d with no frame end taken for it", link_frame));
+        end
         if (lk_data[31:0] != 32'(frame_records_expected[link_frame])) begin
           fail($sformatf("frame %0d: %0d records reported, %0d sent", link_frame, lk_data[31:0], frame_records_expected[link_frame]));
         end
@@ -475,8 +489,63 @@ module tb_spine;
   end
 
   // ---------------------------------------------------------------------------
+  // Merge empty
+  // ---------------------------------------------------------------------------
+  // The flag is two cycles old, so it may be high while a survivor that
+  // arrived in the last two cycles is held, never while an older one is.
+  longint entry_cycle [8][$];
+  longint sample = 0;
+
+  always @(posedge clk) begin
+    sample = sample + 1;
+    if (!merge_rst_n) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        entry_cycle[lane].delete();
+      end
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (sv_valid[lane] && !sv_last[lane]) begin
+          entry_cycle[lane].push_back(sample);
+        end
+        if (merge_empty && entry_cycle[lane].size() > 0 && entry_cycle[lane][0] <= sample - 2) begin
+          fail($sformatf("merge empty with a survivor of lane %0d held since cycle %0d", lane, entry_cycle[lane][0]));
+        end
+      end
+      if (lk_valid && !lk_end && entry_cycle[lk_data[194:192]].size() > 0) begin
+        void'(entry_cycle[lk_data[194:192]].pop_front());
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gated counters
+  // ---------------------------------------------------------------------------
+  // The counters sit behind clock gates with their own reset copies, so they
+  // are checked against the scoreboard after every reset.
+  task automatic check_counters(input string when);
+    int records;
+    int survivors;
+    records   = 0;
+    survivors = 0;
+    foreach (frame_records_expected[frame]) begin
+      records = records + frame_records_expected[frame];
+    end
+    foreach (frame_survivors_seen[frame]) begin
+      survivors = survivors + frame_survivors_seen[frame];
+    end
+    if (records_total != 32'(records) || survivors_total != 32'(survivors) || frames_total != 32'(link_frame)) begin
+      fail($sformatf("%s: counters read %0d records, %0d survivors, %0d frames, expected %0d, %0d, %0d",
+                     when, records_total, survivors_total, frames_total, records, survivors, link_frame));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequences
   // ---------------------------------------------------------------------------
+  int empty_cycles;
+  int end_waits;
+  int target;
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -490,6 +559,12 @@ module tb_spine;
     end
     if (waited >= limit) begin
       fail($sformatf("timeout: %0d of %0d frames ended", link_frame, frames));
+    end
+  endtask
+
+  task automatic check_frames(input string when);
+    if (link_frame != source_frame) begin
+      fail($sformatf("%s: %0d frame-end beats for %0d frame ends", when, link_frame, source_frame));
     end
   endtask
 
@@ -561,6 +636,7 @@ module tb_spine;
     // Stop for BIST in mid-frame
     new_script(3);
     wait_cycles(150);
+    #0.2;
     stop_req = 1'b1;
     while (!stopped) begin
       @(posedge clk);
@@ -595,8 +671,130 @@ module tb_spine;
     #0.2;
     rst_n = 1'b1;
     run_until_done(5, 20000);
-
     wait_cycles(50);
+    check_frames("core reset in mid-traffic");
+    check_counters("core reset in mid-traffic");
+
+    // Core resets of the minimum length while survivors and records are
+    // counted. The counters must read zero from the reset on, then count
+    // only what follows it.
+    for (int round = 0; round < 6; round++) begin
+      gap_max = 2;
+      new_script(4);
+      wait_cycles($urandom_range(150, 400));
+      for (int cycle = 0; cycle < 2000; cycle++) begin
+        if ((lk_valid && !lk_end) || (rx_valid != 8'd0 && round[0])) begin
+          break;
+        end
+        @(posedge clk);
+      end
+      #($urandom_range(5, 95) / 100.0);
+      rst_n = 1'b0;
+      wait_cycles(4);
+      if (records_total != 32'd0 || survivors_total != 32'd0 || frames_total != 32'd0 || frame_records != 32'd0) begin
+        fail($sformatf("round %0d: counters not cleared four cycles into reset", round));
+      end
+      wait_cycles(28);
+      clear_scoreboard();
+      new_script(2);
+      gap_max = 0;
+      #0.2;
+      rst_n = 1'b1;
+      for (int cycle = 0; cycle < 8; cycle++) begin
+        @(posedge clk);
+        if (records_total != 32'd0 || survivors_total != 32'd0 || frames_total != 32'd0) begin
+          fail($sformatf("round %0d: counters moved %0d cycles after the release", round, cycle));
+        end
+      end
+      run_until_done(2, 20000);
+      wait_cycles(50);
+      check_frames($sformatf("reset round %0d", round));
+      check_counters($sformatf("reset round %0d", round));
+    end
+    $display("resets in mid-traffic: 6 rounds, counters checked");
+
+    // Frame ends back to back behind a stalled link. A frame of 16
+    // survivors uses up the link's credits, so its end beat waits for one.
+    // With 15 the first end beat takes the last credit and the next waits.
+    for (int survivors = 16; survivors >= 15; survivors--) begin
+      while (link_credits != LINK_CREDITS) begin
+        @(posedge clk);
+      end
+      script_kind.delete();
+      script_data.delete();
+      script_position = 0;
+      for (int record = 0; record < survivors; record++) begin
+        script_kind.push_back(KIND_ONE_RECORD);
+        script_data.push_back({128'd0, make_record(1'b0)});
+      end
+      add_frame_ends(3);
+      target     = link_frame + 3;
+      gap_max    = 0;
+      end_waits  = 0;
+      link_stall = 1'b1;
+      fork
+        begin
+          for (int frame = 0; frame < 3; frame++) begin
+            while (!frame_end_req) begin
+              @(posedge clk);
+            end
+            if (link_credits == 0) begin
+              end_waits = end_waits + 1;
+              wait_cycles($urandom_range(20, 120));
+              link_stall = 1'b0;
+            end
+            while (frame_end_req) begin
+              @(posedge clk);
+            end
+          end
+          link_stall = 1'b0;
+        end
+      join_none
+      run_until_done(target, 20000);
+      wait_cycles(50);
+      check_frames("frame ends behind a stalled link");
+      if (end_waits != 1) begin
+        fail($sformatf("%0d of the frame ends after %0d survivors waited for a credit, not 1", end_waits, survivors));
+      end
+    end
+    check_counters("frame ends behind a stalled link");
+    $display("frame ends behind a stalled link: %0d end beats for %0d frame ends", link_frame, source_frame);
+
+    // Survivors held by a stalled link. The flag must stay low until the
+    // last of them has left.
+    script_kind.delete();
+    script_data.delete();
+    script_position = 0;
+    add_frame(30, 1'b0);
+    target     = link_frame + 1;
+    link_stall = 1'b1;
+    for (int cycle = 0; link_credits != 0; cycle++) begin
+      @(posedge clk);
+      if (cycle > 5000) begin
+        fail("the link never ran out of credits");
+        break;
+      end
+    end
+    wait_cycles(400);
+    empty_cycles = 0;
+    for (int cycle = 0; cycle < 100; cycle++) begin
+      @(posedge clk);
+      if (merge_empty) begin
+        empty_cycles = empty_cycles + 1;
+      end
+    end
+    if (empty_cycles != 0) begin
+      fail("merge empty while the stalled link holds survivors");
+    end
+    link_stall = 1'b0;
+    run_until_done(target, 20000);
+    wait_cycles(50);
+    if (!merge_empty) begin
+      fail("merge not empty after the last survivor left");
+    end
+    check_frames("stalled link");
+    check_counters("stalled link");
+
     if (codebook_addr_expected.size() != 0) begin
       fail("codebook words lost");
     end

@@ -221,7 +221,11 @@ Open at the top:
   registers from the response stations and the dealer's receive enable
   from `rs_valid` (R31 at its tree). The lanes' registers are clocked 506
   ps after their clock pin at SS, so the top's registers sit at 927 ps and
-  its clock gates up to 216 ps earlier.
+  its clock gates up to 216 ps earlier. The RTL since gives each group of
+  top clock gates its own copy of its unit's reset, and carries the
+  frame-end done and the merge's empty flag across the spine through
+  registers (Specification, sections 6.1 and 8.2). No top has been built on
+  it yet.
 - IR drop. `signoff`'s ir check draws a hardened lane's whole current at one
   node for each supply pin shape, at the shape's centre, so each lane's
   30 M6 straps feed the top's grid in one column at the lane's centre. On
