@@ -40,6 +40,21 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The builder balances the gated branches with chains of its root buffer,
+# which draw 8 uW each at full load (167 of them, 1.45 mW in every cycle, on
+# R30). Inside a chain they become BUFx2, which has the same delay there for
+# a sixth of the power, so the builder's balance holds.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} continue
+  $inst swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_$tag]
+  incr swapped
+}
+puts "cts: $swapped of the builder's delay buffers made delay cells"
+
 # The lanes' pin latency of the constraints stands for the tree until it is
 # built, and would override the pins' propagated arrival.
 unset_clock_latency [get_pins u_lane*/clk]
@@ -60,11 +75,14 @@ estimate_parasitics -placement
 # early and the free-running leaves, which reach the ports and the die's
 # edges through long wires, late. The port registers must lie within 5% of
 # the period of the mean, and the response path lost 274 ps to this skew.
-# Each branch whose sinks are early gets delay buffers where it starts (a
-# gate's clock pin, or the input of the leaf buffer of free-running
-# registers), parents before children, up to a target at a high quantile of
-# the sinks' arrivals. Nothing is made earlier, and the few branches above
-# the target are left as they are.
+# Each branch whose sinks are early gets delay where it starts (a gate's
+# clock pin, or the input of the leaf buffer of free-running registers),
+# parents before children, up to a target at a high quantile of the sinks'
+# arrivals. Nothing is made earlier, and the few branches above the target
+# are left as they are. The delay is a chain of delay cells, coarse ones for
+# the bulk and fine ones for the rest, because these toggle in every cycle
+# ahead of the gates: R30's 361 BUFx4 drew 1.07 mW, and a delay cell gives
+# about six times the delay for each microwatt.
 source [file join $::env(COMMON_DIR) clock_sinks.tcl]
 
 proc top_clock_sinks {clock corner} {
@@ -140,8 +158,24 @@ proc report_top_sink_spread {label} {
 report_top_sink_spread "tree"
 set values [lsort -real [lmap sink [top_clock_sinks clk slow] {lindex $sink 1}]]
 set target [lindex $values [expr {int([llength $values] * $::env(CTS_BALANCE_QUANTILE))}]]
-set balance_cell BUFx4_ASAP7_75t_$tag
-set balance_step $::env(CTS_DELAY_STEP_PS)
+set balance_step $::env(CTS_DELAY_FINE_PS)
+
+proc insert_clock_delay {pin amount location} {
+  set inserted 0.0
+  set cells 0
+  foreach {cell step} [list $::env(CTS_DELAY_COARSE_CELL) $::env(CTS_DELAY_COARSE_PS) \
+                             $::env(CTS_DELAY_FINE_CELL) $::env(CTS_DELAY_FINE_PS)] {
+    set count [expr {int(floor(($amount - $inserted) / $step))}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location $location -buffer_name [clock_delay_name] -net_name clkdelay_net
+      [sta::sta_to_db_net [get_nets -of_objects $pin]] setSigType CLOCK
+    }
+    set inserted [expr {$inserted + $count * $step}]
+    incr cells $count
+  }
+  return [list $inserted $cells]
+}
 
 set inserted 0
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -152,30 +186,25 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set parent [dict get $tree parent $branch]
     set ahead [expr {[dict exists $planned $parent] ? [dict get $planned $parent] : 0.0}]
     set early [expr {$target - [dict get $tree latest $branch] - $ahead}]
-    set count [expr {int(floor($early / $balance_step))}]
-    if {$count < 1} {
+    if {$early < $balance_step} {
       dict set planned $branch $ahead
       continue
     }
     set pin [dict get $tree pins $branch]
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
     set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $balance_cell -load_pins $pin \
-        -location $location -buffer_name [clock_delay_name] -net_name clkdelay_net
-      [sta::sta_to_db_net [get_nets -of_objects $pin]] setSigType CLOCK
-    }
-    dict set planned $branch [expr {$ahead + $count * $balance_step}]
+    lassign [insert_clock_delay $pin $early $location] delay count
+    dict set planned $branch [expr {$ahead + $delay}]
     incr pass_count $count
   }
   incr inserted $pass_count
-  puts [format "cts: balance pass %d, target %.1f ps, %d delay buffers" $pass $target $pass_count]
+  puts [format "cts: balance pass %d, target %.1f ps, %d delay cells" $pass $target $pass_count]
   if {$pass_count == 0} break
   detailed_placement
   estimate_parasitics -placement
   report_top_sink_spread "pass $pass"
 }
-puts "cts: $inserted delay buffers at branch starts"
+puts "cts: $inserted delay cells at branch starts"
 
 set register_mean [mean_clock_arrival clk slow]
 puts [format "cts: top registers' mean clock arrival %.1f ps at SS" $register_mean]
