@@ -785,18 +785,18 @@ register tree, and the lane balances its registers to its SRAM clock pins
 the same way. These buffers run in every cycle. The table below gives them
 from each run's ``instances.tsv``.
 
-======================================  ===========  ==========  ==========  ============
-Cells                                   Full load    Idle        Quarter     Level
-                                        (mW)         (mW)        load (mW)
-======================================  ===========  ==========  ==========  ============
-Builder's latency buffers (167)         1.45         1.45        1.45        top
-Balancing and lane-branch buffers (384) 1.32         1.32        1.32        top
-Clock tree buffers and dummy loads      3.13         1.59        1.79        top
-Wire repeaters, clock and data          3.76         1.54        2.08        top
-Dealer and request-switch registers     0.92         0.84        0.83        top
-Latency buffers (154) and clock delay   1.73         0.98        1.61        lane
+=========================================  ===========  ==========  ==========  ============
+Cells                                      Full load    Idle        Quarter     Level
+                                           (mW)         (mW)        load (mW)
+=========================================  ===========  ==========  ==========  ============
+Builder's latency buffers (167)            1.45         1.45        1.45        top
+Balancing and lane-branch buffers (384)    1.32         1.32        1.32        top
+Clock tree buffers and dummy loads         3.13         1.59        1.79        top
+Wire repeaters, clock and data             3.76         1.54        2.08        top
+Dealer and request-switch registers        0.92         0.84        0.83        top
+Latency buffers (154) and clock delay      1.73         0.98        1.61        lane
 buffers (290)
-======================================  ===========  ==========  ==========  ============
+=========================================  ===========  ==========  ==========  ============
 
 The top's two groups of latency buffers alone are 2.77 mW in every cycle,
 16% of its full-load power, and fewer or smaller buffers there, or a
