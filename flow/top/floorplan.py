@@ -198,7 +198,16 @@ south = ([None] + bits("apb_clk") + [None] + bits("apb_rst_n") + bits("apb_paddr
          + bits("scan_en") + bits("test_mode") + bits("scan_in") + bits("scan_out"))
 channel_left = column_pitch + lane_width + 1.0
 channel_right = 2 * column_pitch - 1.0
-place(south, "M5", "south", spread(south, channel_left, channel_right, 0.048, 0.012))
+
+# The core's M5 strap pairs reach down to the die's south edge in the channel
+# (x = 0.24 to 0.552 um every 5.4 um, from the grid script's offset, width and
+# spacing). In R32 the router left apb_prdata[7], [10] and [13] too close to
+# them, so south pins skip every track within 0.072 um of a pair.
+def clear_of_straps(coordinate):
+    position = coordinate % 5.4
+    return not (0.24 - 0.072 - 0.012 < position < 0.552 + 0.072 + 0.012)
+
+place(south, "M5", "south", spread(south, channel_left, channel_right, 0.048, 0.012, clear_of_straps))
 
 placed = {name for name in west + east + south if name is not None}
 unplaced = [term.getName() for term in block.getBTerms() if term.getName() not in placed]
