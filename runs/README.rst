@@ -44,6 +44,8 @@ R28  lane   ECO, GDS       e828887  +5.7      0         +5.2 (FF)    0         0
 R29  top    placement      8d5ee48  -436.9    -596,087  n/a          n/a       n/a        374,555 (die)
 R30  top    routed, GDS    8d5ee48  -316.1    -130,866  -39.7 (FF)   0         22         374,555 (die)
 R31  top    route stopped  8d5ee48  -171.1    -79,384   -19.5 (FF)   0         3,141      374,555 (die)
+R32  top    routed, GDS    d0f3ff7  -146.4    -55,170   -64.3 (FF)   0         4          374,555 (die)
+R33  top    global route   572a963  -222.2    -39,059   -33.7 (FF)   0         n/a        374,555 (die)
 ===  =====  =============  =======  ========  ========  ===========  ========  =========  ====================
 
 R14 stopped in its global route: its timing is that after the tree, and its
@@ -66,7 +68,10 @@ of 20 passes ran outside the flow, and its timing is that of its final
 database in ``func`` (hold at FF), its DRC count the router's. R31 is the
 flow of 56a53aa on the same views. Its timing is that of its global route,
 and its DRC count that of its third detailed-route pass, after which the
-route was killed for lack of memory.
+route was killed for lack of memory. R32 is the floorplan of fc61172 with
+the tree of 132b0e0 on R28's views; its timing is that of its final
+database, its DRC count the router's after 15 passes. R33 is the RTL of
+572a963 on the flow of 132b0e0, and its timing is that of its global route.
 R23 is the top on R22's views in the same build folder, at 6802015. R24
 routes R23's global route at a121aa6; its timing is the sign-off run's, and
 its DRC count the router's after three passes.
