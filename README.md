@@ -17,13 +17,14 @@ facing pairs, the record FIFO pair by the spine edge, and the ports along the
 spine edge at the top of the picture. Its database after the threshold-swap
 ECO (`6_1_eco`) is the lane's hand-off.
 
-![bosham_pcu routed](runs/img/bosham_pcu_6_final.png)
+![bosham_pcu routed](runs/img/bosham_pcu_r32_6_final.png)
 
-The routed top of run R30 (RTL of 8d5ee48, on R28's lane views) on the
-revised outline: the eight lanes as blocks in two rows, the spine between
-them with its cell density, and the ports on the west and east edges. Its
-detailed route ended with 22 faults after 20 passes, all at pins. The
-picture is the final stage's, reduced by `scripts/shrink_png.py`.
+The routed top of run R32 (RTL of d0f3ff7, floorplan of fc61172, clock tree
+of 132b0e0, on R28's lane views): the eight lanes as blocks in two rows, the
+spine between them with its cell density, and the ports on the west, east
+and south edges. Its detailed route ended with 4 faults after 15 passes, all
+at three south pins beside an M5 strap pair. The picture is the final
+stage's, reduced by `scripts/shrink_png.py`.
 
 ## Targets and results
 
@@ -39,14 +40,14 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Coverage, lines and branches | at least 90% | lane 99.5% and 98.2%, top 99.6% and 98.7% | `make ci` at 4abb463 |
 | Mutants caught | at least 85% | lane 93.3% on R28; top 93.3% (control 95%); the survivors are listed below | R28's lane sign-off run, 5bee359; the top's run at 30857f8 |
 | Lane cells | about 35,500 (plan, section 12.1) | 35,563 at FMA_UNITS 6 | lane synthesis in R28, e828887 |
-| Top cells | about 16,000 | 41,149 (41,118 in R16) | top synthesis in R19, 47ea4aa |
+| Top cells | about 16,000 | 41,216 (R32), 41,164 on the RTL of 572a963 (R33) | top synthesis in R32, d0f3ff7, and R33, 572a963 |
 | Placed lane setup slack, SS, func | no worse than -47 ps | +0.7 ps | R13, a3bb50d |
 | Placed top setup slack, SS, func | no worse than -47 ps | -376.8 ps in R30 on early lane views with the lanes' insertion delay not yet modelled (the lanes' record inputs), -436.9 ps in R29 with the stations under their columns; R23, on the first outline, -333.8 ps | R30 at 8d1dc20, R29 at 5f5feeb |
 | Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +5.7 ps at SS, hold +5.2 ps at FF on `6_1_eco` after 14 threshold swaps (R26: -7.0 and -3.9 ps) | R28's lane sign-off run, 5bee359 |
 | Routed lane DRC and LVS | clean | 0 router violations, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | the same |
 | Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | no pin over the limit; clock slew 58.6 ps at TT (R26: 68.0 ps at 9 pins) | the same |
-| Top clock tree balanced to the lanes | lanes' registers at the top's mean | lanes' registers at 922.7 to 929.3 ps at SS against the top's mean of 927.0 ps after the tree's repair (R31); port skew and clock slew not measured on the revised outline (R24: 133.6 ps at SS against 46.9 ps, and 66.8 ps at TT against 60 ps) | R31's tree, 44bf273; R24 sign-off run, c0c49a4 |
-| Routed top | routed GDS, sign-off run | R30 routed with 22 router faults after 20 passes, all at pins (R24: 7,274 after three); setup -316.1 ps at SS in `func` (TNS -130.9 ns), hold -51.7 ps at SS and -39.7 ps at FF in the final stage's report; sign-off traces 2 shorts in the GDS (R24: 340) | R30, RTL of 8d5ee48, route outside the flow; final stage and sign-off at fc61172 |
+| Top clock tree balanced to the lanes | lanes' registers at the top's mean | lanes' registers at 922.8 to 929.1 ps at SS against the top's mean of 932.7 ps after the tree's repair, with the builder's delay chains made BUFx2 and the branch balance in HB4/HB1 delay cells (R32); R31: 922.7 to 929.3 ps against 927.0 ps; port skew and clock slew not measured on the revised outline (R24: 133.6 ps at SS against 46.9 ps, and 66.8 ps at TT against 60 ps) | R32's tree, 132b0e0; R31's tree, 44bf273; R24 sign-off run, c0c49a4 |
+| Routed top | routed GDS, sign-off run | R32 routed with 4 router faults after 15 passes (1 h 44 min at twelve threads), all M5 spacing at three south pins by a strap pair (R30: 22 after 20 passes, at the west and clock pins, now clean); setup -146.4 ps at SS in `func` (TNS -55.2 ns), hold -81.2 ps at SS and -64.3 ps at FF, and -109.6 ps at SS in `shift` (the `lk_credit` port into the merge), in the final stage's report; sign-off traces 1 short in the GDS, two south pins on the M5 tracks of a VSS strap (R30: 2) | R32, RTL of d0f3ff7, flow of 132b0e0 with make told not to redo the global route; sign-off from a worktree at d0f3ff7 |
 | Flat timing across the hierarchy | no negative slack | setup -391.8 ps at SS in func and bist, -113.1 ps at FF; hold -95.1 ps at SS and -54.9 ps at FF in every mode (the `lk_credit` port into the merge, whose register is clocked 89.7 ps after the mean); every driver with a load has parasitics | `make check-flat-timing` on R28's lane and R30's top, fc61172 |
 | Partition utilization | 53% | lane 53.2% on `6_1_eco` (the lane part of `check-partitions`); the top's channel part has no routed top on the revised outline | `scripts/check_floorplan.py` on R28, 5bee359 |
 | Plain channel width | at most 12 um | 10.692 um, and no logic cell in the channels of the routed top (the tree stage moves its dummy loads out); `check-partitions` passes at both levels | `make check-partitions` on R28's lane and R30's top, fc61172 |
@@ -62,7 +63,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Static IR drop in the march | at most 0.8% in a lane, 1.6% in the top, without the 1.25 factor | lane 2.29% on VDD and 2.25% on VSS with one SH macro at 128 mW (missed); top 10.69% on VDD with each lane at 203.42 mW drawn at one node, which is how `signoff` attaches a block's current, so not a figure of the grid (estimates) | `make march-ir` on R28's lane and R30's top, 1606f96 |
 | Lane and top full-load power | for the ratios and IR | lane 95.5 mW on R28, of which the SRAMs draw 77.7 mW: 41.7 mW from the kit's Liberty views and 36.0 mW of per-macro estimate added on top, so the IR figures are conservative; the SRAM figure does not fall at idle (77.7 mW), since both parts are counted every cycle; the whole design 781.0 mW, the top's own cells 17.24 mW (R30) (estimates) | the same |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
-| Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 50.5%, M6 56.0%, M2 34.6% at x = 510 um (2,553 nets), M6 at most 59.8% (x = 470 um), no overflow, with half of M2 withheld (R31); R30 at 0.35 of M2: M4 46.7%, M6 47.8% | R31's global route, `make top-cut` at 44bf273 |
+| Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 50.1%, M6 57.8%, M2 36.2% at x = 505 um (2,619 nets), M6 at most 58.9% (x = 500 um), no overflow (R32); R33 on the RTL of 572a963: M4 51.2% and M6 59.7% at x = 490 um, M6 61.6% at x = 485 um | R32's and R33's global routes, `make top-cut` at d0f3ff7 and 132b0e0 |
 | Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28); top not signed off: on R30, lock, size, design, structure, equiv, bench, coverage, gatesim, crossings, rtl, placement, power and grid pass, lvs (2 shorts) and macros (the lane LEF's implant obstructions) fail, and the run was stopped in its drc check; slack, routing and ir are open from the figures above | R28's lane sign-off run at 5bee359; R30's two sign-off runs at fc61172 and 77e3cde, the first killed for memory after lvs |
 
 ## Power
@@ -146,9 +147,9 @@ top's build. The target has not yet run end to end in one invocation. From
 the stages' times it would take about 7 hours 15 minutes, more than the 6
 hours asked: the lane about 2 hours 40 minutes to its views at eight
 threads (R28), then the top's tree and global route about 1 hour at four
-(R31), its detailed route about 1 hour 45 minutes at twelve (R30 took
-2 hours 42 minutes at seven), its final stages and views about 35 minutes,
-and its sign-off run over an hour.
+(R31), its detailed route 1 hour 44 minutes at twelve (R32), its final
+stages and views about 35 minutes, and its sign-off run, whose drc check
+alone takes about an hour, over an hour and a half (R32).
 
 After the first full pass the outline was revised (Specification, section
 8): the lane's core is 207.252 x 162.540 um at 53%, the spine 105.57 um for
@@ -188,18 +189,20 @@ the spine at 22 to 24% of its area.
 
 R30's detailed route, run in full outside the flow, showed that the top
 converges once the router starts to weigh its fault markers in its fourth
-pass: 28,100, 5,423, 3,856 and then 167 faults, and 22 after 20 passes
-(2 h 42 min). Every fault left is at a pin. Twenty west pins touch supply
-pads that the first M5 straps' via stacks put on M4 under them, and the
-`clk` and `tck` pins stand one track from `rst_n` although both clocks are
-routed with a wider rule. The floorplan now keeps the west pins off those
-tracks and gives each clock pin a free track on each side (fc61172), but
-no top has been routed with it. R31, at the current flow (the `rs_ready`
-cone placed at its pin and half of M2 withheld from global routing), took
-setup at global route from R30's -305.7 ps to -171.1 ps and its first
-three passes from 28,100, 5,423 and 3,856 faults to 26,004, 4,597 and
-3,141. It was then killed for lack of memory, while R30 was being
-finished beside it, and there was no time to route it again.
+pass, and left 22 faults at the west and clock pins after 20 passes. R32
+is the floorplan that keeps those pins clear (fc61172), routed by the
+flow's own targets at 132b0e0: 25,394, 4,615, 3,109, 105 and 14 faults in
+its first five passes and 4 after 15, in 1 h 44 min at twelve threads. The
+west and clock pins routed clean. The four faults left are M5 spacing at
+three south pins, which with five more stood on the tracks of a core strap
+pair that reaches the die's south edge in the channel. The floorplan now
+keeps the south pins off those tracks (656e97f), not yet routed. R32's
+clock tree makes the builder's delay chains BUFx2 and builds the branch
+balance from HB4 and HB1 delay cells, which on its placement took the
+latency cells from 2.45 to 1.15 mW (the tree stage's report, slow views).
+R33 builds the RTL of 572a963 on the same flow to global route: total
+negative slack falls from R32's -85.2 to -39.1 ns, while the worst slack is
+-222.2 ps against -206.2 ps.
 
 On R30's final netlist with R28's lane, scan shifts through all 17 chains
 (71,348 flops), the MBIST march through the TAP passes in all five runs of
@@ -211,21 +214,19 @@ passes, the channels holding no logic cell. Flat timing fails (setup
 
 Open at the top:
 
-- Routing. The 22 faults at the pins of R30, which sign-off traces as two
-  shorts (VDD and VSS each to three west or south signals). The floorplan
-  fix waits for a routed top.
-- Timing. On R30's final database setup misses by 316.1 ps at SS in `func`
-  (TNS -130.9 ns) and hold by 51.7 ps at SS and 39.7 ps at FF. The worst
-  paths are the merge's count gate enable from a reset flop across the
-  spine, the merge's stall from the link credits, the `rr_data` port
-  registers from the response stations and the dealer's receive enable
-  from `rs_valid` (R31 at its tree). The lanes' registers are clocked 506
-  ps after their clock pin at SS, so the top's registers sit at 927 ps and
-  its clock gates up to 216 ps earlier. The RTL since gives each group of
-  top clock gates its own copy of its unit's reset, and carries the
-  frame-end done and the merge's empty flag across the spine through
-  registers (Specification, sections 6.1 and 8.2). No top has been built on
-  it yet.
+- Routing. R32's 4 router faults at three south pins, and the short that
+  sign-off traces where two south pins lie on a VSS strap's tracks. The
+  floorplan fix (656e97f) waits for a routed top.
+- Timing. On R32's final database setup misses by 146.4 ps at SS in
+  `func` (TNS -55.2 ns), worst at the `rr_data` port registers from the
+  response stations' valids, and hold by 109.6 ps at SS in `shift` and
+  64.3 ps at FF in `func`, from the `lk_credit` port into a merge register
+  on a late leaf. R33, on the RTL that gives each group of top clock gates
+  its own reset copy and carries the frame-end done and the merge's empty
+  flag through registers (Specification, sections 6.1 and 8.2), halves the
+  total at global route. What remains is the record bus from the dealer to
+  lanes 3 and 7, `ls_index` and the request switch's owner fills, each a
+  single-cycle crossing of the spine.
 - IR drop. `signoff`'s ir check draws a hardened lane's whole current at one
   node for each supply pin shape, at the shape's centre, so each lane's
   30 M6 straps feed the top's grid in one column at the lane's centre. On
@@ -238,9 +239,10 @@ Open at the top:
 - Power ratios. Quarter load draws 40.23% of full-load standard-cell power
   for the whole design against 40%, and idle 13.22% (R28 and R30,
   estimates). The top's own cells draw 42.1% of their full-load power at
-  idle. Its 551 latency buffers, which delay its registers to the lanes'
-  insertion, draw 2.77 mW in every cycle (Specification, section 9.1). No
-  fix has been built.
+  idle, 2.77 mW of it in the latency buffers that delay its registers to
+  the lanes' insertion (Specification, section 9.1). The delay-cell tree of
+  132b0e0 takes about 1.3 mW off them on R32's tree database; the power
+  runs of the three workloads have not been made on R32.
 
 The march IR run (`make march-ir`) gives one SH macro of the lane a run-time
 copy of its LEF and Liberty under another master name, since `signoff`
