@@ -241,8 +241,10 @@ Open at the top:
   estimates). The top's own cells draw 42.1% of their full-load power at
   idle, 2.77 mW of it in the latency buffers that delay its registers to
   the lanes' insertion (Specification, section 9.1). The delay-cell tree of
-  132b0e0 takes about 1.3 mW off them on R32's tree database; the power
-  runs of the three workloads have not been made on R32.
+  132b0e0 leaves them at 1.39 mW against 2.52 mW in R32's sign-off power
+  check at full load, where the top's own cells draw 16.15 mW (R30: 17.24
+  mW, estimates). The idle and quarter-load runs have not been made on R32,
+  so the ratios stand on R30.
 
 The march IR run (`make march-ir`) gives one SH macro of the lane a run-time
 copy of its LEF and Liberty under another master name, since `signoff`
