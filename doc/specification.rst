@@ -675,7 +675,11 @@ output registers and the lanes, because 600 um of spine from the west end to
 the east column does not fit in one cycle once the top's tree is balanced to
 the lanes (setup -230.2 ps at SS in run R10). Both buses are delayed alike, so
 a camera still reaches every lane ahead of the records dealt after it, and
-the FIFO credits cover the longer loop with no loss of rate.
+the FIFO credits cover the longer loop with no loss of rate. Each column has
+its own copy of the stage (``u_dealer.g_station``), gated by the valids of
+its two lanes, because a single copy drove all eight lanes and left the far
+column's record inputs 128 ps short at SS (run R33, placement parasitics).
+The copies are kept apart through synthesis.
 
 The merge sends the frame-end beat from the east end, and the dealer at the
 west end leaves its frame-end state when the beat has gone. Synthesis once

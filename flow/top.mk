@@ -164,7 +164,7 @@ $(TOP_DIR)/wire_count.json: $(TOP_DIR)/wire_count.stamp
 # Synthesis
 # -----------------------------------------------------------------------------
 TOP_SYNTH_ENV = $(TOP_ENV) OUT_DIR=$(TOP_DIR) CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) ABC_DELAY_PS=$(TOP_ABC_DELAY_PS) \
-                KEEP_REGISTERS="u_reset.* *_rst_n" \
+                KEEP_REGISTERS="u_reset.* *_rst_n *station_*" \
                 RTL_FILES="$(TOP_RTL)" MACRO_LIBS="$(TOP_PLACE_LIB_SLOW)"
 
 $(TOP_DIR)/1_synth.stamp: FORCE $(TOP_PLACE_LEF)

@@ -14,15 +14,15 @@ module rs_dealer
   input  logic [1:0]   rs_kind,
   input  logic [255:0] rs_data,
 
-  output logic [7:0]   rx_valid,
-  output logic [1:0]   rx_kind,
-  output logic [127:0] rx_data,
-  output logic [13:0]  rx_addr,
+  output logic [7:0]        rx_valid,
+  output logic [3:0][1:0]   rx_kind,
+  output logic [3:0][127:0] rx_data,
+  output logic [3:0][13:0]  rx_addr,
   input  logic [7:0]   rx_credit,
 
-  output logic         cf_valid,
-  output logic [5:0]   cf_addr,
-  output logic [31:0]  cf_data,
+  output logic [3:0]        cf_valid,
+  output logic [3:0][5:0]   cf_addr,
+  output logic [3:0][31:0]  cf_data,
 
   input  logic [7:0]   st_busy,
   input  logic         merge_empty,
@@ -559,52 +559,76 @@ module rs_dealer
   assign frame_end_req = state == FRAME_END;
 
   // ---------------------------------------------------------------------------
-  // Spine stage
+  // Spine stations
   // ---------------------------------------------------------------------------
   // The record and config buses cross the die from the west end, so both
-  // take one more register stage on the way to every lane. Both buses are
-  // delayed alike, so a camera still reaches the lanes ahead of the records
-  // dealt after it.
-  logic stage_rx_gclk;
-  logic stage_cf_gclk;
+  // take one more register stage on the way to every lane. Each column of
+  // two lanes has its own copy of the stage, placed under the column, since
+  // one shared copy cannot reach both ends of the spine in the cycle after
+  // it. Both buses are delayed alike, so a camera still reaches the lanes
+  // ahead of the records dealt after it.
   logic stage_rst_n;
 
   always_ff @(posedge clk) begin
     stage_rst_n <= rst_n;
   end
 
-  pcu_icg u_stage_rx_icg (
-    .clk     (clk),
-    .en      ((deal_valid != 8'd0) | ~stage_rst_n),
-    .test_en (test_en),
-    .gclk    (stage_rx_gclk)
-  );
+  for (genvar column = 0; column < 4; column++) begin : g_station
+    logic         station_rx_gclk;
+    logic         station_cf_gclk;
+    logic [1:0]   station_kind;
+    logic [127:0] station_data;
+    logic [13:0]  station_addr;
+    logic [5:0]   station_cf_addr;
+    logic [31:0]  station_cf_data;
+    logic         station_cf_valid;
 
-  pcu_icg u_stage_cf_icg (
-    .clk     (clk),
-    .en      (config_valid | ~stage_rst_n),
-    .test_en (test_en),
-    .gclk    (stage_cf_gclk)
-  );
+    pcu_icg u_rx_icg (
+      .clk     (clk),
+      .en      (deal_valid[column] | deal_valid[column + 4] | ~stage_rst_n),
+      .test_en (test_en),
+      .gclk    (station_rx_gclk)
+    );
 
-  always_ff @(posedge stage_rx_gclk) begin
-    rx_kind <= deal_kind;
-    rx_data <= deal_data;
-    rx_addr <= deal_addr;
-  end
+    pcu_icg u_cf_icg (
+      .clk     (clk),
+      .en      (config_valid | ~stage_rst_n),
+      .test_en (test_en),
+      .gclk    (station_cf_gclk)
+    );
 
-  always_ff @(posedge stage_cf_gclk) begin
-    cf_addr <= config_addr;
-    cf_data <= config_data;
+    always_ff @(posedge station_rx_gclk) begin
+      station_kind <= deal_kind;
+      station_data <= deal_data;
+      station_addr <= deal_addr;
+    end
+
+    always_ff @(posedge station_cf_gclk) begin
+      station_cf_addr <= config_addr;
+      station_cf_data <= config_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        station_cf_valid <= 1'b0;
+      end else begin
+        station_cf_valid <= config_valid;
+      end
+    end
+
+    assign rx_kind[column]  = station_kind;
+    assign rx_data[column]  = station_data;
+    assign rx_addr[column]  = station_addr;
+    assign cf_addr[column]  = station_cf_addr;
+    assign cf_data[column]  = station_cf_data;
+    assign cf_valid[column] = station_cf_valid;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_valid <= 8'd0;
-      cf_valid <= 1'b0;
     end else begin
       rx_valid <= deal_valid;
-      cf_valid <= config_valid;
     end
   end
 

@@ -32,13 +32,13 @@ module tb_spine;
   logic              merge_rst_n;
 
   logic [7:0]        rx_valid;
-  logic [1:0]        rx_kind;
-  logic [127:0]      rx_data;
-  logic [13:0]       rx_addr;
+  logic [3:0][1:0]   rx_kind;
+  logic [3:0][127:0] rx_data;
+  logic [3:0][13:0]  rx_addr;
   logic [7:0]        rx_credit;
-  logic              cf_valid;
-  logic [5:0]        cf_addr;
-  logic [31:0]       cf_data;
+  logic [3:0]        cf_valid;
+  logic [3:0][5:0]   cf_addr;
+  logic [3:0][31:0]  cf_data;
   logic [7:0]        sv_valid;
   logic [7:0]        sv_last;
   logic [7:0][127:0] sv_data;
@@ -150,13 +150,13 @@ module tb_spine;
       .rst_n            (lane_rst_n[lane]),
       .busy_delay       (busy_delay),
       .rx_valid         (rx_valid[lane]),
-      .rx_kind          (rx_kind),
-      .rx_data          (rx_data),
-      .rx_addr          (rx_addr),
+      .rx_kind          (rx_kind[lane % 4]),
+      .rx_data          (rx_data[lane % 4]),
+      .rx_addr          (rx_addr[lane % 4]),
       .rx_credit        (rx_credit[lane]),
-      .cf_valid         (cf_valid),
-      .cf_addr          (cf_addr),
-      .cf_data          (cf_data),
+      .cf_valid         (cf_valid[lane % 4]),
+      .cf_addr          (cf_addr[lane % 4]),
+      .cf_data          (cf_data[lane % 4]),
       .sv_valid         (valid),
       .sv_last          (last),
       .sv_data          (data),
@@ -401,9 +401,9 @@ module tb_spine;
 
       // Record bus
       for (int lane = 0; lane < 8; lane++) begin
-        if (rx_valid[lane] && rx_kind == KIND_TWO_RECORDS) begin
-          tag = int'(rx_data[127:112]);
-          if (!record_of.exists(tag) || record_of[tag] != rx_data) begin
+        if (rx_valid[lane] && rx_kind[lane % 4] == KIND_TWO_RECORDS) begin
+          tag = int'(rx_data[lane % 4][127:112]);
+          if (!record_of.exists(tag) || record_of[tag] != rx_data[lane % 4]) begin
             fail($sformatf("lane %0d got record %0d that was never sent", lane, tag));
           end
           if (writing_codebook != 8'd0) begin
@@ -412,11 +412,12 @@ module tb_spine;
           lane_of[tag]    = lane;
           dealt_since_end = dealt_since_end + 1;
         end
-        if (rx_valid[lane] && rx_kind == KIND_CODEBOOK) begin
+        if (rx_valid[lane] && rx_kind[lane % 4] == KIND_CODEBOOK) begin
           if (holds_records != 8'd0) begin
             fail("codebook word sent while a lane holds records");
           end
-          if (codebook_addr_expected.size() == 0 || rx_addr != codebook_addr_expected[0] || rx_data != codebook_data_expected[0]) begin
+          if (codebook_addr_expected.size() == 0 || rx_addr[lane % 4] != codebook_addr_expected[0]
+              || rx_data[lane % 4] != codebook_data_expected[0]) begin
             fail("codebook word out of order or altered");
           end else begin
             void'(codebook_addr_expected.pop_front());
@@ -433,7 +434,11 @@ module tb_spine;
       // The next set may be copied once the dealer has read word 31, while
       // the spine stage still carries the last words, so each broadcast is
       // checked against the set held when its first word arrives.
-      if (cf_valid) begin
+      // Every column's station carries the same broadcast in the same cycle
+      if (cf_valid != 4'b0000 && cf_valid != 4'b1111) begin
+        fail("config stations out of step");
+      end
+      if (cf_valid[0]) begin
         if (camera_expect_index == 0) begin
           broadcasts    = broadcasts + 1;
           broadcast_set = committed;
@@ -444,8 +449,10 @@ module tb_spine;
         if (holds_records != 8'd0 || !merge_empty) begin
           fail("camera applied while the unit is not drained");
         end
-        if (cf_addr != 6'(camera_expect_index) || cf_data != broadcast_set[camera_expect_index]) begin
-          fail($sformatf("camera word %0d wrong", camera_expect_index));
+        for (int column = 0; column < 4; column++) begin
+          if (cf_addr[column] != 6'(camera_expect_index) || cf_data[column] != broadcast_set[camera_expect_index]) begin
+            fail($sformatf("camera word %0d wrong in column %0d", camera_expect_index, column));
+          end
         end
         camera_expect_index = (camera_expect_index + 1) % CAMERA_WORDS;
       end
