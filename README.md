@@ -64,7 +64,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Lane and top full-load power | for the ratios and IR | lane 95.5 mW on R28, of which the SRAMs draw 77.7 mW: 41.7 mW from the kit's Liberty views and 36.0 mW of per-macro estimate added on top, so the IR figures are conservative; the SRAM figure does not fall at idle (77.7 mW), since both parts are counted every cycle; the whole design 781.0 mW, the top's own cells 17.24 mW (R30) (estimates) | the same |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
 | Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 50.1%, M6 57.8%, M2 36.2% at x = 505 um (2,619 nets), M6 at most 58.9% (x = 500 um), no overflow (R32); R33 on the RTL of 572a963: M4 51.2% and M6 59.7% at x = 490 um, M6 61.6% at x = 485 um | R32's and R33's global routes, `make top-cut` at d0f3ff7 and 132b0e0 |
-| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28); top not signed off: on R32, placement, grid, macros, structure, equiv and crossings pass, lvs fails (1 short at two south pins), and the runs were stopped at the landing in routing, drc (88,625 markers in the first 109 of 766 windows, mostly via-width rules of the grid's via stacks, not yet diagnosed) and the timing checks; on R30, lock, size, design, bench, coverage, gatesim, rtl and power passed | R28's lane sign-off run at 5bee359; R32's three sign-off runs from a worktree at d0f3ff7; R30's runs at fc61172 and 77e3cde |
+| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28); top not signed off: on R32, placement, grid, macros, structure, equiv and crossings pass, lvs fails (1 short at two south pins), and the runs were stopped at the landing in routing, drc (reports for 112 of 766 windows, whose 89,442 markers are all but 289 in rules that the check does not judge, because stock blocks break them too) and the timing checks; on R30, lock, size, design, bench, coverage, gatesim, rtl and power passed | R28's lane sign-off run at 5bee359; R32's three sign-off runs from a worktree at d0f3ff7; R30's runs at fc61172 and 77e3cde |
 
 ## Power
 
