@@ -32,17 +32,22 @@ signoff-quick:
 # Rebuilds both levels to GDS from the checkout, runs the sign-off command at
 # each level into its default folder, where the top's levels check finds the
 # lane's run, and then the project's own checks on the final views. Steps run
-# side by side where their inputs allow: the top is placed on a working view
-# of the lane's floorplan while the lane is routed, and the lane's sign-off
-# runs while the top is routed. A failed step does not stop the others, and
-# the last line counts them. The lane takes cores 0 to 7 until it is
-# hardened, the top 8 to 11 and then 0 to 11 for detailed routing, and the
-# lane's sign-off 12 to 14.
-SIGNOFF_STEPS := lane-floorplan top-place signoff-lane-build signoff-lane signoff-top-build signoff-top \
-                 check-final-netlists check-flat-timing check-partitions power-runs check-power-ratios \
-                 check-sram-enable check-mbist check-scan check-reset4 check-bad-inputs
+# side by side where their inputs allow. The top is placed on a working view
+# of the lane's floorplan, and its tree and global route run on the lane's
+# early views while the lane is routed. The two detailed routes take about
+# 21 GB each, so the top's waits for the lane's, and the lane is finished and
+# signed off while the top is routed. A failed step does not stop the others,
+# and the last line counts them. The lane takes cores 0 to 7 until it is
+# routed, the top 8 to 11 for placement, 8 to 14 for its tree and global
+# route and 0 to 11 for detailed routing, and the lane's sign-off 12 to 14.
+SIGNOFF_BUILD  := lane-floorplan top-place lane-early-views signoff-lane-route signoff-top-tree signoff-lane-build \
+                  signoff-lane signoff-top-build signoff-top
+SIGNOFF_CHECKS := check-final-netlists check-flat-timing check-partitions power-runs check-power-ratios \
+                  check-sram-enable check-mbist check-scan check-reset4 check-bad-inputs
+SIGNOFF_STEPS  := $(SIGNOFF_BUILD) $(SIGNOFF_CHECKS)
 SIGNOFF_LANE_CPUS ?= 12-14
-SIGNOFF_MAKE  := $(MAKE) --no-print-directory -j1 TOP_CPUS=8-11 TOP_ROUTE_CPUS=0-11 TOP_ROUTE_THREADS=12 THREADS=4 LANE_THREADS=8
+SIGNOFF_MAKE  := $(MAKE) --no-print-directory -j1 TOP_CPUS=8-11 TOP_ROUTE_CPUS=0-11 TOP_ROUTE_THREADS=12 THREADS=4 LANE_THREADS=8 \
+                 TOP_TREE_CPUS=8-14 TOP_TREE_THREADS=7 LANE_TREE_VIEWS=build/pcu_lane/views_early SIGNOFF_TOP_CPUS=0-11 SIGNOFF_TOP_THREADS=12
 
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -61,17 +66,24 @@ signoff:
 
 signoff-step-%:
 	@if $(SIGNOFF_MAKE) $* > build/signoff/steps/$*.log 2>&1; \
-	then touch build/signoff/steps/$*.passed; echo "SIGNOFF STEP $* passed"; \
-	else echo "SIGNOFF STEP $* FAILED"; tail -5 build/signoff/steps/$*.log; fi
+	then touch build/signoff/steps/$*.passed; echo "SIGNOFF STEP $* passed $$(date +%H:%M)"; \
+	else echo "SIGNOFF STEP $* FAILED $$(date +%H:%M)"; tail -5 build/signoff/steps/$*.log; fi
 	@grep -h "^SIGNOFF " build/signoff/steps/$*.log || true
 
 # Step order
-signoff-step-top-place signoff-step-signoff-lane-build: signoff-step-lane-floorplan
+signoff-step-top-place signoff-step-lane-early-views: signoff-step-lane-floorplan
+signoff-step-signoff-lane-route: signoff-step-lane-early-views
+signoff-step-signoff-top-tree: signoff-step-top-place signoff-step-lane-early-views
+signoff-step-signoff-lane-build: signoff-step-signoff-lane-route
 signoff-step-signoff-lane: signoff-step-signoff-lane-build
-signoff-step-signoff-top-build: signoff-step-top-place signoff-step-signoff-lane-build
+signoff-step-signoff-top-build: signoff-step-signoff-top-tree signoff-step-signoff-lane-route signoff-step-signoff-lane-build
 signoff-step-signoff-top: signoff-step-signoff-top-build signoff-step-signoff-lane
-$(addprefix signoff-step-,$(wordlist 7,$(words $(SIGNOFF_STEPS)),$(SIGNOFF_STEPS))): signoff-step-signoff-top-build
+$(addprefix signoff-step-,$(SIGNOFF_CHECKS)): signoff-step-signoff-top-build
 signoff-step-check-power-ratios: signoff-step-power-runs
+
+signoff-lane-route: lane-route
+
+signoff-top-tree: top-cut
 
 signoff-lane-build: lane-final lane-eco lane-views
 
@@ -80,8 +92,11 @@ signoff-lane:
 
 signoff-top-build: top-final top-final-report top-handoff
 
+SIGNOFF_TOP_CPUS    ?= $(TOP_CPUS)
+SIGNOFF_TOP_THREADS ?= $(THREADS)
+
 signoff-top:
-	signoff run signoff/bosham_pcu.toml -j $(THREADS)
+	taskset -c $(SIGNOFF_TOP_CPUS) signoff run signoff/bosham_pcu.toml -j $(SIGNOFF_TOP_THREADS)
 
 # -----------------------------------------------------------------------------
 # Hand-off views

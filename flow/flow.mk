@@ -174,7 +174,7 @@ LANE_REPAIR_ENV = CLOCK_WIRE_LAYER=$(LANE_CLOCK_WIRE_LAYER) SETUP_MARGIN_PS=$(LA
 LANE_CPUS = taskset -c $(LANE_CPU_LIST)
 LANE_CPU_LIST ?= 0-$$(($(LANE_THREADS) - 1))
 
-.PHONY: lane-cts lane-groute lane-route lane-final lane-views lane-eco
+.PHONY: lane-cts lane-groute lane-route lane-final lane-views lane-early-views lane-eco
 
 lane-cts: $(LANE_DIR)/4_cts.odb $(LANE_REPORTS)/4_cts_clock_slow.rpt $(LANE_REPORTS)/4_cts_clock_fast.rpt \
           $(foreach mode,$(LANE_MODES),$(LANE_REPORTS)/4_cts_$(mode).rpt)
@@ -372,6 +372,33 @@ $(LANE_VIEWS_DIR)/pcu_lane.v: $(LANE_VIEWS_DIR)/views.stamp
 
 $(LANE_VIEWS_DIR)/pcu_lane.gds: $(LANE_VIEWS_DIR)/views.stamp $(LANE_DIR)/$(LANE_HANDOFF).gds
 	@cp $(LANE_DIR)/$(LANE_HANDOFF).gds $@
+
+# Early views from the global-routed database, with placement parasitics,
+# on which the top's tree and routing stages can run beside the lane's
+# detailed route. The final views replace them from the top's final stage on.
+LANE_EARLY_DIR = $(LANE_DIR)/views_early
+
+lane-early-views: $(LANE_EARLY_DIR)/pcu_lane_SS.lib $(LANE_EARLY_DIR)/pcu_lane_FF.lib
+
+$(LANE_EARLY_DIR)/views.stamp: FORCE | $(LANE_DIR)/5_1_groute.odb
+	$(call stamp,$(LANE_DIR)/5_1_groute.odb flow/common/open.tcl flow/common/views.tcl $(LANE_VIEWS_SDC) $(LANE_SDC),$(LANE_ENV))
+
+$(LANE_EARLY_DIR)/pcu_lane_SS.lib: $(LANE_EARLY_DIR)/views.stamp
+	@echo "== $@"
+	@$(LANE_ENV) CORNERS=slow IN_DB=$(LANE_DIR)/5_1_groute.odb SPEF=placement \
+	  SDC_FILE=$(LANE_VIEWS_SDC) LIBRARY_NAME=pcu_lane_SS OUT_LIB=$@ \
+	  OUT_LEF=$(LANE_EARLY_DIR)/pcu_lane.lef OUT_SDC=$(LANE_EARLY_DIR)/pcu_lane.sdc \
+	  $(LANE_CPUS) $(OPENROAD) flow/common/views.tcl > $(LANE_LOGS)/views_early_SS.log 2>&1 \
+	  || { tail -20 $(LANE_LOGS)/views_early_SS.log; exit 1; }
+
+$(LANE_EARLY_DIR)/pcu_lane.lef: $(LANE_EARLY_DIR)/pcu_lane_SS.lib
+
+$(LANE_EARLY_DIR)/pcu_lane_FF.lib: $(LANE_EARLY_DIR)/views.stamp
+	@echo "== $@"
+	@$(LANE_ENV) CORNERS=fast IN_DB=$(LANE_DIR)/5_1_groute.odb SPEF=placement \
+	  SDC_FILE=$(LANE_VIEWS_SDC) LIBRARY_NAME=pcu_lane_FF OUT_LIB=$@ \
+	  $(LANE_CPUS) $(OPENROAD) flow/common/views.tcl > $(LANE_LOGS)/views_early_FF.log 2>&1 \
+	  || { tail -20 $(LANE_LOGS)/views_early_FF.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # ECO on the routed database

@@ -93,6 +93,19 @@ TOP_LANE_LIB_SLOW = $(LANE_VIEWS)/pcu_lane_SS.lib
 TOP_LANE_LIB_FAST = $(LANE_VIEWS)/pcu_lane_FF.lib
 TOP_LANE_LIB_TYP  = $(LANE_VIEWS)/pcu_lane_TT.lib
 
+# The tree, global route and detailed route may run on the lane's early
+# views (LANE_TREE_VIEWS, from its global-routed database), so that the top
+# is routed while the lane is. The final stage then checks the lane's
+# outline and pins again against the final views, which time every report
+# and view from there on. TOP_TREE_THREADS and TOP_TREE_CPUS set the tree
+# and global route apart from the placement stages.
+LANE_TREE_VIEWS   ?= $(LANE_VIEWS)
+TOP_TREE_LEF      = $(LANE_TREE_VIEWS)/pcu_lane.lef
+TOP_TREE_LIB_SLOW = $(LANE_TREE_VIEWS)/pcu_lane_SS.lib
+TOP_TREE_LIB_FAST = $(LANE_TREE_VIEWS)/pcu_lane_FF.lib
+TOP_TREE_THREADS  ?= $(THREADS)
+TOP_TREE_CPUS     ?= $(TOP_CPUS)
+
 TOP_BASE_ENV = LEVEL=bosham_pcu PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) VT_LIST="$(TOP_VT_LIST)" \
                MACRO_NAMES=""
 TOP_LAYER_ENV = MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
@@ -101,7 +114,10 @@ TOP_ENV = $(TOP_BASE_ENV) EXTRA_LEFS="$(TOP_PLACE_LEF)" CORNERS=slow \
           EXTRA_LIBS_slow="$(TOP_PLACE_LIB_SLOW)" EXTRA_LIBS_fast="$(TOP_PLACE_LIB_FAST)" $(TOP_LAYER_ENV)
 TOP_FINAL_ENV = $(TOP_BASE_ENV) EXTRA_LEFS="$(TOP_LANE_LEF)" CORNERS=slow \
                 EXTRA_LIBS_slow="$(TOP_LANE_LIB_SLOW)" EXTRA_LIBS_fast="$(TOP_LANE_LIB_FAST)" $(TOP_LAYER_ENV)
+TOP_TREE_ENV  = $(subst THREADS=$(THREADS),THREADS=$(TOP_TREE_THREADS),$(TOP_BASE_ENV)) EXTRA_LEFS="$(TOP_TREE_LEF)" CORNERS=slow \
+                EXTRA_LIBS_slow="$(TOP_TREE_LIB_SLOW)" EXTRA_LIBS_fast="$(TOP_TREE_LIB_FAST)" $(TOP_LAYER_ENV)
 TOP_OPENROAD = taskset -c $(TOP_CPUS) openroad -no_init -exit
+TOP_TREE_OPENROAD = taskset -c $(TOP_TREE_CPUS) openroad -no_init -exit
 TOP_PYTHON   = taskset -c $(TOP_CPUS) openroad -python -no_init -exit
 
 .PHONY: top-handoff top-views top-wires top-synth top-scan top-floorplan top-global top-place top-report \
@@ -285,26 +301,29 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/top/picture.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 # From the tree on, setup and hold are repaired at both corners.
-TOP_ROUTE_ENV = $(subst CORNERS=slow,CORNERS="slow fast",$(TOP_FINAL_ENV)) COMMON_DIR=$(TOP_COMMON) REPORT_DIR=$(TOP_REPORTS) \
-                HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) REPAIR_TNS_PCT=$(TOP_REPAIR_TNS_PCT) \
-                REPAIR_ITERATIONS=$(TOP_REPAIR_ITERATIONS) MAX_WIRE_UM=$(TOP_MAX_WIRE_UM)
+TOP_REPAIR_ENV = COMMON_DIR=$(TOP_COMMON) REPORT_DIR=$(TOP_REPORTS) \
+                 HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) REPAIR_TNS_PCT=$(TOP_REPAIR_TNS_PCT) \
+                 REPAIR_ITERATIONS=$(TOP_REPAIR_ITERATIONS) MAX_WIRE_UM=$(TOP_MAX_WIRE_UM)
+TOP_ROUTE_ENV = $(subst CORNERS=slow,CORNERS="slow fast",$(TOP_TREE_ENV)) $(TOP_REPAIR_ENV)
+TOP_FINAL_ROUTE_ENV = $(subst CORNERS=slow,CORNERS="slow fast",$(TOP_FINAL_ENV)) $(TOP_REPAIR_ENV)
 TOP_CTS_ENV   = CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(TOP_CTS_CLUSTER_DIAMETER) \
                 CTS_DELAY_STEP_PS=$(TOP_CTS_DELAY_STEP_PS) CTS_LANE_WIRE_UM=$(TOP_CTS_LANE_WIRE_UM) \
                 CTS_DELAY_COARSE_CELL=$(TOP_CTS_DELAY_COARSE_CELL) CTS_DELAY_COARSE_PS=$(TOP_CTS_DELAY_COARSE_PS) \
                 CTS_DELAY_FINE_CELL=$(TOP_CTS_DELAY_FINE_CELL) CTS_DELAY_FINE_PS=$(TOP_CTS_DELAY_FINE_PS) \
                 CTS_BALANCE_QUANTILE=$(TOP_CTS_BALANCE_QUANTILE) CTS_LEAF_WIRE_UM=$(TOP_CTS_LEAF_WIRE_UM) \
                 DONT_USE_CELLS="$(TOP_DONT_USE)"
-TOP_STAGE_TCL = flow/top/stage.tcl $(TOP_COMMON)/open.tcl $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) $(TOP_SDC)
+TOP_STAGE_TCL = flow/top/stage.tcl $(TOP_COMMON)/open.tcl $(TOP_TREE_LIB_SLOW) $(TOP_TREE_LIB_FAST) $(TOP_SDC)
+TOP_FINAL_STAGE_TCL = flow/top/stage.tcl $(TOP_COMMON)/open.tcl $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) $(TOP_SDC)
 
-$(TOP_DIR)/4_cts.stamp: FORCE $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST) | $(TOP_DIR)/3_place.odb
-	$(call top_stamp,$(TOP_DIR)/3_place.odb $(TOP_LANE_LEF) flow/top/view_match.py flow/top/cts.tcl flow/top/channels.tcl $(TOP_COMMON)/clock_sinks.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV) $(TOP_CTS_ENV))
+$(TOP_DIR)/4_cts.stamp: FORCE $(TOP_TREE_LEF) $(TOP_TREE_LIB_SLOW) $(TOP_TREE_LIB_FAST) | $(TOP_DIR)/3_place.odb
+	$(call top_stamp,$(TOP_DIR)/3_place.odb $(TOP_TREE_LEF) flow/top/view_match.py flow/top/cts.tcl flow/top/channels.tcl $(TOP_COMMON)/clock_sinks.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV) $(TOP_CTS_ENV))
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.stamp | $(TOP_DIR)/3_place.odb
 	$(TOP_PYTHON) flow/top/view_match.py --db $(TOP_DIR)/3_place.odb --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-	  --lef $(TOP_LANE_LEF) > $(TOP_LOGS)/4_view_match.log 2>&1 || { tail -20 $(TOP_LOGS)/4_view_match.log; exit 1; }
+	  --lef $(TOP_TREE_LEF) > $(TOP_LOGS)/4_view_match.log 2>&1 || { tail -20 $(TOP_LOGS)/4_view_match.log; exit 1; }
 	@grep "^view_match" $(TOP_LOGS)/4_view_match.log
 	$(TOP_ROUTE_ENV) $(TOP_CTS_ENV) IN_DB=$(TOP_DIR)/3_place.odb OUT_DB=$@ \
-	  $(TOP_OPENROAD) flow/top/cts.tcl > $(TOP_LOGS)/4_cts.log 2>&1 || { tail -20 $(TOP_LOGS)/4_cts.log; exit 1; }
+	  $(TOP_TREE_OPENROAD) flow/top/cts.tcl > $(TOP_LOGS)/4_cts.log 2>&1 || { tail -20 $(TOP_LOGS)/4_cts.log; exit 1; }
 	@grep -E "^stage|^lane clock" $(TOP_LOGS)/4_cts.log
 
 # -----------------------------------------------------------------------------
@@ -319,7 +338,7 @@ $(TOP_DIR)/5_1_groute.stamp: FORCE | $(TOP_DIR)/4_cts.odb
 
 $(TOP_DIR)/5_1_groute.odb: $(TOP_DIR)/5_1_groute.stamp | $(TOP_DIR)/4_cts.odb
 	$(TOP_ROUTE_ENV) $(TOP_GROUTE_ENV) IN_DB=$(TOP_DIR)/4_cts.odb OUT_DB=$@ QT_QPA_PLATFORM=offscreen \
-	  $(TOP_OPENROAD) flow/top/global_route.tcl > $(TOP_LOGS)/5_1_groute.log 2>&1 \
+	  $(TOP_TREE_OPENROAD) flow/top/global_route.tcl > $(TOP_LOGS)/5_1_groute.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/5_1_groute.log; exit 1; }
 	@grep -E "^stage|^Total|GRT-0(096|103|115|116)" $(TOP_LOGS)/5_1_groute.log
 
@@ -350,11 +369,14 @@ TOP_CELL_LEFS   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,$(TOP_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef)
 TOP_CELL_GDS    = $(foreach vt,$(TOP_VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
 
-$(TOP_DIR)/6_final.stamp: FORCE | $(TOP_DIR)/5_route.odb
-	$(call top_stamp,$(TOP_DIR)/5_route.odb flow/top/final.tcl $(TOP_STAGE_TCL),$(TOP_ROUTE_ENV))
+$(TOP_DIR)/6_final.stamp: FORCE $(TOP_LANE_LEF) | $(TOP_DIR)/5_route.odb
+	$(call top_stamp,$(TOP_DIR)/5_route.odb $(TOP_LANE_LEF) flow/top/view_match.py flow/top/final.tcl $(TOP_FINAL_STAGE_TCL),$(TOP_FINAL_ROUTE_ENV))
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/6_final.stamp | $(TOP_DIR)/5_route.odb
-	$(TOP_ROUTE_ENV) IN_DB=$(TOP_DIR)/5_route.odb OUT_DB=$@ \
+	$(TOP_PYTHON) flow/top/view_match.py --db $(TOP_DIR)/5_route.odb --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --lef $(TOP_LANE_LEF) > $(TOP_LOGS)/6_view_match.log 2>&1 || { tail -20 $(TOP_LOGS)/6_view_match.log; exit 1; }
+	@grep "^view_match" $(TOP_LOGS)/6_view_match.log
+	$(TOP_FINAL_ROUTE_ENV) IN_DB=$(TOP_DIR)/5_route.odb OUT_DB=$@ \
 	  $(TOP_OPENROAD) flow/top/final.tcl > $(TOP_LOGS)/6_final.log 2>&1 || { tail -20 $(TOP_LOGS)/6_final.log; exit 1; }
 
 # The lane's own layout is required here, so a missing one stops the merge.
@@ -366,9 +388,9 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb flow/top/gds.py $(TOP_LANE_GDS)
 	  > $(TOP_LOGS)/6_gds.log 2>&1 || { tail -20 $(TOP_LOGS)/6_gds.log; exit 1; }
 	@tail -1 $(TOP_LOGS)/6_gds.log
 
-$(TOP_REPORTS)/6_final_%.rpt: $(TOP_DIR)/6_final.odb $(TOP_SDC) flow/top/final_report.tcl $(TOP_STAGE_TCL)
+$(TOP_REPORTS)/6_final_%.rpt: $(TOP_DIR)/6_final.odb $(TOP_SDC) flow/top/final_report.tcl $(TOP_FINAL_STAGE_TCL)
 	@mkdir -p $(TOP_REPORTS)
-	$(TOP_ROUTE_ENV) IN_DB=$(TOP_DIR)/6_final.odb SDC_FILE=constraints/bosham_pcu_$*.sdc MODE=$* REPORT=$@ \
+	$(TOP_FINAL_ROUTE_ENV) IN_DB=$(TOP_DIR)/6_final.odb SDC_FILE=constraints/bosham_pcu_$*.sdc MODE=$* REPORT=$@ \
 	  SDC_OUT=$(TOP_DIR)/6_final_$*.sdc $(TOP_OPENROAD) flow/top/final_report.tcl > $(TOP_LOGS)/6_report_$*.log 2>&1 \
 	  || { tail -20 $(TOP_LOGS)/6_report_$*.log; exit 1; }
 	@echo "$*:"; grep -E "^stage" $@.summary
