@@ -373,9 +373,13 @@ $(LANE_VIEWS_DIR)/pcu_lane.v: $(LANE_VIEWS_DIR)/views.stamp
 $(LANE_VIEWS_DIR)/pcu_lane.gds: $(LANE_VIEWS_DIR)/views.stamp $(LANE_DIR)/$(LANE_HANDOFF).gds
 	@cp $(LANE_DIR)/$(LANE_HANDOFF).gds $@
 
-# Early views from the global-routed database, with placement parasitics,
-# on which the top's tree and routing stages can run beside the lane's
-# detailed route. The final views replace them from the top's final stage on.
+# Early views from the global-routed database, with global-route
+# parasitics, on which the top's tree and global route can run beside the
+# lane's detailed route. The final views replace them from the top's final
+# stage on. On R28's lane the early view's clock tree path is 533.0 ps at SS
+# and 335.4 ps at FF against the final view's 506.1 and 325.1 ps (574.0 ps
+# at SS from placement parasitics), so a top built on it has its registers
+# that much later against the lanes' until it is timed on the final views.
 LANE_EARLY_DIR = $(LANE_DIR)/views_early
 
 lane-early-views: $(LANE_EARLY_DIR)/pcu_lane_SS.lib $(LANE_EARLY_DIR)/pcu_lane_FF.lib
@@ -385,7 +389,7 @@ $(LANE_EARLY_DIR)/views.stamp: FORCE | $(LANE_DIR)/5_1_groute.odb
 
 $(LANE_EARLY_DIR)/pcu_lane_SS.lib: $(LANE_EARLY_DIR)/views.stamp
 	@echo "== $@"
-	@$(LANE_ENV) CORNERS=slow IN_DB=$(LANE_DIR)/5_1_groute.odb SPEF=placement \
+	@$(LANE_ENV) CORNERS=slow IN_DB=$(LANE_DIR)/5_1_groute.odb SPEF=global_route \
 	  SDC_FILE=$(LANE_VIEWS_SDC) LIBRARY_NAME=pcu_lane_SS OUT_LIB=$@ \
 	  OUT_LEF=$(LANE_EARLY_DIR)/pcu_lane.lef OUT_SDC=$(LANE_EARLY_DIR)/pcu_lane.sdc \
 	  $(LANE_CPUS) $(OPENROAD) flow/common/views.tcl > $(LANE_LOGS)/views_early_SS.log 2>&1 \
@@ -395,7 +399,7 @@ $(LANE_EARLY_DIR)/pcu_lane.lef: $(LANE_EARLY_DIR)/pcu_lane_SS.lib
 
 $(LANE_EARLY_DIR)/pcu_lane_FF.lib: $(LANE_EARLY_DIR)/views.stamp
 	@echo "== $@"
-	@$(LANE_ENV) CORNERS=fast IN_DB=$(LANE_DIR)/5_1_groute.odb SPEF=placement \
+	@$(LANE_ENV) CORNERS=fast IN_DB=$(LANE_DIR)/5_1_groute.odb SPEF=global_route \
 	  SDC_FILE=$(LANE_VIEWS_SDC) LIBRARY_NAME=pcu_lane_FF OUT_LIB=$@ \
 	  $(LANE_CPUS) $(OPENROAD) flow/common/views.tcl > $(LANE_LOGS)/views_early_FF.log 2>&1 \
 	  || { tail -20 $(LANE_LOGS)/views_early_FF.log; exit 1; }

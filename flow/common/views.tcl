@@ -7,9 +7,11 @@ source [file join [file dirname [info script]] open.tcl]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 # Early views for a top that starts before the block is routed are written
-# from placement parasitics.
+# from placement or global-route parasitics.
 if {$::env(SPEF) eq "placement"} {
   estimate_parasitics -placement
+} elseif {$::env(SPEF) eq "global_route"} {
+  estimate_parasitics -global_routing
 } else {
   read_spef $::env(SPEF)
 }
