@@ -407,14 +407,17 @@ placement estimates on the globally routed top). Each gate, or each group of
 gates in one place, has its own copy of its unit's reset, a register named
 ``*_rst_n`` that synthesis keeps apart. The copy forces the gate on, and the
 registers behind the gate take their reset from it, so the group enters and
-leaves reset together, one cycle after its unit. The copies are listed below.
+leaves reset together, one cycle after its unit. Where a gate's enable is a
+single register, as for the merge's counters, that register takes the unit
+reset at the same edge as the copy and carries the force. The copies are
+listed below.
 
 =============  ==================================  ===========================================================
 Unit           Copy                                Gates and registers
 =============  ==================================  ===========================================================
 ``rs_dealer``  ``west_rst_n``                      West entries
 ``rs_dealer``  ``deal_rst_n``                      Record and camera output banks
-``rs_dealer``  ``stage_rst_n``                     Spine stage of the record and camera buses
+``rs_dealer``  ``g_station[k].station_rst_n``      Spine station of column k, record and camera buses
 ``rs_dealer``  ``count_rst_n``                     ``records_total``, ``frame_records``
 ``xbar_req``   ``g_station[k].station_rst_n``      Station input register of requester k
 ``xbar_req``   ``g_owner[k].owner_rst_n``          Requester queues and port register of owner k
@@ -422,7 +425,8 @@ Unit           Copy                                Gates and registers
 ``xbar_rsp``   ``g_requester[k].requester_rst_n``  Covariance hold and port register of requester k
 ``sv_merge``   ``g_lane[k].buffer_rst_n``          Survivor buffer of lane k
 ``sv_merge``   ``g_station[k].stage_rst_n``        Merge stage k
-``sv_merge``   ``count_rst_n``                     ``survivors_total``, ``frames_total``, frame survivor count
+``sv_merge``   ``total_rst_n``                     ``survivors_total``
+``sv_merge``   ``frame_rst_n``                     ``frames_total``, frame survivor count
 ``sv_merge``   ``east_rst_n``                      ``lk_data``
 ``apb_regs``   ``count_rst_n``                     Commit counter
 ``apb_regs``   ``snap_rst_n``                      Latency capture and counter snapshot

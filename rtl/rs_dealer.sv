@@ -567,13 +567,8 @@ module rs_dealer
   // one shared copy cannot reach both ends of the spine in the cycle after
   // it. Both buses are delayed alike, so a camera still reaches the lanes
   // ahead of the records dealt after it.
-  logic stage_rst_n;
-
-  always_ff @(posedge clk) begin
-    stage_rst_n <= rst_n;
-  end
-
   for (genvar column = 0; column < 4; column++) begin : g_station
+    logic         station_rst_n;
     logic         station_rx_gclk;
     logic         station_cf_gclk;
     logic [1:0]   station_kind;
@@ -583,16 +578,20 @@ module rs_dealer
     logic [31:0]  station_cf_data;
     logic         station_cf_valid;
 
+    always_ff @(posedge clk) begin
+      station_rst_n <= rst_n;
+    end
+
     pcu_icg u_rx_icg (
       .clk     (clk),
-      .en      (deal_valid[column] | deal_valid[column + 4] | ~stage_rst_n),
+      .en      (deal_valid[column] | deal_valid[column + 4] | ~station_rst_n),
       .test_en (test_en),
       .gclk    (station_rx_gclk)
     );
 
     pcu_icg u_cf_icg (
       .clk     (clk),
-      .en      (config_valid | ~stage_rst_n),
+      .en      (config_valid | ~station_rst_n),
       .test_en (test_en),
       .gclk    (station_cf_gclk)
     );

@@ -337,34 +337,64 @@ module sv_merge
   // ---------------------------------------------------------------------------
   // Frame counts
   // ---------------------------------------------------------------------------
-  logic        sent_q;
+  // survivors_total is read at the spine's middle and the frame counts at the
+  // east end, so each group has its own gate, reset copy and early enable
+  // register. One shared gate was cloned by the tree builder, and its enable
+  // logic then crossed the die. A send reaches the counters only through the
+  // enable registers, and the adders take constants.
   logic [31:0] frame_survivors;
-  logic        count_gclk;
-  logic        count_rst_n;
+  logic        total_rst_n;
+  logic        total_enable_q;
+  logic        total_gclk;
+  logic        frame_rst_n;
+  logic        frame_enable_q;
+  logic        frame_gclk;
 
+  // Survivor total
+  // A frame-end beat adds nothing here, so send_end is left out of the enable.
   always_ff @(posedge clk) begin
-    count_rst_n <= rst_n;
+    total_rst_n    <= rst_n;
+    total_enable_q <= send_survivor | ~rst_n;
   end
 
-  pcu_icg u_count_icg (
+  pcu_icg u_total_icg (
     .clk     (clk),
-    .en      (sent_q | end_pulse | ~count_rst_n),
+    .en      (total_enable_q),
     .test_en (test_en),
-    .gclk    (count_gclk)
+    .gclk    (total_gclk)
   );
 
-  always_ff @(posedge count_gclk) begin
-    if (!count_rst_n) begin
+  always_ff @(posedge total_gclk) begin
+    if (!total_rst_n) begin
       survivors_total <= 32'd0;
+    end else begin
+      survivors_total <= survivors_total + 32'd1;
+    end
+  end
+
+  // Frame survivors and frame total
+  always_ff @(posedge clk) begin
+    frame_rst_n    <= rst_n;
+    frame_enable_q <= send_survivor | send_end | ~rst_n;
+  end
+
+  pcu_icg u_frame_icg (
+    .clk     (clk),
+    .en      (frame_enable_q),
+    .test_en (test_en),
+    .gclk    (frame_gclk)
+  );
+
+  always_ff @(posedge frame_gclk) begin
+    if (!frame_rst_n) begin
       frame_survivors <= 32'd0;
       frames_total    <= 32'd0;
     end else begin
-      survivors_total <= survivors_total + 32'(sent_q);
-      frames_total    <= frames_total + 32'(end_pulse);
+      frames_total <= frames_total + 32'(end_pulse);
       if (end_pulse) begin
         frame_survivors <= 32'd0;
       end else begin
-        frame_survivors <= frame_survivors + 32'(sent_q);
+        frame_survivors <= frame_survivors + 32'd1;
       end
     end
   end
@@ -398,11 +428,9 @@ module sv_merge
     if (!rst_n) begin
       lk_valid <= 1'b0;
       lk_end   <= 1'b0;
-      sent_q   <= 1'b0;
     end else begin
       lk_valid <= send_survivor | send_end;
       lk_end   <= send_end;
-      sent_q   <= send_survivor;
     end
   end
 
