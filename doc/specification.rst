@@ -420,7 +420,7 @@ Unit           Copy                                Gates and registers
 ``rs_dealer``  ``g_station[k].station_rst_n``      Spine station of column k, record and camera buses
 ``rs_dealer``  ``count_rst_n``                     ``records_total``, ``frame_records``
 ``xbar_req``   ``g_station[k].station_rst_n``      Station input register of requester k
-``xbar_req``   ``g_owner[k].owner_rst_n``          Requester queues and port register of owner k
+``xbar_req``   ``g_owner[k].owner_rst_n``          Queues, round-robin mask and port register of owner k
 ``xbar_rsp``   ``g_station[k].station_rst_n``      Station input register of owner k
 ``xbar_rsp``   ``g_requester[k].requester_rst_n``  Covariance hold and port register of requester k
 ``sv_merge``   ``g_lane[k].buffer_rst_n``          Survivor buffer of lane k

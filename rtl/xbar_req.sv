@@ -31,17 +31,12 @@ module xbar_req (
   // A request is registered where it enters the spine and arbitrated in the
   // next cycle, so the lane port, the spine wires and the arbiter do not share
   // one cycle. This is cycle 1 of the lookup path in the specification.
-  logic [7:0]       st_valid;
+  // The owner is decoded ahead of this register, on the lane hop, which has
+  // slack to spare, so that the arbitration cycle starts from one flop for
+  // each requester and owner.
+  logic [7:0][7:0]  st_arrive;
   logic [7:0]       st_sh;
-  logic [7:0][11:0] st_index;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      st_valid <= 8'd0;
-    end else begin
-      st_valid <= lq_valid;
-    end
-  end
+  logic [7:0][11:3] st_index;
 
   // Each group of gates takes its own copy of the unit reset, one cycle
   // later, because the unit reset spans the spine and a gate's clock
@@ -49,6 +44,14 @@ module xbar_req (
   for (genvar source = 0; source < 8; source++) begin : g_station
     logic station_gclk;
     logic station_rst_n;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        st_arrive[source] <= 8'd0;
+      end else begin
+        st_arrive[source] <= {8{lq_valid[source]}} & (8'd1 << lq_index[source][2:0]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       station_rst_n <= rst_n;
@@ -63,7 +66,7 @@ module xbar_req (
 
     always_ff @(posedge station_gclk) begin
       st_sh[source]    <= lq_sh[source];
-      st_index[source] <= lq_index[source];
+      st_index[source] <= lq_index[source][11:3];
     end
   end
 
@@ -74,15 +77,14 @@ module xbar_req (
     logic [7:0]      arrive;
     logic [7:0]      queued;
     logic [7:0]      candidate;
-    logic [7:0][9:0] incoming_word;
-    logic [7:0][9:0] slot_word0;
-    logic [7:0][9:0] slot_word1;
-    logic [7:0]      head_slot;
+    logic [7:0][9:0] head_word;
+    logic [7:0]      above;
+    logic [7:0]      masked;
+    logic [7:0]      grant_masked;
+    logic [7:0]      grant_first;
     logic [7:0]      grant;
     logic [2:0]      winner;
     logic            found;
-    logic [2:0]      last;
-    logic [2:0]      step_source;
     logic [9:0]      granted_word;
     logic            port_valid;
     logic            port_sh;
@@ -104,12 +106,9 @@ module xbar_req (
       logic [1:0] fill;
       logic       read_ptr;
       logic       write_ptr;
-      logic       bypass;
-      logic       enqueue;
-      logic       dequeue;
 
-      assign arrive[source] = st_valid[source] & (st_index[source][2:0] == 3'(owner));
-      assign incoming       = {st_sh[source], st_index[source][11:3]};
+      assign arrive[source] = st_arrive[source][owner];
+      assign incoming       = {st_sh[source], st_index[source]};
       assign write_ptr      = read_ptr ^ fill[0];
 
       for (genvar entry = 0; entry < 2; entry++) begin : g_slot
@@ -130,23 +129,20 @@ module xbar_req (
         assign slot[entry] = value;
       end
 
-      assign queued[source]        = fill != 2'd0;
-      assign candidate[source]     = queued[source] | arrive[source];
-      assign incoming_word[source] = incoming;
-      assign slot_word0[source]    = slot[0];
-      assign slot_word1[source]    = slot[1];
-      assign head_slot[source]     = read_ptr;
-      assign bypass                = grant[source] & ~queued[source];
-      assign enqueue               = arrive[source] & ~bypass;
-      assign dequeue               = grant[source] & queued[source];
+      // Head word from registers only, ready before the grant
+      assign queued[source]    = fill != 2'd0;
+      assign candidate[source] = queued[source] | arrive[source];
+      assign head_word[source] = queued[source] ? slot[read_ptr] : incoming;
 
+      // A grant either bypasses an empty queue, whose arrival then does not
+      // count, or takes the head, so the fill moves by arrive less grant.
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           fill     <= 2'd0;
           read_ptr <= 1'b0;
         end else begin
-          fill <= fill + 2'(enqueue) - 2'(dequeue);
-          if (dequeue) begin
+          fill <= fill + 2'(arrive[source]) - 2'(grant[source]);
+          if (grant[source] & queued[source]) begin
             read_ptr <= ~read_ptr;
           end
         end
@@ -162,30 +158,38 @@ module xbar_req (
     // -------------------------------------------------------------------------
     // Round-robin arbiter
     // -------------------------------------------------------------------------
+    // above marks the requesters numbered higher than the last winner. The
+    // lowest candidate among them wins, or else the lowest candidate of all,
+    // which keeps the round-robin order from the last winner without a
+    // rotator. An all-zero mask stands for a last winner of 7.
+    assign masked = candidate & above;
+    assign found  = |candidate;
+
     always_comb begin
-      grant       = 8'd0;
-      winner      = 3'd0;
-      found       = 1'b0;
-      step_source = 3'd0;
-      for (int step = 1; step <= 8; step++) begin
-        step_source = last + 3'(step);
-        if (!found && candidate[step_source]) begin
-          found              = 1'b1;
-          winner             = step_source;
-          grant[step_source] = 1'b1;
+      grant_masked = 8'd0;
+      grant_first  = 8'd0;
+      for (int source = 0; source < 8; source++) begin
+        grant_masked[source] = masked[source] & ~|(masked & ((8'd1 << source) - 8'd1));
+        grant_first[source]  = candidate[source] & ~|(candidate & ((8'd1 << source) - 8'd1));
+      end
+    end
+
+    assign grant = (|masked) ? grant_masked : grant_first;
+
+    always_comb begin
+      winner = 3'd0;
+      for (int source = 0; source < 8; source++) begin
+        if (grant[source]) begin
+          winner = 3'(source);
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        last       <= 3'd7;
         port_valid <= 1'b0;
       end else begin
         port_valid <= found;
-        if (found) begin
-          last <= winner;
-        end
       end
     end
 
@@ -194,19 +198,16 @@ module xbar_req (
     // -------------------------------------------------------------------------
     pcu_icg u_port_icg (
       .clk     (clk),
-      .en      ((|candidate) | ~owner_rst_n),
+      .en      (found | ~owner_rst_n),
       .test_en (test_en),
       .gclk    (port_gclk)
     );
 
-    // One AND-OR tree over every requester's incoming request and both slots
+    // Granted head word
     always_comb begin
       granted_word = 10'd0;
       for (int source = 0; source < 8; source++) begin
-        granted_word = granted_word
-                     | ({10{grant[source] & ~queued[source]}} & incoming_word[source])
-                     | ({10{grant[source] & queued[source] & ~head_slot[source]}} & slot_word0[source])
-                     | ({10{grant[source] & queued[source] & head_slot[source]}} & slot_word1[source]);
+        granted_word = granted_word | ({10{grant[source]}} & head_word[source]);
       end
     end
 
@@ -214,6 +215,20 @@ module xbar_req (
       port_sh    <= granted_word[9];
       port_index <= granted_word[8:0];
       port_src   <= winner;
+    end
+
+    // The mask changes only with a grant, so it shares the port gate and
+    // takes its reset from the owner's copy. No requester is a candidate in
+    // the last cycle of the unit reset, so leaving reset a cycle later loses
+    // no grant.
+    always_ff @(posedge port_gclk) begin
+      if (!owner_rst_n) begin
+        above <= 8'd0;
+      end else begin
+        for (int source = 0; source < 8; source++) begin
+          above[source] <= |(grant & ((8'd1 << source) - 8'd1));
+        end
+      end
     end
 
     assign ls_valid[owner] = port_valid;
