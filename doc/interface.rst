@@ -345,8 +345,11 @@ The owner of ``lq_index`` is lane ``lq_index[2:0]``, which receives
 ``ls_index = lq_index[11:3]`` and the requester's number on ``ls_src``. The
 spine registers each request and each response beat where it enters and
 switches it one cycle later. The station of each owner holds a two-entry queue for each requester and forwards
-one request a cycle, choosing among requesters round-robin. The
-owner's ``cb_server`` queues up to 16 requests and serves them in arrival
+one request a cycle, choosing among requesters round-robin: the first
+requester with a request waiting or arriving, counted upwards from the
+last one granted and wrapping from 7 to 0, with requester 0 first after
+reset. A requester's requests to one owner leave in the order they came.
+The owner's ``cb_server`` queues up to 16 requests and serves them in arrival
 order, with the queue bypassed when empty.
 
 Beats from one owner to one requester arrive in the order sent. Beats from

@@ -8,6 +8,10 @@ module tb_xbar;
   // Uncontended lookup, from the lq_* register to the lane's rr_* register
   localparam int LOOKUP_LATENCY = 9;
 
+  // Shortest reset at the unit's input, the gate group's copy of it and the
+  // first gated edge
+  localparam int RESET_CYCLES = 2;
+
   logic clk   = 1'b0;
   logic rst_n = 1'b0;
   int   errors;
@@ -133,7 +137,10 @@ module tb_xbar;
   // Requesters
   // ---------------------------------------------------------------------------
   // Each lane issues a covariance lookup and an SH lookup on the next cycle,
-  // and only when the four beats of its previous pair are back.
+  // and only when the four beats of its previous pair are back. A pair comes
+  // from the lane's order when the sequence placed one, or else at random
+  // unless the sequence is scripted. Orders survive a reset, so that an order
+  // placed during reset goes out in the first cycle after it.
   int      lookups_wanted;
   int      lookups_done    [8];
   bit      pending         [8];
@@ -143,6 +150,10 @@ module tb_xbar;
   logic [11:0] cov_index   [8];
   logic [11:0] sh_index    [8];
   longint  issue_cycle     [8];
+  bit          scripted;
+  bit          order_valid [8];
+  logic [11:0] order_cov   [8];
+  logic [11:0] order_sh    [8];
   int      latency_min;
   int      latency_max;
   int      latency;
@@ -192,12 +203,18 @@ module tb_xbar;
           lq_sh[lane]          <= 1'b1;
           lq_index[lane]       <= sh_index[lane];
           second_pending[lane]  = 1'b0;
-        end else if (!pending[lane] && lookups_done[lane] < lookups_wanted && (one_owner || $urandom_range(0, 7) == 0)) begin
-          cov_index[lane] = 12'($urandom);
-          sh_index[lane]  = 12'($urandom);
-          if (one_owner) begin
-            cov_index[lane][2:0] = 3'd5;
-            sh_index[lane][2:0]  = 3'd5;
+        end else if (!pending[lane] && (order_valid[lane] || (!scripted && lookups_done[lane] < lookups_wanted && (one_owner || $urandom_range(0, 7) == 0)))) begin
+          if (order_valid[lane]) begin
+            cov_index[lane]   = order_cov[lane];
+            sh_index[lane]    = order_sh[lane];
+            order_valid[lane] = 1'b0;
+          end else begin
+            cov_index[lane] = 12'($urandom);
+            sh_index[lane]  = 12'($urandom);
+            if (one_owner) begin
+              cov_index[lane][2:0] = 3'd5;
+              sh_index[lane][2:0]  = 3'd5;
+            end
           end
           lq_valid[lane]       <= 1'b1;
           lq_sh[lane]          <= 1'b0;
@@ -208,6 +225,172 @@ module tb_xbar;
           beat_seen[lane]       = '{default: 1'b0};
           issue_cycle[lane]     = cycle + 1;
         end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane limit
+  // ---------------------------------------------------------------------------
+  // A lookup is outstanding from its request at the lq_* register until its
+  // covariance beat or its last SH beat is back.
+  int outstanding [8];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding = '{default: 0};
+    end else begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (rr_valid[lane] && (rr_beat[lane] == 2'd0 || rr_beat[lane] == 2'd3) && outstanding[lane] > 0) begin
+          outstanding[lane] = outstanding[lane] - 1;
+        end
+        if (lq_valid[lane]) begin
+          outstanding[lane] = outstanding[lane] + 1;
+          if (outstanding[lane] > 2) begin
+            fail($sformatf("lane %0d: %0d lookups outstanding, above the lane limit of two", lane, outstanding[lane]));
+          end
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Owner arbitration reference
+  // ---------------------------------------------------------------------------
+  // A request is registered at its station in the cycle after the lq_*
+  // register and arbitrated in the next. Every requester with a lookup held
+  // or arriving at an owner is a candidate there, and each owner grants one
+  // a cycle, taking the requester's oldest lookup. The first candidate after
+  // the last winner, in increasing requester order and wrapping from 7 to 0,
+  // wins. After reset requester 0 comes first. A grant is on ls_* in the
+  // next cycle, so an uncontended request reaches ls_* two cycles after
+  // lq_*.
+  typedef struct packed {
+    logic       sh;
+    logic [8:0] index;
+  } lookup_t;
+
+  bit         reset_seen;
+  bit         station_valid    [8];
+  logic [2:0] station_owner    [8];
+  lookup_t    station_lookup   [8];
+  lookup_t    waiting          [8][8][$];
+  int         last_winner      [8];
+  bit         tracking         [8];
+  bit         grant_due        [8];
+  int         grant_source     [8];
+  lookup_t    grant_lookup     [8];
+  longint     lookups_entered;
+  longint     lookups_dropped;
+  longint     grants_checked;
+  int         two_held_seen    [8];
+  int         arrival_at_grant [8];
+
+  function automatic string describe(input bit valid, input int source, input lookup_t lookup);
+    string kind;
+    if (!valid) begin
+      return "no grant";
+    end
+    kind = "covariance";
+    if (lookup.sh) begin
+      kind = "SH";
+    end
+    return $sformatf("requester %0d %s index %03x", source, kind, lookup.index);
+  endfunction
+
+  always @(posedge clk) begin
+    int      held    [8];
+    bit      arrived [8];
+    int      winner;
+    lookup_t seen;
+
+    // Grant on ls_* against the reference
+    if (reset_seen) begin
+      for (int owner = 0; owner < 8; owner++) begin
+        seen = {ls_sh[owner], ls_index[owner]};
+        if (!tracking[owner]) begin
+          continue;
+        end
+        if (ls_valid[owner] !== grant_due[owner]
+            || (grant_due[owner] && (int'(ls_src[owner]) !== grant_source[owner] || seen !== grant_lookup[owner]))) begin
+          fail($sformatf("owner %0d: ls_* shows %s, reference grant is %s", owner,
+                         describe(ls_valid[owner] === 1'b1, int'(ls_src[owner]), seen),
+                         describe(grant_due[owner], grant_source[owner], grant_lookup[owner])));
+          // The reference has lost the switch's state, so the owner goes
+          // unchecked until the next reset rather than repeat the error.
+          tracking[owner] = 1'b0;
+        end else if (grant_due[owner]) begin
+          grants_checked = grants_checked + 1;
+        end
+      end
+    end
+
+    if (!rst_n) begin
+      // Reset drops the station registers and every held lookup
+      if (reset_seen) begin
+        for (int source = 0; source < 8; source++) begin
+          lookups_dropped = lookups_dropped + station_valid[source];
+          for (int owner = 0; owner < 8; owner++) begin
+            lookups_dropped = lookups_dropped + waiting[owner][source].size();
+          end
+        end
+      end
+      reset_seen = 1'b1;
+      for (int owner = 0; owner < 8; owner++) begin
+        last_winner[owner] = 7;
+        tracking[owner]    = 1'b1;
+        grant_due[owner]   = 1'b0;
+        for (int source = 0; source < 8; source++) begin
+          waiting[owner][source].delete();
+        end
+      end
+      station_valid = '{default: 1'b0};
+    end else if (reset_seen) begin
+      for (int owner = 0; owner < 8; owner++) begin
+        // Arrivals from the station registers
+        for (int source = 0; source < 8; source++) begin
+          held[source]    = waiting[owner][source].size();
+          arrived[source] = station_valid[source] && station_owner[source] == 3'(owner);
+          if (arrived[source]) begin
+            waiting[owner][source].push_back(station_lookup[source]);
+          end
+        end
+
+        // Round-robin grant
+        winner = -1;
+        for (int step = 1; step <= 8; step++) begin
+          if (winner < 0 && waiting[owner][(last_winner[owner] + step) % 8].size() != 0) begin
+            winner = (last_winner[owner] + step) % 8;
+          end
+        end
+        grant_due[owner] = winner >= 0;
+        if (winner >= 0) begin
+          grant_source[owner] = winner;
+          grant_lookup[owner] = waiting[owner][winner].pop_front();
+          last_winner[owner]  = winner;
+          if (held[winner] == 1 && arrived[winner]) begin
+            arrival_at_grant[owner] = arrival_at_grant[owner] + 1;
+          end
+        end
+
+        // Two-entry queue of each requester
+        for (int source = 0; source < 8; source++) begin
+          if (waiting[owner][source].size() == 2) begin
+            two_held_seen[owner] = two_held_seen[owner] + 1;
+          end
+          if (waiting[owner][source].size() > 2 && tracking[owner]) begin
+            fail($sformatf("owner %0d: requester %0d has three lookups waiting, beyond the lane limit", owner, source));
+            tracking[owner] = 1'b0;
+          end
+        end
+      end
+
+      // Station input registers
+      for (int source = 0; source < 8; source++) begin
+        station_valid[source]  = lq_valid[source];
+        station_owner[source]  = lq_index[source][2:0];
+        station_lookup[source] = {lq_sh[source], lq_index[source][11:3]};
+        lookups_entered        = lookups_entered + lq_valid[source];
       end
     end
   end
@@ -345,6 +528,102 @@ module tb_xbar;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Directed requests
+  // ---------------------------------------------------------------------------
+  function automatic logic [11:0] entry_of(input int owner);
+    return {9'($urandom), 3'(owner % 8)};
+  endfunction
+
+  function automatic bit lanes_idle(input logic [7:0] lanes);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lanes[lane] && (pending[lane] || order_valid[lane])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic place(input logic [7:0] lanes, input int cov_owner, input int sh_owner);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lanes[lane]) begin
+        order_valid[lane] = 1'b1;
+        order_cov[lane]   = entry_of(cov_owner);
+        order_sh[lane]    = entry_of(sh_owner);
+      end
+    end
+  endtask
+
+  // A pair from each of the lanes, all in one cycle once they are idle
+  task automatic order_pairs(input logic [7:0] lanes, input int cov_owner, input int sh_owner);
+    do begin
+      @(negedge clk);
+    end while (!lanes_idle(lanes));
+    place(lanes, cov_owner, sh_owner);
+  endtask
+
+  task automatic wait_idle();
+    do begin
+      @(negedge clk);
+    end while (!lanes_idle(8'hff));
+  endtask
+
+  task automatic reset_begin();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES - 1) @(negedge clk);
+  endtask
+
+  task automatic reset_end();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic directed_requests();
+    // All eight lanes ask two owners in the first cycle after a reset. Lane 3
+    // then leaves itself as the last winner at the next two owners, which the
+    // next reset must clear.
+    for (int pass = 0; pass < 4; pass++) begin
+      reset_begin();
+      place(8'hff, pass, pass + 4);
+      reset_end();
+      order_pairs(8'h08, pass + 1, pass + 5);
+      wait_idle();
+    end
+
+    // Both lookups of every lane to one owner. The queues of the requesters
+    // behind the first two fill to two, and the second requester's SH lookup
+    // arrives in the cycle in which its covariance lookup is granted.
+    for (int owner = 0; owner < 8; owner++) begin
+      order_pairs(8'hff, owner, owner);
+    end
+
+    // One lane a cycle, highest first, to one owner
+    for (int owner = 0; owner < 8; owner++) begin
+      for (int lane = 7; lane >= 0; lane--) begin
+        order_pairs(8'(1 << lane), owner, owner);
+      end
+    end
+
+    // Reset with owner 1's queues full, then all lanes at owner 1 again in
+    // the first cycle after it
+    order_pairs(8'hff, 1, 1);
+    repeat (4) @(negedge clk);
+    reset_begin();
+    place(8'hff, 1, 5);
+    reset_end();
+    wait_idle();
+
+    for (int owner = 0; owner < 8; owner++) begin
+      if (two_held_seen[owner] == 0) begin
+        fail($sformatf("owner %0d: directed requests never held two lookups of one requester", owner));
+      end
+      if (arrival_at_grant[owner] == 0) begin
+        fail($sformatf("owner %0d: directed requests never brought a lookup in the cycle its requester's held one was granted", owner));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
   string mode;
@@ -363,8 +642,9 @@ module tb_xbar;
     end
     direct    = (mode == "pair") || (mode == "overflow") || (mode == "request_overflow");
     one_owner = mode == "one_owner";
+    scripted  = one_owner;
 
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
     rst_n = 1'b1;
 
     if (mode == "pair") begin
@@ -379,6 +659,12 @@ module tb_xbar;
     end else if (mode == "request_overflow") begin
       planted_request_overflow();
     end else begin
+      if (one_owner) begin
+        directed_requests();
+        reset_begin();
+        scripted = 1'b0;
+        reset_end();
+      end
       total = 0;
       while (total < 8 * lookups_wanted && cycle < 200000) begin
         @(posedge clk);
@@ -396,6 +682,12 @@ module tb_xbar;
           fail($sformatf("uncontended lookup latency %0d, expected %0d", latency_min, LOOKUP_LATENCY));
         end
         $display("FIGURE lookup_latency_cycles %0d", latency_min);
+      end
+      $display("grants checked %0d, lookups dropped by reset %0d, queues holding two %0d, arrivals at a grant %0d",
+               grants_checked, lookups_dropped, two_held_seen.sum(), arrival_at_grant.sum());
+      if (lookups_entered != grants_checked + lookups_dropped) begin
+        fail($sformatf("%0d lookups entered the switch, %0d grants checked and %0d dropped by reset",
+                       lookups_entered, grants_checked, lookups_dropped));
       end
     end
 
