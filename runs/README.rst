@@ -46,6 +46,9 @@ R30  top    routed, GDS    8d5ee48  -316.1    -130,866  -39.7 (FF)   0         2
 R31  top    route stopped  8d5ee48  -171.1    -79,384   -19.5 (FF)   0         3,141      374,555 (die)
 R32  top    routed, GDS    d0f3ff7  -146.4    -55,170   -64.3 (FF)   0         4          374,555 (die)
 R33  top    global route   572a963  -222.2    -39,059   -33.7 (FF)   0         n/a        374,555 (die)
+R34  top    routed, GDS    572a963  -130.4    -18,582   -30.5 (FF)   0         0          374,555 (die)
+R35  top    tree, stopped  03c0408  n/a       n/a       n/a          n/a       n/a        374,555 (die)
+R36  top    global route   b825f3f  -192.6    -34,685   -68.5 (FF)   0         n/a        374,555 (die)
 ===  =====  =============  =======  ========  ========  ===========  ========  =========  ====================
 
 R14 stopped in its global route: its timing is that after the tree, and its
@@ -72,6 +75,11 @@ route was killed for lack of memory. R32 is the floorplan of fc61172 with
 the tree of 132b0e0 on R28's views; its timing is that of its final
 database, its DRC count the router's after 15 passes. R33 is the RTL of
 572a963 on the flow of 132b0e0, and its timing is that of its global route.
+R34 is R33's tree database with the south pins moved by the floorplan of
+656e97f; its timing is that of its final database, its DRC count the
+router's after six passes. R35 was stopped in its tree stage when R36's RTL
+landed. R36 is the RTL of b825f3f on the flow of 6ae82f0, and its timing is
+that of its global route.
 R23 is the top on R22's views in the same build folder, at 6802015. R24
 routes R23's global route at a121aa6; its timing is the sign-off run's, and
 its DRC count the router's after three passes.

@@ -17,14 +17,13 @@ facing pairs, the record FIFO pair by the spine edge, and the ports along the
 spine edge at the top of the picture. Its database after the threshold-swap
 ECO (`6_1_eco`) is the lane's hand-off.
 
-![bosham_pcu routed](runs/img/bosham_pcu_r32_6_final.png)
+![bosham_pcu routed](runs/img/bosham_pcu_r34_6_final.png)
 
-The routed top of run R32 (RTL of d0f3ff7, floorplan of fc61172, clock tree
+The routed top of run R34 (RTL of 572a963, floorplan of 656e97f, clock tree
 of 132b0e0, on R28's lane views): the eight lanes as blocks in two rows, the
 spine between them with its cell density, and the ports on the west, east
-and south edges. Its detailed route ended with 4 faults after 15 passes, all
-at three south pins beside an M5 strap pair. The picture is the final
-stage's, reduced by `scripts/shrink_png.py`.
+and south edges. Its detailed route converged to no fault in six passes.
+The picture is the final stage's, reduced by `scripts/shrink_png.py`.
 
 ## Targets and results
 
@@ -139,17 +138,23 @@ standard-cell power is within 15% (estimate).
 
 `make signoff` runs its steps side by side where their inputs allow. The
 top is synthesized and placed on a working view of the lane's floorplan
-while the lane is routed, and it is timed on the lane's final views from
-the clock tree on. The tree stage stops unless the lane's outline and pins
-in the top agree with the final view (`flow/top/view_match.py`). The lane's
-sign-off run goes on while the top is routed, and the own checks follow the
-top's build. The target has not yet run end to end in one invocation. From
-the stages' times it would take about 7 hours 15 minutes, more than the 6
-hours asked: the lane about 2 hours 40 minutes to its views at eight
-threads (R28), then the top's tree and global route about 1 hour at four
-(R31), its detailed route 1 hour 44 minutes at twelve (R32), its final
-stages and views about 35 minutes, and its sign-off run, whose drc check
-alone takes about an hour, over an hour and a half (R32).
+while the lane is placed and routed. Its clock tree and global route run on
+the lane's early views (`make lane-early-views`, written from the lane's
+global-routed database with global-route parasitics) beside the lane's
+detailed route. The two detailed routes each take about 21 GB, so the top's
+waits for the lane's. The top's final stage checks the lane's outline and
+pins against the final views (`flow/top/view_match.py`), which time its
+reports, views and sign-off. The lane's sign-off run goes on while the top
+is routed, and the own checks follow the top's build. On R28's lane the
+early view's clock tree path is 533.0 ps at SS against the final view's
+506.1 ps, so a top built this way has its registers up to 27 ps late
+against the lanes until the final views time it. The target has not yet
+run end to end in one invocation. From the stages' times it would take
+about 6 hours: the lane about 25 minutes to its global route and 1 hour
+42 minutes of detailed route at eight threads (R28), the top's detailed
+route 1 hour 42 minutes at twelve (R34) after the lane's, its final stages
+and views about 25 minutes (R34), and its sign-off run, whose sampled drc
+alone takes about two hours on six cores (R34).
 
 After the first full pass the outline was revised (Specification, section
 8): the lane's core is 207.252 x 162.540 um at 53%, the spine 105.57 um for
