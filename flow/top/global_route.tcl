@@ -65,9 +65,12 @@ write_db [file rootname $::env(OUT_DB)]_unrepaired.odb
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# Hold is repaired after the tree only. Here the resizer stopped for over
-# twenty minutes on its first hold endpoint (an input port path), so hold is
-# reported and left to the tree stage's margin.
+# Hold is repaired here too, after setup, because the route's wires took
+# R34's worst hold at SS from -34.1 ps after the tree to -62.8 ps, from the
+# lanes' outputs into the spine's input registers. On R34's database the
+# repair took five minutes and 864 delay cells, left setup as it was, and
+# brought hold to -19.4 ps at SS and -24.4 ps at FF. An older release of
+# the resizer stopped for over twenty minutes on an input port here.
 # The repairs work on the route's parasitics without incremental routing,
 # and the design is routed again after them. In R16 the incremental router
 # stopped the setup repair with GRT-0229, an edge usage of 65535 against a
@@ -85,6 +88,9 @@ unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT) -max_iterations $::env(REPAIR_ITERATIONS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 global_connect
 route_or_stop 5_1_congestion_repair
