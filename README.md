@@ -33,37 +33,37 @@ power rest on the kit's typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22) | `signoff run --only bench`, `test=workload`, at 546c54b |
+| Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22) | `make ci` (`signoff run --only lock,design,bench,coverage,mutants`, `test=workload`) at 3bbed56 |
 | First beat of an uncontended lookup | at most 9 cycles | 9 cycles | the same run, `test=latency` |
-| Bench runs | all pass | 10 of 10 at the top on RTL (15 of 15 items), 12 of 12 at the lane | `signoff run --only lock,design,bench,mutants` at the top, 30857f8; the lane's bench at e828887 |
-| Coverage, lines and branches | at least 90% | lane 99.5% and 98.2%, top 99.6% and 98.7% | `make ci` at 4abb463 |
-| Mutants caught | at least 85% | lane 93.3% on R28; top 93.3% (control 95%); the survivors are listed below | R28's lane sign-off run, 5bee359; the top's run at 30857f8 |
+| Bench runs | all pass | 15 of 15 items at the top on RTL, and the lane's bench | the same run at both levels |
+| Coverage, lines and branches | at least 90% | lane 99.5% and 98.2%, top 99.6% and 98.8% | the same |
+| Mutants caught | at least 85% | lane 96.7% (control 95%), top 93.3% (control 95%); the survivors are listed below | the same |
 | Lane cells | about 35,500 (plan, section 12.1) | 35,563 at FMA_UNITS 6 | lane synthesis in R28, e828887 |
-| Top cells | about 16,000 | 41,216 (R32), 41,164 on the RTL of 572a963 (R33) | top synthesis in R32, d0f3ff7, and R33, 572a963 |
+| Top cells | about 16,000 | 41,172 on the RTL of 572a963 (R33, R34), 43,240 on the RTL of b825f3f with the column stations (R36) | top synthesis in R33, 572a963, and R36, b825f3f |
 | Placed lane setup slack, SS, func | no worse than -47 ps | +0.7 ps | R13, a3bb50d |
 | Placed top setup slack, SS, func | no worse than -47 ps | -376.8 ps in R30 on early lane views with the lanes' insertion delay not yet modelled (the lanes' record inputs), -436.9 ps in R29 with the stations under their columns; R23, on the first outline, -333.8 ps | R30 at 8d1dc20, R29 at 5f5feeb |
 | Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +5.7 ps at SS, hold +5.2 ps at FF on `6_1_eco` after 14 threshold swaps (R26: -7.0 and -3.9 ps) | R28's lane sign-off run, 5bee359 |
 | Routed lane DRC and LVS | clean | 0 router violations, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | the same |
 | Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | no pin over the limit; clock slew 58.6 ps at TT (R26: 68.0 ps at 9 pins) | the same |
 | Top clock tree balanced to the lanes | lanes' registers at the top's mean | lanes' registers at 922.8 to 929.1 ps at SS against the top's mean of 932.7 ps after the tree's repair, with the builder's delay chains made BUFx2 and the branch balance in HB4/HB1 delay cells (R32); R31: 922.7 to 929.3 ps against 927.0 ps; port skew and clock slew not measured on the revised outline (R24: 133.6 ps at SS against 46.9 ps, and 66.8 ps at TT against 60 ps) | R32's tree, 132b0e0; R31's tree, 44bf273; R24 sign-off run, c0c49a4 |
-| Routed top | routed GDS, sign-off run | R32 routed with 4 router faults after 15 passes (1 h 44 min at twelve threads), all M5 spacing at three south pins by a strap pair (R30: 22 after 20 passes, at the west and clock pins, now clean); setup -146.4 ps at SS in `func` (TNS -55.2 ns), hold -81.2 ps at SS and -64.3 ps at FF, and -109.6 ps at SS in `shift` (the `lk_credit` port into the merge), in the final stage's report; sign-off traces 1 short in the GDS, two south pins on the M5 tracks of a VSS strap (R30: 2) | R32, RTL of d0f3ff7, flow of 132b0e0 with make told not to redo the global route; sign-off from a worktree at d0f3ff7 |
-| Flat timing across the hierarchy | no negative slack | setup -391.8 ps at SS in func and bist, -113.1 ps at FF; hold -95.1 ps at SS and -54.9 ps at FF in every mode (the `lk_credit` port into the merge, whose register is clocked 89.7 ps after the mean); every driver with a load has parasitics | `make check-flat-timing` on R28's lane and R30's top, fc61172 |
-| Partition utilization | 53% | lane 53.2% on `6_1_eco` (the lane part of `check-partitions`); the top's channel part has no routed top on the revised outline | `scripts/check_floorplan.py` on R28, 5bee359 |
-| Plain channel width | at most 12 um | 10.692 um, and no logic cell in the channels of the routed top (the tree stage moves its dummy loads out); `check-partitions` passes at both levels | `make check-partitions` on R28's lane and R30's top, fc61172 |
-| SLVT share of cells | at most 32% | lane 4.60% on R28's final netlist; top 7.86% on its synthesized netlist; 4.92% in all | `scripts/check_vt.py` on R28's lane views and the top's synthesis, fcced69; R24's final top: 7.0% (c0c49a4) |
-| Flops behind clock gates | at least 92% | lane 99.31% on R28's final netlist, top 95.37% on its synthesized netlist | `scripts/check_gating.py`, the same |
-| No control output unknown after reset | none unknown | none on RTL and on the final netlists | `make check-reset4` and `make check-final-netlists` on R22's lane and R24's top, c0c49a4 |
-| Scan shift through every chain | every bit returns | lane 2 chains of 7,350 flops; top 17 chains of 71,348 flops | `make check-scan` on R28's lane and R30's top, fc61172 |
-| MBIST march through the TAP on netlists | passes, and fails on a fault | 5 of 5 runs pass: the TAP reset by five TMS-high edges from power-up and every state with IDCODE and BYPASS, a march with the bench's stuck bit, a clean march, lane 5's macro 1 stuck alone, and each macro number stuck in every lane in turn; a wrong IDCODE and a four-edge reset fail | `make check-mbist` on R28's lane and R30's top, fc61172 |
-| No SRAM enabled without an access | none, in three workloads | none: workload 7,168 reads, idle 0, quarter load 1,152, in 96 macros | `make check-sram-enable` on R28's lane and R30's top, fc61172 |
+| Routed top | routed GDS, sign-off run | R34 routed with no router fault after six passes (1 h 42 min at twelve threads) and no antenna violation; setup -130.4 ps at SS in `func` (TNS -18.6 ns), hold -62.4 ps at SS (TNS -6.9 ns) and -30.5 ps at FF, from the lanes' outputs into the merge's and the response switch's input registers, in the final stage's report; sign-off drc and lvs pass | R34, RTL of 572a963, floorplan of 656e97f, tree of 132b0e0; sign-off from a worktree at 656e97f |
+| Flat timing across the hierarchy | no negative slack | setup -210.2 ps at SS in func and bist, at the `scan_out` ports, which func times although only shift uses them; hold -91.9 ps at SS (the `lk_credit` port into the merge, and the lanes' outputs into the spine's input registers) and -37.2 ps at FF in every mode; every driver with a load has parasitics | `make check-flat-timing` on R28's lane and R34's top, 656e97f |
+| Partition utilization | 53% | lane 53.2% on `6_1_eco` (the lane part of `check-partitions`), and the top's outline and channel part passes on R34 | `make check-partitions` on R28's lane and R34's top, 656e97f |
+| Plain channel width | at most 12 um | 10.692 um, and no logic cell in the channels of the routed top; `check-partitions` passes at both levels | `make check-partitions` on R28's lane and R34's top, 656e97f |
+| SLVT share of cells | at most 32% | lane 4.60% on R28's final netlist; top 8.50% on R34's final netlist; 5.22% in all | `make check-final-netlists` on R28's lane and R34's top, 656e97f |
+| Flops behind clock gates | at least 92% | lane 99.31% on R28's final netlist, top 94.91% on R34's final netlist | the same |
+| No control output unknown after reset | none unknown | none on RTL and on the final netlists | `make check-reset4` on RTL; `make check-final-netlists` on R28's lane and R34's top, 656e97f |
+| Scan shift through every chain | every bit returns | lane 2 chains of 7,350 flops; top 17 chains of 71,409 flops | `make check-scan` on R28's lane and R34's top, 656e97f |
+| MBIST march through the TAP on netlists | passes, and fails on a fault | 5 of 5 runs pass: the TAP reset by five TMS-high edges from power-up and every state with IDCODE and BYPASS, a march with the bench's stuck bit, a clean march, lane 5's macro 1 stuck alone, and each macro number stuck in every lane in turn; a wrong IDCODE and a four-edge reset fail | `make check-mbist` on R28's lane and R34's top, 656e97f |
+| No SRAM enabled without an access | none, in three workloads | none: workload 7,168 reads, idle 0, quarter load 1,152, in 96 macros | `make check-sram-enable` on R28's lane and R34's top, 656e97f |
 | Idle standard-cell power | at most 15% of full load | 13.22% for the whole design (21.03 of 159.09 mW); lane 9.7%, top's own cells 42.1% (estimates) | the six power runs on R28's lane (5bee359) and R30's top (fc61172), `make check-power-ratios` and `make power-table` |
 | Quarter-load standard-cell power | at most 40% of full load | 40.23% for the whole design (64.00 of 159.09 mW), missed; lane 38.7%, top's own cells 52.7%, whose 551 latency buffers draw 2.77 mW in every cycle (estimates) | the same |
-| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD and 0.75% on VSS (R28); top 0.72% on VDD and 0.59% on VSS on R30's routed top with the lanes' straps cut into 2.7 um pieces, since `signoff` attaches each lane's current at one node (a `tool:` row); 1.50% and 1.33% summed (estimates) | R28's lane sign-off run, 5bee359; `make top-ir-split` on R30, 77e3cde |
+| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD and 0.75% on VSS (R28); top 0.72% on VDD and 0.59% on VSS on R30's routed top with the lanes' straps cut into 2.7 um pieces, since `signoff` attaches each lane's current at one node, where its check on R34 reads 5.016% (a `tool:` row); 1.50% and 1.33% summed (estimates) | R28's lane sign-off run, 5bee359; `make top-ir-split` on R30, 77e3cde |
 | Static IR drop in the march | at most 0.8% in a lane, 1.6% in the top, without the 1.25 factor | lane 2.29% on VDD and 2.25% on VSS with one SH macro at 128 mW (missed); top 10.69% on VDD with each lane at 203.42 mW drawn at one node, which is how `signoff` attaches a block's current, so not a figure of the grid (estimates) | `make march-ir` on R28's lane and R30's top, 1606f96 |
 | Lane and top full-load power | for the ratios and IR | lane 95.5 mW on R28, of which the SRAMs draw 77.7 mW: 41.7 mW from the kit's Liberty views and 36.0 mW of per-macro estimate added on top, so the IR figures are conservative; the SRAM figure does not fall at idle (77.7 mW), since both parts are counted every cycle; the whole design 781.0 mW, the top's own cells 17.24 mW (R30) (estimates) | the same |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
-| Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 50.1%, M6 57.8%, M2 36.2% at x = 505 um (2,619 nets), M6 at most 58.9% (x = 500 um), no overflow (R32); R33 on the RTL of 572a963: M4 51.2% and M6 59.7% at x = 490 um, M6 61.6% at x = 485 um | R32's and R33's global routes, `make top-cut` at d0f3ff7 and 132b0e0 |
-| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28); top not signed off: on R32, placement, grid, macros, structure, equiv and crossings pass, lvs fails (1 short at two south pins), and the runs were stopped at the landing in routing, drc (reports for 112 of 766 windows, whose 89,442 markers are all but 289 in rules that the check does not judge, because stock blocks break them too) and the timing checks; on R30, lock, size, design, bench, coverage, gatesim, rtl and power passed | R28's lane sign-off run at 5bee359; R32's three sign-off runs from a worktree at d0f3ff7; R30's runs at fc61172 and 77e3cde |
+| Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | R34: M4 51.0%, M6 59.5%, M2 34.9% at x = 490 um (2,595 nets), M6 at most 60.9% (x = 475 um); R36 on the RTL of b825f3f: M4 49.7%, M6 57.0% at x = 480 um, M6 at most 59.5%; no overflow in either | `make top-cut` in R34 (656e97f) and R36 (b825f3f) |
+| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28); top not signed off: on R34, drc, lvs, placement, grid, structure, equiv, crossings and power pass, ir fails at the lanes' single nodes (a `tool:` row); its routing, slack, clocks and electrical checks were lost when the runs ran out of memory and were run again at the landing; on R30, lock, size, design, bench, coverage, gatesim, rtl and power passed | R28's lane sign-off run at 5bee359; R34's sign-off runs from a worktree at 656e97f; R30's runs at fc61172 and 77e3cde |
 
 ## Power
 
@@ -181,62 +181,63 @@ database in a second, so no wire is released. Its 14 swaps took setup from
 timing needs inside a block. The lane's IR drop is 0.79% against 0.8%,
 within the limit with almost no margin (estimate).
 
-The top is routed on the revised outline, but not by the current flow and
-not cleanly. R27, on early lane views, reached global route with no
-overflow and M4 at 50.2% and M6 at 52.1% of their tracks at the busiest
-cut, and its trial first detailed-route pass left 30,706 faults, most of
-them on M2 and M3 in the middle of the spine. R29 placed each lane's
+The top is routed on the revised outline by the flow's own targets. R27,
+on early lane views, reached global route with no overflow and M4 at 50.2%
+and M6 at 52.1% of their tracks at the busiest cut. R29 placed each lane's
 stations under its column and missed setup by 436.9 ps at placement, since
 a request crosses the spine and runs the owner's arbitration in one cycle
 and a lookup already takes the full 9 cycles, so it was not taken further.
 R30 placed the top at a density target of 0.30, which caps the middle of
-the spine at 22 to 24% of its area.
-
-R30's detailed route, run in full outside the flow, showed that the top
-converges once the router starts to weigh its fault markers in its fourth
-pass, and left 22 faults at the west and clock pins after 20 passes. R32
-is the floorplan that keeps those pins clear (fc61172), routed by the
-flow's own targets at 132b0e0: 25,394, 4,615, 3,109, 105 and 14 faults in
-its first five passes and 4 after 15, in 1 h 44 min at twelve threads. The
-west and clock pins routed clean. The four faults left are M5 spacing at
-three south pins, which with five more stood on the tracks of a core strap
-pair that reaches the die's south edge in the channel. The floorplan now
-keeps the south pins off those tracks (656e97f), not yet routed. R32's
-clock tree makes the builder's delay chains BUFx2 and builds the branch
+the spine at 22 to 24% of its area, and its detailed route showed that the
+top converges once the router starts to weigh its fault markers in its
+fourth pass. Its 22 faults at the west and clock pins and R32's 4 at three
+south pins each came from pins on tracks beside the core's supply straps,
+and the floorplan now keeps every pin off those tracks (fc61172, 656e97f).
+R34, on that floorplan, routed with no fault in six passes (25,536, 4,323,
+2,993, 117, 8 and 0 faults) in 1 h 42 min at twelve threads. Its sign-off
+runs pass drc (766 sampled windows, no marker in a judged rule), lvs,
+placement, grid, structure, equiv, crossings and power. R32's clock tree,
+kept since, makes the builder's delay chains BUFx2 and builds the branch
 balance from HB4 and HB1 delay cells, which on its placement took the
 latency cells from 2.45 to 1.15 mW (the tree stage's report, slow views).
-R33 builds the RTL of 572a963 on the same flow to global route: total
-negative slack falls from R32's -85.2 to -39.1 ns, while the worst slack is
--222.2 ps against -206.2 ps.
 
-On R30's final netlist with R28's lane, scan shifts through all 17 chains
-(71,348 flops), the MBIST march through the TAP passes in all five runs of
-`check-mbist` (TAP reset from every state, IDCODE and BYPASS, a stuck bit
-in each macro number in turn, and lane 5's macro 1 alone), no SRAM is
-enabled without an access in the three workloads, and `check-partitions`
-passes, the channels holding no logic cell. Flat timing fails (setup
--391.8 ps at SS, hold -95.1 ps at SS and -54.9 ps at FF).
+Three RTL changes from R33's timing classes followed R34 (Specification,
+sections 6.1 and 8): the record and camera stage copied per column, the
+merge's counters split by reader, and the request switch's arbitration
+made shallow. R36 builds them to global route: -192.6 ps (TNS -34.7 ns)
+against R33's -222.2 ps (TNS -39.1 ns). The far record bus, the switch's
+fills and the merge's gate leave the list of misses, and the dealer's
+credit counters lead. The global route now also repairs hold, which on
+R34's database took hold at SS from -62.8 to -19.4 ps in five minutes.
+
+On R34's final netlist with R28's lane, scan shifts through all 17 chains
+(71,409 flops), the MBIST march through the TAP passes in all five runs of
+`check-mbist`, no SRAM is enabled without an access in the three
+workloads, no control output is unknown after reset, clock gating covers
+94.91% of the top's flops, and `check-partitions` passes, the channels
+holding no logic cell.
 
 Open at the top:
 
-- Routing. R32's 4 router faults at three south pins, and the short that
-  sign-off traces where two south pins lie on a VSS strap's tracks. The
-  floorplan fix (656e97f) waits for a routed top.
-- Timing. On R32's final database setup misses by 146.4 ps at SS in
-  `func` (TNS -55.2 ns), worst at the `rr_data` port registers from the
-  response stations' valids, and hold by 109.6 ps at SS in `shift` and
-  64.3 ps at FF in `func`, from the `lk_credit` port into a merge register
-  on a late leaf. R33, on the RTL that gives each group of top clock gates
-  its own reset copy and carries the frame-end done and the merge's empty
-  flag through registers (Specification, sections 6.1 and 8.2), halves the
-  total at global route. What remains is the record bus from the dealer to
-  lanes 3 and 7, `ls_index` and the request switch's owner fills, each a
-  single-cycle crossing of the spine.
+- Timing. On R34's final database setup misses by 130.4 ps at SS in
+  `func` (TNS -18.6 ns) and hold by 62.4 ps at SS and 30.5 ps at FF, the
+  hold misses from the lanes' outputs into the spine's input registers,
+  which the global route did not repair in R34 (it does from b55414a).
+  R36, with the column stations, the split merge counters and the shallow
+  request switch, improves the global route to -192.6 ps (TNS -34.7 ns).
+  What remains is the dealer's credit counters, which take every lane's
+  `rx_credit` at the west end in one cycle, the `rr_data` port registers,
+  the dealer's receive enable from `rs_valid` and `ls_index`, and R36's
+  tree leaves more hold misses at FF than R33's (2,062 hold buffers,
+  -69.3 ps).
+- Flat timing. Setup -210.2 ps at SS in `func` at the `scan_out` ports,
+  which `func` times although only `shift` uses them, and hold -91.9 ps at
+  SS and -37.2 ps at FF (R34).
 - IR drop. `signoff`'s ir check draws a hardened lane's whole current at one
   node for each supply pin shape, at the shape's centre, so each lane's
-  30 M6 straps feed the top's grid in one column at the lane's centre. On
-  the placed top of the revised outline this read 5.02% on VDD (R24
-  routed: 4.75%), where the same metal with the straps cut into 2.7 um
+  30 M6 straps feed the top's grid in one column at the lane's centre. Run
+  again on R34's routed top, it reads 5.016% on VDD and 4.65% on VSS at a
+  lane's centre node (R24 routed: 4.75%), where the same metal with the straps cut into 2.7 um
   pieces reads 0.72% on VDD and 0.59% on VSS on R30's routed top against
   the top's 1.6% (`make top-ir-split`, `make check-top-ir`, estimates). The row stays open
   with a reason that starts with 'tool:', and the run with cut straps
@@ -248,8 +249,8 @@ Open at the top:
   the lanes' insertion (Specification, section 9.1). The delay-cell tree of
   132b0e0 leaves them at 1.39 mW against 2.52 mW in R32's sign-off power
   check at full load, where the top's own cells draw 16.15 mW (R30: 17.24
-  mW, estimates). The idle and quarter-load runs have not been made on R32,
-  so the ratios stand on R30.
+  mW, estimates). The idle and quarter-load runs have not been made on R32
+  or R34, so the ratios stand on R30.
 
 The march IR run (`make march-ir`) gives one SH macro of the lane a run-time
 copy of its LEF and Liberty under another master name, since `signoff`
@@ -267,7 +268,15 @@ inverted `~rst_n` in the MBIST engine's clock-gate enable
 in a camera word's gate enable (`rtl/lane_core.sv` line 78), which a record
 culled by the cleared camera after a core reset now shows (Specification,
 section 6.3). With that test the lane catches 29 of 30 mutants and 19 of 20
-in control logic (`make ci` at 4abb463).
+in control logic, and the top 28 of 30 and 19 of 20, with the same five
+survivors (`make ci` at 3bbed56).
+
+The request switch's unit bench (`tb_xbar`) predicts every grant from a
+reference of the owner arbitration and fills requester queues that take an
+arrival in the cycle of a grant. A switch that writes a full two-entry
+queue's new entry into the wrong slot still passes it, because a full queue
+with an arrival needs a third outstanding lookup, which the lanes' limit
+of two rules out in any legal run.
 
 | Level | Place | Mutant | Why no run sees it |
 |---|---|---|---|
@@ -279,7 +288,9 @@ in control logic (`make ci` at 4abb463).
 
 The unit benches (`make unit`, 24 runs under `tests/unit/top`, `tests/unit/lane`
 and `tests/unit/arith`) are not run by `make ci`. All 24 passed at 9e57c45 in
-309 s with six jobs, and the three runs that plant a fault fail with their own messages. The
+309 s with six jobs, and the three runs that plant a fault fail with their own messages.
+The 12 runs under `tests/unit/top` passed again at 3bbed56. The lane and
+arithmetic benches were not run again, since their sources have not changed. The
 `mbist` bench run takes 39 to 42 s in some mutant builds, near the 40 s bench
 budget.
 
