@@ -80,6 +80,7 @@ lvs                pass, 7 of 7 items
 placement, grid    pass
 structure, equiv   pass
 crossings, power   pass (power 779.97 mW for the whole design)
+routing, macros    pass, in a second run
 ir                 fail: 5.016% on VDD at u_lane0 (104.166, 79.737),
                    4.6526% on VSS, at the lanes' single nodes
 =================  ================================================
@@ -87,7 +88,8 @@ ir                 fail: 5.016% on VDD at u_lane0 (104.166, 79.737),
 The layout group was killed for lack of memory during its routing check,
 and the timing group's STA session for ``bist`` at SS was killed the same
 way, so routing, macros, slack, clocks, electrical, parasitics and corners
-gave no verdict in these runs. The project's own checks on the final
+gave no verdict in these runs. Run again on their own, routing passes (6 of
+6 items, 1,634,300 um of wire) and so do macros (7 of 7). The project's own checks on the final
 netlist pass: scan through 17 chains of 71,409 flops, the MBIST march
 through the TAP in five runs, no SRAM enable beyond the port accesses in
 the three workloads, no control output unknown after reset, clock gating

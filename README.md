@@ -46,7 +46,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Routed lane DRC and LVS | clean | 0 router violations, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | the same |
 | Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | no pin over the limit; clock slew 58.6 ps at TT (R26: 68.0 ps at 9 pins) | the same |
 | Top clock tree balanced to the lanes | lanes' registers at the top's mean | lanes' registers at 922.8 to 929.1 ps at SS against the top's mean of 932.7 ps after the tree's repair, with the builder's delay chains made BUFx2 and the branch balance in HB4/HB1 delay cells (R32); R31: 922.7 to 929.3 ps against 927.0 ps; port skew and clock slew not measured on the revised outline (R24: 133.6 ps at SS against 46.9 ps, and 66.8 ps at TT against 60 ps) | R32's tree, 132b0e0; R31's tree, 44bf273; R24 sign-off run, c0c49a4 |
-| Routed top | routed GDS, sign-off run | R34 routed with no router fault after six passes (1 h 42 min at twelve threads) and no antenna violation; setup -130.4 ps at SS in `func` (TNS -18.6 ns), hold -62.4 ps at SS (TNS -6.9 ns) and -30.5 ps at FF, from the lanes' outputs into the merge's and the response switch's input registers, in the final stage's report; sign-off drc and lvs pass | R34, RTL of 572a963, floorplan of 656e97f, tree of 132b0e0; sign-off from a worktree at 656e97f |
+| Routed top | routed GDS, sign-off run | R34 routed with no router fault after six passes (1 h 42 min at twelve threads) and no antenna violation; setup -130.4 ps at SS in `func` (TNS -18.6 ns), hold -62.4 ps at SS (TNS -6.9 ns) and -30.5 ps at FF, from the lanes' outputs into the merge's and the response switch's input registers, in the final stage's report; sign-off routing, drc and lvs pass | R34, RTL of 572a963, floorplan of 656e97f, tree of 132b0e0; sign-off from a worktree at 656e97f |
 | Flat timing across the hierarchy | no negative slack | setup -210.2 ps at SS in func and bist, at the `scan_out` ports, which func times although only shift uses them; hold -91.9 ps at SS (the `lk_credit` port into the merge, and the lanes' outputs into the spine's input registers) and -37.2 ps at FF in every mode; every driver with a load has parasitics | `make check-flat-timing` on R28's lane and R34's top, 656e97f |
 | Partition utilization | 53% | lane 53.2% on `6_1_eco` (the lane part of `check-partitions`), and the top's outline and channel part passes on R34 | `make check-partitions` on R28's lane and R34's top, 656e97f |
 | Plain channel width | at most 12 um | 10.692 um, and no logic cell in the channels of the routed top; `check-partitions` passes at both levels | `make check-partitions` on R28's lane and R34's top, 656e97f |
@@ -63,7 +63,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Lane and top full-load power | for the ratios and IR | lane 95.5 mW on R28, of which the SRAMs draw 77.7 mW: 41.7 mW from the kit's Liberty views and 36.0 mW of per-macro estimate added on top, so the IR figures are conservative; the SRAM figure does not fall at idle (77.7 mW), since both parts are counted every cycle; the whole design 781.0 mW, the top's own cells 17.24 mW (R30) (estimates) | the same |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
 | Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | R34: M4 51.0%, M6 59.5%, M2 34.9% at x = 490 um (2,595 nets), M6 at most 60.9% (x = 475 um); R36 on the RTL of b825f3f: M4 49.7%, M6 57.0% at x = 480 um, M6 at most 59.5%; no overflow in either | `make top-cut` in R34 (656e97f) and R36 (b825f3f) |
-| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28); top not signed off: on R34, drc, lvs, placement, grid, structure, equiv, crossings and power pass, ir fails at the lanes' single nodes (a `tool:` row); its routing, slack, clocks and electrical checks were lost when the runs ran out of memory and were run again at the landing; on R30, lock, size, design, bench, coverage, gatesim, rtl and power passed | R28's lane sign-off run at 5bee359; R34's sign-off runs from a worktree at 656e97f; R30's runs at fc61172 and 77e3cde |
+| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28); top not signed off: on R34, routing, drc, lvs, macros, placement, grid, structure, equiv, crossings and power pass, ir fails at the lanes' single nodes (a `tool:` row); its slack, clocks and electrical checks were lost when the first runs ran out of memory, and were run again; on R30, lock, size, design, bench, coverage, gatesim, rtl and power passed | R28's lane sign-off run at 5bee359; R34's sign-off runs from a worktree at 656e97f; R30's runs at fc61172 and 77e3cde |
 
 ## Power
 
@@ -195,8 +195,8 @@ south pins each came from pins on tracks beside the core's supply straps,
 and the floorplan now keeps every pin off those tracks (fc61172, 656e97f).
 R34, on that floorplan, routed with no fault in six passes (25,536, 4,323,
 2,993, 117, 8 and 0 faults) in 1 h 42 min at twelve threads. Its sign-off
-runs pass drc (766 sampled windows, no marker in a judged rule), lvs,
-placement, grid, structure, equiv, crossings and power. R32's clock tree,
+runs pass routing, drc (766 sampled windows, no marker in a judged rule),
+lvs, macros, placement, grid, structure, equiv, crossings and power. R32's clock tree,
 kept since, makes the builder's delay chains BUFx2 and builds the branch
 balance from HB4 and HB1 delay cells, which on its placement took the
 latency cells from 2.45 to 1.15 mW (the tree stage's report, slow views).
