@@ -45,7 +45,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +5.7 ps at SS, hold +5.2 ps at FF on `6_1_eco` after 14 threshold swaps (R26: -7.0 and -3.9 ps) | R28's lane sign-off run, 5bee359 |
 | Routed lane DRC and LVS | clean | 0 router violations, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | the same |
 | Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | no pin over the limit; clock slew 58.6 ps at TT (R26: 68.0 ps at 9 pins) | the same |
-| Top clock tree balanced to the lanes | lanes' registers at the top's mean | lanes' registers at 922.8 to 929.1 ps at SS against the top's mean of 932.7 ps after the tree's repair, with the builder's delay chains made BUFx2 and the branch balance in HB4/HB1 delay cells (R32); R31: 922.7 to 929.3 ps against 927.0 ps; port skew and clock slew not measured on the revised outline (R24: 133.6 ps at SS against 46.9 ps, and 66.8 ps at TT against 60 ps) | R32's tree, 132b0e0; R31's tree, 44bf273; R24 sign-off run, c0c49a4 |
+| Top clock tree balanced to the lanes | lanes' registers at the top's mean | lanes' registers at 922.8 to 929.1 ps at SS against the top's mean of 932.7 ps after the tree's repair (R32, the tree of 132b0e0); on R34's global route the port registers lie within -17.9 and +12.8 ps of the mean (971.4 ps at SS), except `rs_ready_q` at +188.0 ps on a leaf that reaches the west edge through ten repeaters (R24: port skew 133.6 ps at SS against 46.9 ps, and clock slew 66.8 ps at TT against 60 ps) | R32's tree, 132b0e0; R34's global route, measured on its database; R24 sign-off run, c0c49a4 |
 | Routed top | routed GDS, sign-off run | R34 routed with no router fault after six passes (1 h 42 min at twelve threads) and no antenna violation; setup -130.4 ps at SS in `func` (TNS -18.6 ns), hold -62.4 ps at SS (TNS -6.9 ns) and -30.5 ps at FF, from the lanes' outputs into the merge's and the response switch's input registers, in the final stage's report; sign-off routing, drc and lvs pass | R34, RTL of 572a963, floorplan of 656e97f, tree of 132b0e0; sign-off from a worktree at 656e97f |
 | Flat timing across the hierarchy | no negative slack | setup -210.2 ps at SS in func and bist, at the `scan_out` ports, which func times although only shift uses them; hold -91.9 ps at SS (the `lk_credit` port into the merge, and the lanes' outputs into the spine's input registers) and -37.2 ps at FF in every mode; every driver with a load has parasitics | `make check-flat-timing` on R28's lane and R34's top, 656e97f |
 | Partition utilization | 53% | lane 53.2% on `6_1_eco` (the lane part of `check-partitions`), and the top's outline and channel part passes on R34 | `make check-partitions` on R28's lane and R34's top, 656e97f |
