@@ -81,6 +81,8 @@ placement, grid    pass
 structure, equiv   pass
 crossings, power   pass (power 779.97 mW for the whole design)
 routing, macros    pass, in a second run
+electrical         pass, in a second run
+slack              fail, 41 of 54 items, in a second run
 ir                 fail: 5.016% on VDD at u_lane0 (104.166, 79.737),
                    4.6526% on VSS, at the lanes' single nodes
 =================  ================================================
@@ -89,7 +91,21 @@ The layout group was killed for lack of memory during its routing check,
 and the timing group's STA session for ``bist`` at SS was killed the same
 way, so routing, macros, slack, clocks, electrical, parasitics and corners
 gave no verdict in these runs. Run again on their own, routing passes (6 of
-6 items, 1,634,300 um of wire) and so do macros (7 of 7). The project's own checks on the final
+6 items, 1,634,300 um of wire) and so do macros (7 of 7). So do
+electrical (19 of 19; worst slew 288.4 ps at SS), parasitics and corners.
+slack passes 41 of 54 items:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.10704 ns, rx_addr[3]$_DFF_P_/QN to u_lane7/rx_addr[3];
+        622 of 28135 endpoints miss, by 17.97 ns in all
+   fail output_setup/func/SS: -0.13004 ns, u_xbar_rsp.st_data[728]$_DFF_P_/QN to scan_out[1]
+   fail hold/func/SS: -0.062409 ns, u_lane5/sv_data[8] to u_merge.g_lane[5].beat1[8]$_DFF_P_/D;
+        347 of 27104 endpoints miss
+   fail hold/func/FF: -0.030473 ns, u_xbar_rsp.st_target[9]$_SDFF_PP0_/QN to
+        u_xbar_rsp.st_valid[0]$_SDFF_PN0_/SI; 111 of 27104 endpoints miss
+
+The clocks check had no verdict when the run was stopped at the landing. The project's own checks on the final
 netlist pass: scan through 17 chains of 71,409 flops, the MBIST march
 through the TAP in five runs, no SRAM enable beyond the port accesses in
 the three workloads, no control output unknown after reset, clock gating

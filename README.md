@@ -63,7 +63,7 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Lane and top full-load power | for the ratios and IR | lane 95.5 mW on R28, of which the SRAMs draw 77.7 mW: 41.7 mW from the kit's Liberty views and 36.0 mW of per-macro estimate added on top, so the IR figures are conservative; the SRAM figure does not fall at idle (77.7 mW), since both parts are counted every cycle; the whole design 781.0 mW, the top's own cells 17.24 mW (R30) (estimates) | the same |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
 | Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | R34: M4 51.0%, M6 59.5%, M2 34.9% at x = 490 um (2,595 nets), M6 at most 60.9% (x = 475 um); R36 on the RTL of b825f3f: M4 49.7%, M6 57.0% at x = 480 um, M6 at most 59.5%; no overflow in either | `make top-cut` in R34 (656e97f) and R36 (b825f3f) |
-| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28); top not signed off: on R34, routing, drc, lvs, macros, placement, grid, structure, equiv, crossings and power pass, ir fails at the lanes' single nodes (a `tool:` row); its slack, clocks and electrical checks were lost when the first runs ran out of memory, and were run again; on R30, lock, size, design, bench, coverage, gatesim, rtl and power passed | R28's lane sign-off run at 5bee359; R34's sign-off runs from a worktree at 656e97f; R30's runs at fc61172 and 77e3cde |
+| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28); top not signed off: on R34, routing, drc, lvs, macros, placement, grid, structure, equiv, crossings and power pass, electrical, parasitics and corners pass in a second run, slack fails (setup -107.0 ps at SS, hold -62.4, -37.0 and -30.5 ps at SS, TT and FF), ir fails at the lanes' single nodes (a `tool:` row), and clocks had no verdict at the landing; on R30, lock, size, design, bench, coverage, gatesim, rtl and power passed | R28's lane sign-off run at 5bee359; R34's sign-off runs from a worktree at 656e97f; R30's runs at fc61172 and 77e3cde |
 
 ## Power
 
