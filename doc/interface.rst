@@ -126,7 +126,12 @@ Port              Dir    Width  Meaning
 ``bist_fail``     out    12     One bit a macro, stable before ``bist_done``
                                 rises
 ``st_busy``       out    1      Lane holds work (section 9)
-``st_lat_max``    out    4      Largest lookup latency since reset, in cycles
+``st_lat_max``    out    4      Largest lookup latency since reset, in cycles,
+                                saturating at 15. Counted from the cycle with
+                                ``lq_valid`` high at the port register to the
+                                cycle with the lookup's first beat in the
+                                ``rr_*`` input register, for covariance and SH
+                                lookups.
 ================  =====  =====  ===================================================
 
 The flow control on each lane interface is given below.
@@ -149,7 +154,8 @@ BIST and status    Levels, stable before ``bist_done`` rises
 
 After its reset a lane pulses ``rx_credit`` 64 times to hand the dealer its
 FIFO credits. ``st_busy`` is high while the lane holds a record in its FIFO
-or pipeline, a lookup outstanding, a survivor not yet sent, a survivor credit
+or pipeline, a lookup outstanding, a lookup queued or being served for
+another lane, a survivor not yet sent, a survivor credit
 not yet returned or a codebook write not yet done, and while it is in reset or
 has not yet returned its credits. It rises no later than two cycles after a
 beat is presented on ``rx_*``.
@@ -283,7 +289,7 @@ Beat     Bits        Field           Meaning
 1        15:0        R               Colour, clamped to [0, 1] (FP16)
 1        31:16       G               Colour, clamped to [0, 1] (FP16)
 1        47:32       B               Colour, clamped to [0, 1] (FP16)
-1        63:48       opacity         Record's opacity (FP16)
+1        63:48       opacity         Record's opacity field, unchanged
 1        66:64       lane            Lane that projected the record
 1        127:67      zero
 =======  ==========  ==============  =========================================
@@ -450,7 +456,7 @@ Address         Name          Access    Reset         Contents
 0x00C           THRESH        RW        none          Alias of staging word 24
                                                       (opacity_min)
 0x010           LAT_MAX       RO        0             Snapshot, bits 3:0 largest lookup
-                                                      latency of all lanes
+                                                      latency of all lanes, saturating at 15
 0x014           FRAMES        RO        0             Snapshot, frames ended since reset
 0x018           RECORDS       RO        0             Snapshot, records dealt since reset
 0x01C           SURVIVORS     RO        0             Snapshot, survivors sent since reset
@@ -481,8 +487,9 @@ Write to ID, STATUS, LAT_MAX or a counter              PSLVERR, no effect
 Write to CAM or THRESH while COMMIT_PENDING is 1       PSLVERR, staging unchanged
 Write to CTRL with COMMIT set while COMMIT_PENDING     PSLVERR, neither bit acts
 is 1
-Write to CTRL with SNAP set while SNAP_PENDING is 1    No error, the write has no further
-                                                       effect
+Write to CTRL with SNAP set while SNAP_PENDING is 1    SNAP has no effect and gives no
+                                                       error. COMMIT in the same write
+                                                       acts as if SNAP were clear.
 =====================================================  ==================================
 
 10.3 Commit
@@ -631,7 +638,8 @@ Port             In reset
 ===============  =============================================================
 ``rs_ready``     Low from the cycle in which ``rst_n`` is asserted (gated by
                  the asynchronous reset), until the dealer leaves reset
-``lk_valid``     Low. ``lk_credit`` is ignored and the count is held at 16.
+``lk_valid``     Low from the second rising ``clk`` edge after ``rst_n`` is
+                 asserted. ``lk_credit`` is ignored and the count is held at 16.
 ``apb_pready``   Low from the assertion of ``apb_rst_n``, so no transfer ends
 Lane ports       A lane in reset returns no credits and gets no records
 ===============  =============================================================

@@ -196,8 +196,9 @@ Step   Computation
 9      Direction d = p - camera position, normalized through RSQ and its
        Newton step, then the real SH basis of degrees 1 to 3
 10     SH sums in integer logic. Each basis value is scaled by 2^14, truncated
-       and saturated to 16 bits, multiplied by its INT8 coefficients and
-       summed exactly, then rounded to FP16 after scaling by 2^-14.
+       toward zero and saturated to 16 bits, multiplied by its INT8
+       coefficients and summed exactly, then rounded to FP16 after scaling by
+       2^-14.
 11     Colour = scale x sum + base / 255 (base / 255 rounded to FP16 from the
        exact quotient), clamped to [0, 1]
 12     Extent cull on floor(u), floor(v), floor(width) and floor(height) as
@@ -529,7 +530,8 @@ Reset         Cleared                                        Kept
 rst_n         Dealer, crossbar, merge, lanes, link credit    Codebook contents (a word being
               counter (16), lane cameras, a copied set       written when reset is asserted is
               not yet applied, counters, frame number,       undefined), APB staging, snapshot
-              BIST state and results                         copy, TAP state
+              BIST state and results, codebook words         copy, TAP state
+              taken but not yet written
 apb_rst_n     Commit and snapshot requests, APB bus state,  Staging registers (no reset), the
               snapshot copy                                  core's committed set, a commit the
                                                              core has already copied
