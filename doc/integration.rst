@@ -135,12 +135,13 @@ Chain       Ports                   Clock in shift
 7 Bumps and power
 -----------------------------------------------------------------------------
 
-Power comes from VDD and VSS bumps over the whole die, on M9, at a 50 um
-pitch for each rail. The VSS array is offset from the VDD array by 25 um in
-x and in y. Taking the die's lower-left corner as the origin, VDD bumps sit
-at (25 + 50 i, 25 + 50 j) um and VSS bumps at (50 + 50 i, 50 + 50 j) um, for
-every position whose centre lies on the die. On the die of 865.404 x
-432.810 um that gives 153 VDD and 136 VSS bumps. ``make top-bumps`` writes
+Power comes from VDD and VSS bumps over the whole die, on M9, in one array
+at a 50 um pitch that both rails share in a checkerboard. The array is
+centred on the die. Taking the die's lower-left corner as the origin, the
+bump at column i and row j sits at (32.702 + 50 i, 16.405 + 50 j) um, for i
+from 0 to 16 and j from 0 to 8, and carries VDD where i + j is even and VSS
+where it is odd. On the die of 865.404 x 432.810 um that gives 153 bumps,
+77 on VDD and 76 on VSS. ``make top-bumps`` writes
 their feed points on the M9 straps from the top's floorplan. M8 and M9 carry the top's grid,
 and the block routes signals on M1 to M7 only.
 

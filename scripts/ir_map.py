@@ -274,7 +274,7 @@ def drop_map(arguments):
 # Bump map
 # -----------------------------------------------------------------------------
 # Feed points closer than this belong to one bump. A bump's points lie
-# within its 16 um footprint, and bumps of one rail stand 50 um apart.
+# within its 16 um footprint, and bumps of one rail stand 70.7 um apart.
 BUMP_GAP = 20.0
 
 

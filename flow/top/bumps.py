@@ -30,7 +30,6 @@ origin_x = prop("bump_origin_x")
 origin_y = prop("bump_origin_y")
 columns = int(prop("bump_columns"))
 rows = int(prop("bump_rows"))
-step = pitch / 2
 
 # -----------------------------------------------------------------------------
 # M9 straps
@@ -48,17 +47,15 @@ for name in straps:
 # -----------------------------------------------------------------------------
 # Bumps
 # -----------------------------------------------------------------------------
-# VDD bumps stand where column and row are both even, VSS bumps where both
-# are odd.
+# One array for both rails, VDD where column and row add up to an even
+# number and VSS elsewhere.
 points = {"VDD": [], "VSS": []}
 bumps = {"VDD": 0, "VSS": 0}
 for column in range(columns):
     for row in range(rows):
-        if column % 2 != row % 2:
-            continue
-        net = "VDD" if column % 2 == 0 else "VSS"
-        x = origin_x + column * step
-        y = origin_y + row * step
+        net = "VDD" if (column + row) % 2 == 0 else "VSS"
+        x = origin_x + column * pitch
+        y = origin_y + row * pitch
         half = size / 2
         found = 0
         for x1, y1, x2, y2 in straps[net]:

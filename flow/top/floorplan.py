@@ -217,17 +217,15 @@ if unplaced:
 # -----------------------------------------------------------------------------
 # Bump array
 # -----------------------------------------------------------------------------
-# VDD and VSS bumps each stand on a 50 um grid, the VSS grid offset by 25 um
-# in both directions, so bump columns and rows alternate between the rails
-# every 25 um. The array is centred on the die with every 16 um bump inside
-# it. The grid script and the bump list read these properties.
+# VDD and VSS share one 50 um array, centred on the die with every 16 um
+# bump inside it, and alternate in a checkerboard. The grid script and the
+# bump list read these properties.
 bump_pitch = 50.0
 bump_size = 16.0
-bump_step = bump_pitch / 2
-bump_columns = math.floor((die_width - bump_size) / bump_step) + 1
-bump_rows = math.floor((die_height - bump_size) / bump_step) + 1
-bump_origin_x = round((die_width - (bump_columns - 1) * bump_step) / 2, 3)
-bump_origin_y = round((die_height - (bump_rows - 1) * bump_step) / 2, 3)
+bump_columns = math.floor((die_width - bump_size) / bump_pitch) + 1
+bump_rows = math.floor((die_height - bump_size) / bump_pitch) + 1
+bump_origin_x = round((die_width - (bump_columns - 1) * bump_pitch) / 2, 3)
+bump_origin_y = round((die_height - (bump_rows - 1) * bump_pitch) / 2, 3)
 for name, value in (("bump_pitch", bump_pitch), ("bump_size", bump_size),
                     ("bump_origin_x", bump_origin_x), ("bump_origin_y", bump_origin_y),
                     ("bump_columns", bump_columns), ("bump_rows", bump_rows)):

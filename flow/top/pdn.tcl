@@ -25,18 +25,18 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M6 straps and the lanes' own.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
-# M8 and M9 follow the bump array that the floorplan laid out. Bump rows and
-# columns alternate between the rails, and the strap pattern repeats with
-# them, so every bump covers two straps of its own rail on each layer.
+# M8 and M9 follow the bump array that the floorplan laid out. Each layer
+# carries a VDD and a VSS strap pair every half bump pitch, so every bump,
+# of either rail, covers two straps of its own rail on each layer.
 set block [ord::get_db_block]
-set bump_step [expr {[[odb::dbDoubleProperty_find $block bump_pitch] getValue] / 2}]
+set strap_pitch [expr {[[odb::dbDoubleProperty_find $block bump_pitch] getValue] / 2}]
 set bump_origin_x [[odb::dbDoubleProperty_find $block bump_origin_x] getValue]
 set bump_origin_y [[odb::dbDoubleProperty_find $block bump_origin_y] getValue]
 set bump_strap_width 1.6
 foreach {layer origin} [list M8 $bump_origin_y M9 $bump_origin_x] {
   foreach centre {-6.0 2.0} {
-    set offset [expr {fmod($origin + $centre + 4 * $bump_step, $bump_step)}]
-    add_pdn_stripe -grid core -layer $layer -width $bump_strap_width -spacing 2.4 -pitch $bump_step -offset $offset \
+    set offset [expr {fmod($origin + $centre + 4 * $strap_pitch, $strap_pitch)}]
+    add_pdn_stripe -grid core -layer $layer -width $bump_strap_width -spacing 2.4 -pitch $strap_pitch -offset $offset \
       -extend_to_boundary
   }
 }

@@ -104,12 +104,16 @@ and no standard cell drops more than 1.80 mV.
 
 The top's worst drop is 5.03 mV (0.72%) at a repeater in the channel
 between lanes 1 and 2. Each lane is drawn as the one node at which its
-current enters in this run.
+current enters in this run. That run was fed from the earlier bump map of
+153 VDD and 136 VSS bumps, each rail on its own 50 um grid, which gave each
+rail about twice the bumps of one 50 um array, so the top's figure is
+optimistic until it is run again on the array below.
 
 ![bosham_pcu bumps](runs/img/bosham_pcu_bumps.png)
 
-153 VDD bumps (red) and 136 VSS bumps (blue) on a 50 um pitch for each
-rail, over the eight lanes and the spine.
+One array of 153 bumps at a 50 um pitch, 77 on VDD (red) and 76 on VSS
+(blue) in a checkerboard, over the eight lanes and the spine (the
+floorplan of this commit, drawn from its `2_floorplan` database).
 
 ## What is closed and what is open
 
