@@ -19,7 +19,9 @@ Findings DR-18 to DR-26 come from the design work itself: changes to the
 architecture, faults seen in gate-level simulation and in the sign-off
 comparison of RTL and netlist, and timing faults found by placement and the
 clock tree. Findings DR-27 to DR-30 come from a review of the revised
-outline, spine and port registers after the first full pass.
+outline, spine and port registers after the first full pass, and DR-31 and
+DR-32 from a check of the program's arithmetic over its stated range and of
+the bump array against the pitch that the package allows.
 Every fix is part of the Bosham-PCU Specification and the Bosham-PCU
 Interface.
 
@@ -219,6 +221,20 @@ DR-30   rs_valid reached the clock-gate enables of      high      A port input r
         apb_penable those of the APB transfer and                 state, and the APB banks from registered        at SS, check-gating
         staging banks. A gate's clock leads its flops,            transfer state, so the top stays 95.4%
         so the west budget left -232.4 ps at SS.                  gated.
+
+DR-31   With c00 = c11 = 0.55 and c01 = 0.24, c01^2     high      The program forms det as c00 h with             lane_traffic_tb
+        2^-10 flushes to +0 and the conic is 26% off,             h = c11 - c01 (c01 / c00), and q as             test=conic at
+        and with c00 = 20,000 and c11 = 0.8 the term              (c00 - c11)^2 / 4 + c01^2 in two ranges,        FMA_UNITS 6 to 10,
+        mid^2 2^-10 saturates, so the radius is 405               unscaled and times 2^-14. The larger of the     lane_core_tb vectors
+        for 425. Both determinants lie inside the                 two roots is kept by the SFU's MAX0. The
+        range that the program is stated to cover.                program grows to 125 multiply-adds and seven
+                                                                  SFU operations, with II unchanged.
+
+DR-32   Each rail on its own 50 um grid, offset by      medium    VDD and VSS share one 50 um array in a          signoff ir on the
+        25 um, places 289 bumps where a 50 um array               checkerboard, 77 and 76 bumps, and the grid's   top, make
+        on the die holds 153, so the package could                M8 and M9 straps stay as they were.             top-ir-split
+        not be built and the top's drop was computed
+        with twice the bumps of each rail.
 
 ======  ==============================================  ========  ==============================================  ========================
 

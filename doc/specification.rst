@@ -143,7 +143,7 @@ Case                             Rule
 ===============================  ==============================================
 Input with exponent field 0      Read as zero (subnormals flushed), sign ignored
 Input with exponent field 31     Read as 65504 with its sign
-Multiply-add                     r = (+/-) a b 2^k (+/-) c, k = -1, 0 or +1,
+Multiply-add                     r = (+/-) a b 2^k (+/-) c, k from -16 to +15,
                                  computed exactly and rounded once to 11
                                  significant bits, to nearest, ties to even
 Rounded abs(r) < 2^-14           +0
@@ -167,6 +167,7 @@ RSQ(x)       On abs(x), with E made even (M = m, or M = 2m and      h = x y0, e 
              E - 1), RNE11(1 / sqrt(M_mid)) 2^(-E/2), and 65504     y = (y0 e) 2^-1 + y0
              for x = 0
 RSQC(x)      RSQ of max(x, 0.1), which also returns max(x, 0.1)     As RSQ
+MAX0(x)      No seed. Returns max(x, +0)                            None
 ===========  =====================================================  ===============================
 
 3.3 Algorithm
@@ -188,11 +189,17 @@ Step   Computation
 5      T = J R, with T0k = j00 (r0k - a r2k) and T1k = j11 (r1k - b r2k)
 6      2D covariance c00 = T0 S T0' + 0.3, c01 = T1 S T0', c11 = T1 S T1' +
        0.3, with S the covariance entry
-7      det = c00 c11 - c01^2, conic (a, b, c) = (c11, -c01, c00) / det, using
-       RCP with its Newton step
-8      lambda = mid + sqrt(max(0.1, mid^2 - det)) with mid = (c00 + c11) / 2,
-       through RSQC and its Newton step. The radius is ceil(3 sqrt(lambda)),
-       computed exactly in integer logic, and 0 when lambda <= 0.
+7      det = c00 h with h = c11 - c01 g and g = c01 / c00, then conic
+       (a, b, c) = (c11, -c01, c00) / det. The reciprocals of c00 2^-10 and
+       of det 2^-10 use RCP with its Newton step.
+8      lambda = mid + sqrt(max(0.1, q)) with mid = (c00 + c11) / 2 and
+       q = mid^2 - det, formed as mid = c00 - (c00 - c11) / 2 and
+       q = (c00 - c11)^2 / 4 + c01^2. Root r1 of max(0.1, q) comes from
+       RSQC and root r2 of q 2^-14 from RSQ, each as r = x y0 refined to
+       r + (x - r^2) y0 / 2. Then lambda = (mid + r1) + MAX0(2^7 r2 - r1),
+       where MAX0 is the SFU function that clamps a negative input to +0.
+       The radius is ceil(3 sqrt(lambda)), computed exactly in integer
+       logic, and 0 when lambda <= 0.
 9      Direction d = p - camera position, normalized through RSQ and its
        Newton step, then the real SH basis of degrees 1 to 3
 10     SH sums in integer logic. Each basis value is scaled by 2^14, truncated
@@ -205,12 +212,32 @@ Step   Computation
        integers
 =====  ========================================================================
 
-The determinant and radius terms carry a factor of 2^-10 and the squared
-distance a factor of 2^-4, which keeps them in the FP16 normal range for
-determinants from 0.0625 to 2^24 and distances from 2^-5 to 2^10. The
-program holds 113 multiply-adds and four table lookups. The SH sums run in
-integer logic in ``lane_post`` because 45 more FP16 products would exceed the
-128 slots of II = 16 at eight units.
+The determinant carries a factor of 2^-10, the reciprocal of c00 a factor of
+2^10 and the squared distance a factor of 2^-4. The eigenvalue term q is used
+as it is for roots up to 256 and with a factor of 2^-14 for roots from 1 up.
+Outside its own range each root can only come out low, because a saturated
+or flushed q gives a smaller root, so the larger of the two is right over the
+whole range. The survivor fields hold in the ranges below. Outside them the
+fields are not defined.
+
+==========  ==================================================================
+Field       Holds for
+==========  ==================================================================
+u, v        View depth Z below 2^14
+conic       Determinant from 0.0625 to 2^24 - 2^12 and c00 of at least 0.0625
+radius      lambda up to 65504 (radius up to 768)
+colour      Distance from the camera from 2^-5 to 2^10
+==========  ==================================================================
+
+Within its range the conic's relative error grows with c00 c11 / det, as it
+does from rounding c00, c01 and c11 to FP16 alone. It stays within 1.5% while
+c00 c11 / det is below 16. The radius differs from ceil(3 sqrt(lambda)) of
+the exact lambda by at most one pixel, through the rounding of lambda.
+
+The program holds 125 multiply-adds and seven SFU operations (six seed
+lookups and one MAX0). The SH sums run in integer logic in ``lane_post``
+because 45 more FP16 products would exceed the 128 slots of II = 16 at eight
+units.
 
 The constants of the program are below. The SH basis is the standard real
 basis with the signs used in 3D Gaussian splatting, and multiples 3C and 5C
@@ -220,8 +247,8 @@ are folded in where the program uses the unit-sphere identities.
 Constant             FP16       Use
 ===================  =========  ===================================================
 0.3                  0x34CD     Added to the diagonal of the 2D covariance
-0.1                  0x2E66     Floor of the eigenvalue term before RSQ
-0.5, 1, 3            0x3800,    Halving, Newton steps, radius factor
+0.1                  0x2E66     Floor of the eigenvalue term in RSQC
+0.5, 1, 3            0x3800,    Halving, Newton steps, degree 3 terms
                      0x3C00,
                      0x4200
 C1                   0x37D1     Degree 1
@@ -238,8 +265,8 @@ C3 (terms 0 to 3)    0xB8B8,    Degree 3, with 5 C3[2] = 0xC092,
 The scheduler lays a Gaussian's program out as one modulo schedule for
 ``FMA_UNITS`` units, with an initiation interval (II) of ceil(128 /
 ``FMA_UNITS``) cycles, so the array has at least 128 slots for the program's
-113 multiply-adds. The accepted range and the rates that
-follow are listed below.
+125 multiply-adds and the SFU at least 13 for its seven operations. The
+accepted range and the rates that follow are listed below.
 
 =============  ======  ======================  ===================
 ``FMA_UNITS``  II      Unit rate (per cycle)   Unit rate (M/s)

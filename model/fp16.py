@@ -184,11 +184,15 @@ def rsq_seed(x):
     return round_dyadic(RSQ_TABLE[odd][index], -11 - even // 2)
 
 
-Q_MIN = 0x0666          # 0.1 * 2^-10, the radius clamp in the scaled domain
+Q_MIN = 0x2E66          # 0.1, floor of the eigenvalue term
 
 
 def clamp_low(x, limit):
     return limit if value(x) < value(limit) else canonical(x)
+
+
+def max_zero(x):
+    return ZERO if value(x) < 0 else canonical(x)
 
 
 def canonical(bits):

@@ -110,6 +110,8 @@ def run_op(op, env):
         clamped = fp16.clamp_low(args[0], fp16.Q_MIN)
         env[op.results[0]] = clamped
         env[op.results[1]] = fp16.rsq_seed(clamped)
+    elif op.kind == "max0":
+        env[op.results[0]] = fp16.max_zero(args[0])
     else:
         raise ValueError(op.kind)
 

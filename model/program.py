@@ -29,9 +29,13 @@ SH_C3 = [-0.5900435899266435, 2.890611442640554, -0.4570457994644658,
          0.3731763325901154, -0.4570457994644658, 1.445305721320277,
          -0.5900435899266435]
 
-# Determinant and radius terms carry 2^-10, so that det from 0.0625 to 2^24
-# and its reciprocal both stay inside the FP16 normal range.
+# The determinant carries 2^-10 and 1 / c00 carries 2^10, which keeps det
+# from 0.0625 to just below 2^24, its reciprocal and 1 / c00 for c00 up to
+# 65504 in the FP16 normal range.
 DET_SHIFT = -10
+# The eigenvalue term is formed twice, unscaled for roots up to 256 and times
+# 2^-14 for roots from 1 up.
+UPPER_SHIFT = -14
 # The squared distance carries 2^-4, for distances from 2^-5 to 2^10.
 DISTANCE_SHIFT = -4
 
@@ -66,7 +70,7 @@ COVARIANCE = ["s00", "s01", "s02", "s11", "s12", "s22"]
 
 @dataclass
 class Op:
-    kind: str                  # fma, rcp, rsq, rsqc
+    kind: str                  # fma, rcp, rsq, rsqc, max0
     results: tuple
     sources: tuple
     negate_product: bool = False
@@ -144,9 +148,16 @@ def build():
     p.fma("c11b", "i1", "T11", "c11a")
     p.fma("c11", "i0", "T10", "c11b")
 
-    # Determinant and conic
-    p.fma("m01", "c01", "c01", k=DET_SHIFT)
-    p.fma("det", "c00", "c11", "m01", nc=True, k=DET_SHIFT)
+    # Determinant and conic, with h = c11 - c01^2 / c00 = det / c00
+    # The reciprocal is taken of c00 2^-10, because 1 / c00 flushes to zero
+    # for c00 above 2^14.
+    p.fma("c00s", "c00", "k.one", k=DET_SHIFT)
+    p.sfu("rcp", ["rs"], "c00s")
+    p.fma("re", "c00s", "rs", "k.one", np=True)
+    p.fma("r00", "rs", "re", "rs")
+    p.fma("g", "c01", "r00", k=DET_SHIFT)
+    p.fma("h", "c01", "g", "c11", np=True)
+    p.fma("det", "c00", "h", k=DET_SHIFT)
     p.sfu("rcp", ["ds"], "det")
     p.fma("de", "det", "ds", "k.one", np=True)
     p.fma("rdet", "ds", "de", "ds")
@@ -154,15 +165,29 @@ def build():
     p.fma("cb", "c01", "rdet", np=True, k=DET_SHIFT)
     p.fma("cc", "c00", "rdet", k=DET_SHIFT)
 
-    # Largest eigenvalue
-    p.fma("s", "c00", "k.one", "c11")
-    p.fma("mid", "s", "k.half")
-    p.fma("q", "mid", "mid", "det", nc=True, k=DET_SHIFT)
+    # Largest eigenvalue, mid^2 - det = (c00 - c11)^2 / 4 + c01^2
+    p.fma("diff", "c00", "k.one", "c11", nc=True)
+    p.fma("mid", "diff", "k.half", "c00", np=True)
+    p.fma("m01", "c01", "c01")
+    p.fma("q", "diff", "diff", "m01", k=-2)
     p.sfu("rsqc", ["qc", "qs"], "q")
-    p.fma("qh", "qc", "qs")
-    p.fma("qe", "qh", "qs", "k.one", np=True)
-    p.fma("qy", "qs", "qe", "qs", k=-1)
-    p.fma("lam", "qc", "qy", "mid", k=-DET_SHIFT // 2)
+    p.fma("qa", "qc", "qs")
+    p.fma("qd", "qa", "qa", "qc", np=True)
+    p.fma("root", "qd", "qs", "qa", k=-1)
+
+    # Same term in the upper range
+    p.fma("m01u", "c01", "c01", k=UPPER_SHIFT)
+    p.fma("qu", "diff", "diff", "m01u", k=UPPER_SHIFT - 2)
+    p.sfu("rsq", ["qus"], "qu")
+    p.fma("qua", "qu", "qus", k=-UPPER_SHIFT // 2)
+    p.fma("qud", "qua", "qua", "qu", np=True, k=UPPER_SHIFT)
+    p.fma("rootu", "qud", "qus", "qua", k=-UPPER_SHIFT // 2 - 1)
+
+    # Keep the larger root. Outside its own range a root can only come out low.
+    p.fma("gap", "rootu", "k.one", "root", nc=True)
+    p.sfu("max0", ["gain"], "gap")
+    p.fma("lamlo", "mid", "k.one", "root")
+    p.fma("lam", "gain", "k.one", "lamlo")
 
     # View direction
     for axis, name in zip("xyz", ["px", "py", "pz"]):

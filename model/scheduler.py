@@ -35,7 +35,7 @@ RECORD_FIELDS = ["px", "py", "pz", "rg", "bb", "tag", "opa", "ci", "si"]
 DECIDE_RECORD = ["rec.ci", "rec.si"]
 PRODUCER_KINDS = {"fma": 0, "sfu_y": 1, "sfu_x": 2, "mac": 3, "rec": 4, "copy": 5}
 SOURCE_KINDS = {"reg": 0, "cam": 1, "const": 2, "cov": 3, "bc_lo": 4, "bc_hi": 5}
-SFU_FUNCTIONS = {"rcp": 0, "rsq": 1, "rsqc": 2}
+SFU_FUNCTIONS = {"rcp": 0, "rsq": 1, "rsqc": 2, "max0": 3}
 
 
 def initiation_interval(units):
@@ -490,7 +490,7 @@ def producer_of(schedule, name):
     time = schedule.times[index]
     if op.kind == "fma":
         return ("fma", schedule.unit_of[index]), time + FMA_LATENCY
-    if op.kind == "rsqc" and name == op.results[0]:
+    if op.kind in ("rsqc", "max0") and name == op.results[0]:
         return ("sfu_x", 0), time + SFU_LATENCY
     return ("sfu_y", 0), time + SFU_LATENCY
 

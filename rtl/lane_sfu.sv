@@ -1,5 +1,5 @@
 // =============================================================================
-// lane_sfu.sv : reciprocal and reciprocal square root seeds
+// lane_sfu.sv : reciprocal and root seeds, input clamps
 // =============================================================================
 module lane_sfu
   import lane_sched_pkg::*;
@@ -15,7 +15,7 @@ module lane_sfu
 );
 
   // ---------------------------------------------------------------------------
-  // Stage 1: canonical input and clamp
+  // Stage 1: canonical input and clamps
   // ---------------------------------------------------------------------------
   logic [15:0] canonical;
   logic        below_min;
@@ -32,6 +32,8 @@ module lane_sfu
     below_min = canonical[15] || (canonical[14:0] < Q_MIN[14:0]);
     if (function_code == 2'(SFU_RSQC) && below_min) begin
       input_value = Q_MIN;
+    end else if (function_code == 2'(SFU_MAX0) && canonical[15]) begin
+      input_value = 16'h0000;
     end else begin
       input_value = canonical;
     end

@@ -72,13 +72,21 @@ def rotation(rng):
             [2 * (x * z - w * y), 2 * (y * z + w * x), 1 - 2 * (x * x + y * y)]]
 
 
+FOCAL_X = 500.0
+FOCAL_Y = 480.0
+
+# Screen covariances before the 0.3 dilation (c00, c01, c11): a small splat
+# with c01 below 0.25, an elongated one and a correlated one.
+SCREEN_CASES = [(0.25, 0.24, 0.25), (20000.0, 0.0, 0.5), (5000.0, 10100.0, 22000.0)]
+
+
 def camera(rng):
     r = rotation(rng)
     t = [rng.uniform(-1, 1) for _ in range(3)]
     position = [-sum(r[i][j] * t[i] for i in range(3)) for j in range(3)]
     f = fp16.from_float
     words = [f(r[i][j]) for i in range(3) for j in range(3)] + [f(v) for v in t]
-    words += [f(500.0), f(480.0), f(320.0), f(240.0)] + [f(v) for v in position]
+    words += [f(FOCAL_X), f(FOCAL_Y), f(320.0), f(240.0)] + [f(v) for v in position]
     words += [f(0.2), f(0.7), f(0.55), f(640.0), f(480.0), f(0.05)]
     return words + [0] * 7, r, t
 
@@ -106,6 +114,44 @@ def gaussian(rng, r, t, index):
     return record, cov_word, sh_words
 
 
+def screen_covariance(rng):
+    """Eigenvalues from 0.001 to 30,000 at any angle, det below 2^23."""
+    while True:
+        low, high = math.log(0.001), math.log(30000.0)
+        first = math.exp(rng.uniform(low, high))
+        second = math.exp(rng.uniform(low, high))
+        if (first + 0.3) * (second + 0.3) < 2.0 ** 23:
+            break
+    angle = rng.uniform(0.0, math.pi)
+    cosine, sine = math.cos(angle), math.sin(angle)
+    return (first * cosine ** 2 + second * sine ** 2, (first - second) * cosine * sine,
+            first * sine ** 2 + second * cosine ** 2)
+
+
+def screen_gaussian(rng, r, t, index, target):
+    """A Gaussian near the optical axis whose screen covariance is close to target."""
+    f = fp16.from_float
+    depth = rng.uniform(2.0, 20.0)
+    view = [rng.uniform(-0.02, 0.02) * depth, rng.uniform(-0.02, 0.02) * depth, depth]
+    local = [view[i] - t[i] for i in range(3)]
+    world = [sum(r[i][j] * local[i] for i in range(3)) for j in range(3)]
+    jx, jy = FOCAL_X / depth, FOCAL_Y / depth
+    c00, c01, c11 = target
+    view_cov = [[c00 / jx ** 2, c01 / (jx * jy), 0.0],
+                [c01 / (jx * jy), c11 / jy ** 2, 0.0],
+                [0.0, 0.0, rng.uniform(0.1, 1.0) * min(c00 / jx ** 2, c11 / jy ** 2)]]
+    s = [[sum(r[k][i] * view_cov[k][l] * r[l][j] for k in range(3) for l in range(3))
+          for j in range(3)] for i in range(3)]
+    terms = [s[0][0], s[0][1], s[0][2], s[1][1], s[1][2], s[2][2]]
+    cov_word = sum(f(v) << (16 * i) for i, v in enumerate(terms))
+    record = (f(world[0]) | f(world[1]) << 16 | f(world[2]) << 32 | f(rng.uniform(0.2, 1.0)) << 48
+              | rng.getrandbits(24) << 64 | rng.getrandbits(12) << 88
+              | rng.getrandbits(12) << 100 | (index & 0xFFFF) << 112)
+    whole = rng.getrandbits(360) | f(rng.uniform(0.5, 4.0) / 256) << 360
+    sh_words = [(whole >> (128 * w)) & ((1 << 128) - 1) for w in range(3)]
+    return record, cov_word, sh_words
+
+
 def lane_vectors(count, seed=21):
     """One camera line, then one line per Gaussian:
     record, covariance word, SH words 0..2, kind (0 survivor, 1 culled before
@@ -114,7 +160,12 @@ def lane_vectors(count, seed=21):
     words, r, t = camera(rng)
     lines = ["".join(f"{w:04x}" for w in reversed(words))]
     for index in range(count):
-        record, cov_word, sh_words = gaussian(rng, r, t, index)
+        if index % 4 == 3:
+            case = index // 4
+            target = SCREEN_CASES[case] if case < len(SCREEN_CASES) else screen_covariance(rng)
+            record, cov_word, sh_words = screen_gaussian(rng, r, t, index, target)
+        else:
+            record, cov_word, sh_words = gaussian(rng, r, t, index)
         result = lane_math.project(record, cov_word, sh_words, words)
         kind = {None: 0, "opacity": 1, "frustum": 1, "extent": 2}[result["cull"]]
         beats = result["beats"] or [0, 0]

@@ -39,16 +39,20 @@ pcu_lane_tb_SOURCES := $(LANE_MODELS) $(LANE_WRAPPERS) rtl/pcu_icg.sv \
 
 LANE_BENCHES := sram_tb cb_server_tb lane_rx_tb lane_mbist_tb pcu_lane_tb
 
+LANE_TRAFFIC_UNITS := 6 7 8 9 10
+LANE_TRAFFIC_TESTS := conic late_small late_large late_culled
+LANE_TRAFFIC_RUNS  := $(addprefix lane_traffic_tb-,$(LANE_TRAFFIC_UNITS))
+
 # ---------------------------------------------------------------------------
 # Build and run
 # ---------------------------------------------------------------------------
-.PHONY: lane-unit lane-runs $(addprefix lane-,$(LANE_BENCHES))
+.PHONY: lane-unit lane-runs lane-cases $(addprefix lane-,$(LANE_BENCHES) $(LANE_TRAFFIC_RUNS))
 
 # Every run, each made by the target lane-RUN
 lane-runs:
-	@echo $(LANE_BENCHES) pcu_lane_tb-icarus
+	@echo $(LANE_BENCHES) pcu_lane_tb-icarus $(LANE_TRAFFIC_RUNS)
 
-lane-unit: $(addprefix lane-,$(LANE_BENCHES))
+lane-unit: $(addprefix lane-,$(LANE_BENCHES) $(LANE_TRAFFIC_RUNS))
 
 define LANE_BENCH_RULE
 $(LANE_UNIT_BUILD)/$(1)/V$(1): $$($(1)_SOURCES) $(LANE_UNIT_DIR)/$(1).sv
@@ -78,3 +82,30 @@ lane-pcu_lane_tb-icarus: $(pcu_lane_tb_SOURCES) $(LANE_UNIT_DIR)/pcu_lane_tb.sv
 	  $(pcu_lane_tb_SOURCES) $(LANE_UNIT_DIR)/pcu_lane_tb.sv
 	vvp -n $(LANE_UNIT_BUILD)/pcu_lane_tb_icarus/pcu_lane_tb.vvp | tee $(LANE_UNIT_BUILD)/pcu_lane_tb_icarus/run.log
 	grep -q "^UNIT PASS pcu_lane_tb" $(LANE_UNIT_BUILD)/pcu_lane_tb_icarus/run.log
+
+# ---------------------------------------------------------------------------
+# Traffic bench, one build for each FMA_UNITS value
+# ---------------------------------------------------------------------------
+# Icarus runs this bench, as it runs the arithmetic benches, because the
+# lane's results under Verilator differ from the model's. Every test of a
+# build runs in one target, so that parallel runs never share a build folder,
+# and the slow rate test runs only at FMA_UNITS 10.
+define LANE_TRAFFIC_RULE
+$(LANE_UNIT_BUILD)/lane_traffic_tb_$(1)/lane_traffic_tb.vvp: $$(pcu_lane_tb_SOURCES) $(LANE_UNIT_DIR)/lane_traffic_tb.sv
+	mkdir -p $(LANE_UNIT_BUILD)/lane_traffic_tb_$(1)
+	iverilog -g2012 -gsupported-assertions -s lane_traffic_tb -P lane_traffic_tb.FMA_UNITS=$(1) \
+	  -o $$@ $$(pcu_lane_tb_SOURCES) $(LANE_UNIT_DIR)/lane_traffic_tb.sv
+
+lane-lane_traffic_tb-$(1): $(LANE_UNIT_BUILD)/lane_traffic_tb_$(1)/lane_traffic_tb.vvp
+	@failed=0; \
+	for test in $(LANE_TRAFFIC_TESTS) $(if $(filter 10,$(1)),rate); do \
+	  vvp -n $$< +test=$$$$test | tee $(LANE_UNIT_BUILD)/lane_traffic_tb_$(1)/$$$$test.log; \
+	  grep -q "^UNIT PASS lane_traffic_tb" $(LANE_UNIT_BUILD)/lane_traffic_tb_$(1)/$$$$test.log || failed=1; \
+	done; \
+	test $$$$failed -eq 0
+endef
+
+$(foreach units,$(LANE_TRAFFIC_UNITS),$(eval $(call LANE_TRAFFIC_RULE,$(units))))
+
+lane-cases:
+	python3 $(LANE_UNIT_DIR)/gen_cases.py
