@@ -99,8 +99,9 @@ set_input_delay  {*}$core_side -min 0.0        $test_static
 # the signal through a synchronizer or only while it is held still.
 set crossing_bound 937.5
 
-# rst_n is asserted asynchronously and reaches only the core reset
-# synchronizer, the only flops with an asynchronous reset in the core domain.
+# rst_n is asserted asynchronously and reaches only reset synchronizers: the
+# core's, its copy at the west pins and the TAP's, which clears the MBIST
+# start bit on tck.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -136,8 +137,8 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $
 set_false_path -hold -from [get_clocks clk] -to $snapshot_acknowledge
 
 # Snapshot counters, core to APB. The APB side copies them only once it sees
-# the synchronized acknowledge, and the core holds them still until the
-# request falls.
+# the synchronized acknowledge, and the core holds them still until the next
+# request, also through rst_n.
 set snapshot_copy [get_cells {u_regs.snap_*_apb*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $snapshot_copy
 set_false_path -hold -from [get_clocks clk] -to $snapshot_copy
@@ -152,8 +153,9 @@ set bist_status [get_cells {u_tap.u_busy_sync.stage1* u_tap.u_done_sync.stage1*}
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $bist_status
 set_false_path -hold -from [get_clocks clk] -to $bist_status
 
-# BIST fail bits, core to TAP. The data register captures them only once
-# the synchronized done is high, and the core holds them still from then on.
+# BIST fail bits, core to TAP. The data register captures them only while
+# the synchronized done is high, and the core changes them only at the end
+# of a march, never at rst_n.
 set bist_result [get_cells {u_tap.dr_shift*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $bist_result
 set_false_path -hold -from [get_clocks clk] -to $bist_result

@@ -69,7 +69,10 @@ committed again and the codebooks are kept.
 
 The TAP has no reset pin. It is reset by five ``tck`` cycles with ``tms``
 high. ``tck`` may stay stopped in a product, and no core or APB behaviour
-depends on the TAP's power-up state.
+depends on the TAP's power-up state. ``rst_n`` clears the TAP's MBIST start
+bit, even with ``tck`` stopped, and leaves the TAP controller and its
+instruction as they are, so the TAP may be reset before ``rst_n``, after it
+or never.
 
 -----------------------------------------------------------------------------
 4 Link to the binning unit

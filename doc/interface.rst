@@ -407,7 +407,7 @@ the merge. The quiet time therefore covers the status return with margin.
 The action that follows a drain depends on its cause, as below.
 
 ==================  ============================================================
-Cause               Action, then the next beat is taken
+Cause               Action, then the next beat is dealt
 ==================  ============================================================
 Frame end           Frame-end beat on the link (when a credit is held), then the
                     latest copied camera if one is waiting (32 words on
@@ -416,6 +416,12 @@ Codebook word       Word sent to its owner lane. Further codebook words need no
                     drain. The next record beat waits for another drain.
 MBIST start         ``bist_run`` raised (section 11.4)
 ==================  ============================================================
+
+The dealer holds up to two beats that have been taken but not yet dealt.
+Those taken before a frame-end or codebook drain, or before a camera is
+applied, wait in the dealer until the action is complete. Those taken before
+an MBIST start do not wait across the march, because the dealer deals them
+first, with any drain that they cause, and only then stops (section 11.4).
 
 A codebook drain never sends a frame-end beat and never applies a camera. At
 full load a frame-end drain costs about 1,100 cycles (a full FIFO at 16
@@ -531,6 +537,11 @@ SNAP_PENDING in place of COMMIT_PENDING. A read while SNAP_PENDING is 1
 returns either the previous or the new snapshot, and a read after
 SNAP_PENDING has fallen returns the new one.
 
+A snapshot in flight when ``rst_n`` is asserted still returns one consistent
+set. It is the set that the core copied before the reset if the APB side saw
+the acknowledge, and otherwise a set that the core copies after it leaves
+reset, with the counters counted from the reset.
+
 -----------------------------------------------------------------------------
 11 TAP and MBIST
 -----------------------------------------------------------------------------
@@ -568,7 +579,15 @@ Bits         Field         Meaning
 ===========  ============  =====================================================
 
 Update loads bit 0 into the start bit, which is held in the TAP, and ignores
-the other bits. Test-Logic-Reset clears the start bit.
+the other bits. Test-Logic-Reset and ``rst_n`` clear the start bit. After
+either, Update-DR loads it only once Capture-DR has loaded the MBIST register,
+so a scan that begins in a state that the TAP powered up in cannot set it.
+``rst_n`` clears the start bit even with ``tck`` stopped, and it changes
+neither the TAP controller nor the instruction.
+
+A capture returns either done 1 with the fail bits of the last march or done
+0 with every fail bit 0, also when it falls in the two ``tck`` cycles after
+``rst_n`` or a start clears done in the core.
 
 11.3 Macro numbers
 ==================
@@ -597,14 +616,18 @@ m      Macro
 ==========
 
 A march starts on a rise of the synchronized start bit after ``rst_n`` has
-ended. A start bit that is already 1 when ``rst_n`` ends, for example one left
-from an earlier march or one that powered up at 1, starts nothing. It must
-be written 0 and then 1. A rise while busy is 1 is ignored.
+ended. A start bit left at 1 by an earlier march starts nothing, and it must
+be written 0 and then 1. A rise while busy is 1 is ignored. No state that the
+TAP can power up in starts a march, whether the TAP is reset before
+``rst_n``, after it or never.
 
-On a start, busy rises and done falls, the dealer stops and the unit drains
-(section 9.1) with ``rs_ready`` low. The drain sends no frame-end beat and
-applies no camera, and it waits for link credits if survivors are still
-queued. ``bist_run`` then rises to every lane, and each lane marches its
+On a start, busy rises, done falls and ``rs_ready`` falls. The dealer first
+deals every beat taken before ``rs_ready`` fell, at most two, with any drain
+and action that such a beat needs (sections 9.2 and 9.3). Every record taken before the start is therefore projected with the
+codebooks as they were before the march. The dealer then stops and the unit
+drains (section 9.1). This drain sends no frame-end beat and applies no
+camera, and it waits for link credits if survivors are still queued.
+``bist_run`` then rises to every lane, and each lane marches its
 twelve macros one at a time in the order above. When every lane has raised
 ``bist_done``, the fail bits are captured, done rises and busy falls,
 ``bist_run`` falls and the dealer takes beats again. An open frame stays open
@@ -683,8 +706,8 @@ Survivors of two lanes                    Order free
 Survivors of one lane                     Record order
 Frame end and records in flight           Drain with 16 quiet cycles (section 9.1), so the
                                           frame-end beat follows every survivor of its frame
-MBIST start and traffic                   Drain first, ``rs_ready`` low until the march is
-                                          done
+MBIST start and traffic                   Beats already taken are dealt before the drain.
+                                          ``rs_ready`` is low until the march is done.
 MBIST start and a drain in progress       Order free, both complete
 Snapshot and counting                     One-cycle copy in the core, a consistent set
 Reset and a transfer                      No port accepts a transfer in reset. ``rs_ready``
@@ -696,6 +719,10 @@ APB reset and a commit in flight          The core's copy is the point of effect
 Core reset and a commit in flight         A request still high when the core leaves reset
                                           is copied after it. A set copied before the reset
                                           is never applied.
+Core reset and a snapshot in flight       One consistent set, copied before or after the
+                                          reset (section 10.4)
 TAP reset and a march                     March completes, core unchanged
 Core reset and a march                    March abandoned, results cleared
+Core reset and the TAP                    Start bit cleared, TAP controller and instruction
+                                          unchanged (section 11.2)
 ========================================  ====================================================

@@ -418,6 +418,7 @@ Instance                     Clock        Place         Drives
 ``u_dealer.u_ready_sync``    ``clk``      west pins     ``rs_ready``
 ``u_reset.u_apb_sync``       ``apb_clk``  spine middle  APB local reset
 ``u_regs.u_ready_sync``      ``apb_clk``  APB pins      ``apb_pready``
+``u_tap.u_start_rst_sync``   ``tck``      TAP           MBIST start bit
 ===========================  ===========  ============  =====================
 
 Behind a synchronizer every flop has a synchronous reset, because the ASAP7
@@ -426,6 +427,12 @@ through two more stages to each lane's ``rst_n`` port, and the lane registers
 it once more. Every clock-gate enable is forced on by a registered copy of the
 local reset, so gated registers are clocked while reset is asserted. The TAP
 has no reset pin and is reset by five ``tck`` cycles with ``tms`` high.
+``rst_n`` reaches the TAP only through ``u_tap.u_start_rst_sync``, which
+clears the MBIST start bit and the flag that a Capture-DR of the MBIST
+register sets, so that no power-up state of the TAP can start a march. The
+core's snapshot set and the MBIST fail bits have no reset. Each is loaded
+before the qualifier that the other domain samples it by, and held while
+that qualifier can still be seen.
 
 In the spine, each unit's reset is one register in ``u_reset`` whose load
 spans the die, and a gate's clock arrives about 200 ps ahead of its
@@ -457,8 +464,6 @@ Unit           Copy                                Gates and registers
 ``sv_merge``   ``frame_rst_n``                     ``frames_total``, frame survivor count
 ``sv_merge``   ``east_rst_n``                      ``lk_data``
 ``apb_regs``   ``count_rst_n``                     Commit counter
-``apb_regs``   ``snap_rst_n``                      Latency capture and counter snapshot
-``mbist_ctl``  ``fail_rst_n``                      Fail bits
 =============  ==================================  ===========================================================
 
 A gated register that leaves reset a cycle after its unit misses nothing,
@@ -557,8 +562,9 @@ Reset         Cleared                                        Kept
 rst_n         Dealer, crossbar, merge, lanes, link credit    Codebook contents (a word being
               counter (16), lane cameras, a copied set       written when reset is asserted is
               not yet applied, counters, frame number,       undefined), APB staging, snapshot
-              BIST state and results, codebook words         copy, TAP state
-              taken but not yet written
+              BIST state, MBIST start bit, codebook words    copy, TAP state, the core's snapshot
+              taken but not yet written                      set and fail bits (hidden until the
+                                                             next snapshot or march)
 apb_rst_n     Commit and snapshot requests, APB bus state,  Staging registers (no reset), the
               snapshot copy                                  core's committed set, a commit the
                                                              core has already copied

@@ -396,7 +396,6 @@ module apb_regs
   logic [3:0]      lat_largest;
   logic            lat_gclk;
   logic            snap_gclk;
-  logic            snap_rst_n;
 
   pcu_sync u_snap_req_sync (
     .clk (clk),
@@ -420,14 +419,10 @@ module apb_regs
     end
   end
 
-  always_ff @(posedge clk) begin
-    snap_rst_n <= rst_n;
-  end
-
   // Lane latencies are captured at the spine edge before the comparison.
   pcu_icg u_lat_icg (
     .clk     (clk),
-    .en      (snap_wanted | ~snap_rst_n),
+    .en      (snap_wanted),
     .test_en (test_en),
     .gclk    (lat_gclk)
   );
@@ -450,27 +445,22 @@ module apb_regs
     lat_largest = (lat_quad[1] > lat_quad[0]) ? lat_quad[1] : lat_quad[0];
   end
 
+  // No reset, so that the set stays still while the APB side may still copy
+  // it after rst_n has cut the acknowledge. It is loaded only before the
+  // acknowledge rises.
   pcu_icg u_snap_icg (
     .clk     (clk),
-    .en      (snap_go_q | ~snap_rst_n),
+    .en      (snap_go_q),
     .test_en (test_en),
     .gclk    (snap_gclk)
   );
 
   always_ff @(posedge snap_gclk) begin
-    if (!snap_rst_n) begin
-      snap_lat       <= 4'd0;
-      snap_frames    <= 32'd0;
-      snap_records   <= 32'd0;
-      snap_survivors <= 32'd0;
-      snap_commits   <= 32'd0;
-    end else begin
-      snap_lat       <= lat_largest;
-      snap_frames    <= frames_total;
-      snap_records   <= records_total;
-      snap_survivors <= survivors_total;
-      snap_commits   <= commits;
-    end
+    snap_lat       <= lat_largest;
+    snap_frames    <= frames_total;
+    snap_records   <= records_total;
+    snap_survivors <= survivors_total;
+    snap_commits   <= commits;
   end
 
 endmodule

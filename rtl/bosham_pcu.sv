@@ -256,16 +256,17 @@ module bosham_pcu (
   // Test access port and memory BIST
   // ---------------------------------------------------------------------------
   jtag_tap u_tap (
-    .tck        (tck),
-    .tms        (tms),
-    .tdi        (tdi),
-    .tdo        (tdo),
-    .tdo_en     (tdo_en),
-    .test_en    (scan_en),
-    .bist_busy  (bist_busy),
-    .bist_done  (bist_finished),
-    .bist_fail  (bist_fail_all),
-    .bist_start (bist_start)
+    .tck         (tck),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .tdo_en      (tdo_en),
+    .test_en     (scan_en),
+    .rst_n_async (rst_n),
+    .bist_busy   (bist_busy),
+    .bist_done   (bist_finished),
+    .bist_fail   (bist_fail_all),
+    .bist_start  (bist_start)
   );
 
   mbist_ctl u_mbist (

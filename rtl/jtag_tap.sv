@@ -10,6 +10,7 @@ module jtag_tap
   output logic        tdo,
   output logic        tdo_en,
   input  logic        test_en,
+  input  logic        rst_n_async,
 
   input  logic        bist_busy,
   input  logic        bist_done,
@@ -132,7 +133,8 @@ module jtag_tap
   // Data registers
   // ---------------------------------------------------------------------------
   // IDCODE uses the low 32 bits of the MBIST shift register. Fail bits are
-  // taken only once done is seen, when the core holds them still.
+  // taken only while the synchronized done is high, and the core holds them
+  // still from the end of one march to the end of the next.
   logic        bypass_bit;
   logic [97:0] dr_shift;
   logic [95:0] fail_capture;
@@ -169,8 +171,41 @@ module jtag_tap
     end
   end
 
-  always_ff @(negedge tck) begin
-    if (state == TEST_LOGIC_RESET) begin
+  // ---------------------------------------------------------------------------
+  // MBIST start bit
+  // ---------------------------------------------------------------------------
+  // rst_n clears the start bit and its capture flag, but never the controller
+  // or the instruction, so a power-up state of the TAP cannot start a march
+  // whether the TAP is reset before rst_n, after it or never. The start bit
+  // follows Update-DR only while the flag shows a Capture-DR of the MBIST
+  // register since the last clear, which defined the shift register.
+  logic start_rst_n;
+  logic mbist_captured;
+
+  pcu_rst_sync u_start_rst_sync (
+    .clk         (tck),
+    .rst_n_async (rst_n_async),
+    .rst_n_sync  (start_rst_n)
+  );
+
+  // Capture-DR is always entered with tms low, so the previous tms value is
+  // tested too. With it the flag stays known in four-state simulation while
+  // an unreset controller is taken to Test-Logic-Reset after rst_n.
+  always_ff @(posedge tck) begin
+    if (!start_rst_n) begin
+      mbist_captured <= 1'b0;
+    end else if (state == CAPTURE_DR && select_mbist && !tms_history[0]) begin
+      mbist_captured <= 1'b1;
+    end
+  end
+
+  // The asynchronous clear holds the bit low while tck is stopped. The bit is
+  // also cleared whenever the flag is low, which keeps it known while the
+  // controller's state is not.
+  always_ff @(negedge tck or negedge start_rst_n) begin
+    if (!start_rst_n) begin
+      bist_start <= 1'b0;
+    end else if (!mbist_captured || state == TEST_LOGIC_RESET) begin
       bist_start <= 1'b0;
     end else if (state == UPDATE_DR && select_mbist) begin
       bist_start <= dr_shift[0];

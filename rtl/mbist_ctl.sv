@@ -112,29 +112,21 @@ module mbist_ctl (
   // ---------------------------------------------------------------------------
   // Fail collection
   // ---------------------------------------------------------------------------
-  // Taken while bist_run is still high, one cycle before done rises.
+  // Taken while bist_run is still high, one cycle before done rises. The fail
+  // bits have no reset and change only here, because the TAP may still see
+  // done for two tck edges after rst_n or a start clears it. The TAP takes
+  // them only while its synchronized done is high.
   logic fail_gclk;
-  logic fail_rst_n;
-
-  // The gate and the fail bits take their own copy of the unit reset, one
-  // cycle later, so the reset's wire into the gate enable stays local.
-  always_ff @(posedge clk) begin
-    fail_rst_n <= rst_n;
-  end
 
   pcu_icg u_fail_icg (
     .clk     (clk),
-    .en      ((state == COLLECT) | ~fail_rst_n),
+    .en      (state == COLLECT),
     .test_en (test_en),
     .gclk    (fail_gclk)
   );
 
   always_ff @(posedge fail_gclk) begin
-    if (!fail_rst_n) begin
-      fail <= 96'd0;
-    end else begin
-      fail <= bist_fail;
-    end
+    fail <= bist_fail;
   end
 
 endmodule

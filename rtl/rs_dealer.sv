@@ -299,6 +299,10 @@ module rs_dealer
 
   assign apply_last = camera_index == 5'(CAMERA_WORDS - 1);
 
+  // A stop is taken only with the west entries empty and rs_ready_q low, so
+  // every beat taken before rs_ready fell is dealt ahead of the march. With
+  // the entries empty it waits in DEAL for the last beat that rs_ready_q can
+  // still let in, and starts no camera drain meanwhile.
   always_comb begin
     deal_record = 1'b0;
     send_word   = 1'b0;
@@ -307,8 +311,10 @@ module rs_dealer
       DEAL: begin
         if (head_half) begin
           deal_record = pick_valid;
-        end else if (stop_req) begin
-          state_next = DRAIN_STOP;
+        end else if (stop_req && !head_valid) begin
+          if (!rs_ready_q) begin
+            state_next = DRAIN_STOP;
+          end
         end else if (camera_new && !frame_open) begin
           state_next = DRAIN_CAMERA;
         end else if (head_valid) begin

@@ -75,8 +75,8 @@ reason = "level handshakes and BIST status, each into a two-stage pcu_sync"
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_reset.core_sync_n", "u_reset.u_core_sync.stage1", "u_dealer.ready_sync_n", "u_dealer.u_ready_sync.stage1"]
-reason = "core reset, asserted asynchronously and released through its synchronizer, and through the synchronizer's copy at the west pins that gates rs_ready"
+to     = ["u_reset.core_sync_n", "u_reset.u_core_sync.stage1", "u_dealer.ready_sync_n", "u_dealer.u_ready_sync.stage1", "u_tap.start_rst_n", "u_tap.u_start_rst_sync.stage1"]
+reason = "core reset, asserted asynchronously and released through its synchronizer, through the synchronizer's copy at the west pins that gates rs_ready, and through the TAP's synchronizer on tck that clears the MBIST start bit and its capture flag"
 
 [[crossing]]
 scheme = "reset"
@@ -88,12 +88,12 @@ reason = "APB reset, asserted asynchronously and released through its synchroniz
 scheme = "qualified"
 from   = ["bist_fail_all"]
 to     = ["u_tap.dr_shift"]
-reason = "fail bits are captured only once the synchronized done is seen, while the core holds them"
+reason = "fail bits are captured only while the synchronized done is high, and the core changes them only at the end of a march and never resets them, so they stay still while the TAP can still see done after rst_n"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.snap_survivors", "u_regs.snap_records", "u_regs.snap_lat", "u_regs.snap_frames", "u_regs.snap_commits"]
-reason = "the snapshot copy is held while the APB side loads it on the synchronized acknowledge"
+reason = "the core's snapshot set has no reset and is loaded only before the acknowledge rises, so it stays still while the APB side loads it on the synchronized acknowledge, also after rst_n has cut the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
