@@ -283,9 +283,17 @@ frustum test sit in the first slots of the current program, so its lookups
 are issued at least 13 cycles before its main part starts. Each beat is first
 used at least 12 cycles after its lookup is issued. Without contention the
 covariance word arrives 9 cycles after its issue (section 7) and the SH words
-9 to 11 cycles after theirs, which leaves 3 and at least 1 cycle for queueing
-at the owner. The scheduler places the SH terms last, where the program has
-room. Culled Gaussians leave empty slots, and empty slots are clock gated.
+9 to 11 cycles after theirs. A lane has one pair outstanding, and its next
+covariance request can follow in the cycle after the fourth beat is captured,
+so a pair's round trip is 13 cycles. At full rate a pair can wait 2 cycles at
+the owner (6 at ``FMA_UNITS`` 6) before the array stalls for its beats, and at
+``FMA_UNITS`` 6 to 9 every pair can wait that long. At II 13 the round trip
+fills the whole interval, so no cycle is left for queueing in steady state. A
+cycle that one pair waits at the owner then delays every later pair of the
+lane until the next gap in its work. The beats absorb 2 such cycles in all,
+and each further cycle costs the lane one cycle. The scheduler places the SH
+terms last, where the program has room. Culled Gaussians leave empty slots,
+and empty slots are clock gated.
 
 The schedule for each ``FMA_UNITS`` value is a generated SystemVerilog
 package, committed with the scheduler that writes it. The array's waits for

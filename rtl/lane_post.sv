@@ -448,12 +448,16 @@ module lane_post
   // ---------------------------------------------------------------------------
   // Radius: ceil(3 sqrt(lambda)) = isqrt(K - 1) + 1 with K = ceil(9 lambda)
   // ---------------------------------------------------------------------------
-  // This unit runs on every cycle after its start, so a stall of the array
-  // only makes its result wait. With F = floor(9 lambda) and f set when
-  // 9 lambda has a fraction, r = isqrt(F) + 1 when f or the root leaves a
-  // remainder, else isqrt(F), which is 0 for lambda <= 0. Counts 1 and 2
-  // prepare F and the floors, counts 3 to 12 find one root bit each (count 3
-  // also forms the screen gaps), count 13 gives the radius and the verdict.
+  // With F = floor(9 lambda) and f set when 9 lambda has a fraction,
+  // r = isqrt(F) + 1 when f or the root leaves a remainder, else isqrt(F),
+  // which is 0 for lambda <= 0. Counts 1 and 2 prepare F and the floors,
+  // counts 3 to 12 find one root bit each (count 3 also forms the screen
+  // gaps), count 13 gives the radius and the verdict.
+  //
+  // The count moves only in cycles in which the array advances, so radius_q
+  // and keep_q hold until the survivor leaves. At II 13 the next radius
+  // starts one cycle before the current output, and an output stalled for
+  // credits would otherwise find them overwritten.
   logic [15:0] lambda_q;
   logic [15:0] u_q;
   logic [15:0] v_q;
@@ -478,7 +482,7 @@ module lane_post
       radius_count_q <= '0;
     end else if (radius_event) begin
       radius_count_q <= 4'd1;
-    end else if (radius_count_q != 4'd0) begin
+    end else if (advance && radius_count_q != 4'd0) begin
       radius_count_q <= (radius_count_q == 4'd13) ? 4'd0 : radius_count_q + 4'd1;
     end
   end
@@ -529,7 +533,7 @@ module lane_post
 
   pcu_icg u_work_icg (
     .clk     (clk),
-    .en      ((radius_count_q != 4'd0) || !rst_n),
+    .en      ((advance && radius_count_q != 4'd0) || !rst_n),
     .test_en (test_en),
     .gclk    (work_clk)
   );

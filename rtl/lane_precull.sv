@@ -198,6 +198,12 @@ module lane_precull (
   // buffer is empty, so all four beats have room; the schedule frees that
   // half before the issue cycle. A request that must wait keeps the slot,
   // and the array stalls at the next issue cycle until the slot is free.
+  //
+  // A pair counts as complete in the cycle in which its fourth beat is in the
+  // rr register, because at II 13 the round trip has no spare cycle. That
+  // beat is written to the old half at the edge that moves fill_half_q, and
+  // the next pair's beats are at least 9 cycles away, so two pairs' beats
+  // never meet.
   logic        request_q;
   logic        request_half_q;
   logic [11:0] request_cov_q;
@@ -205,6 +211,8 @@ module lane_precull (
   logic        sh_due_q;
   logic        outstanding_q;
   logic [2:0]  beats_q;
+  logic        pair_done;
+  logic        pair_open;
   logic        wanted;
   logic        wanted_half;
   logic [11:0] wanted_cov;
@@ -212,10 +220,12 @@ module lane_precull (
   logic        request_next;
 
   always_comb begin
+    pair_done = outstanding_q && rr_valid_q && (beats_q == 3'd3);
+    pair_open = outstanding_q && !pair_done;
     wanted = request_q || issue_event;
     wanted_half = request_q ? request_half_q : issue_parity;
     wanted_cov = request_q ? request_cov_q : issue_taps[11:0];
-    issue_cov = wanted && !outstanding_q && !sh_due_q
+    issue_cov = wanted && !pair_open && !sh_due_q
              && (present_q[4 * wanted_half +: 4] == 4'd0);
     request_next = wanted && !issue_cov;
   end
@@ -263,7 +273,7 @@ module lane_precull (
         beats_q <= 3'd0;
       end else if (rr_valid_q) begin
         beats_q <= beats_q + 3'd1;
-        if (beats_q == 3'd3) begin
+        if (pair_done) begin
           outstanding_q <= 1'b0;
         end
       end
@@ -304,5 +314,24 @@ module lane_precull (
   end
 
   assign busy = request_q || sh_due_q || outstanding_q || lq_valid || rr_valid_q;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  // Checks begin at the first reset, since the flops may start in any state.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert (!(rr_valid_q && !outstanding_q)) else $error("response beat with no lookup pair outstanding");
+      assert ((filled & present_q) == 8'd0) else $error("response beat over a beat still present");
+    end
+  end
 
 endmodule
