@@ -82,6 +82,7 @@
       "+test=apb",
       "+test=resets +seed=1",
       "+test=mbist +tck_period_ns=10",
+      "+test=mbistload +tck_period_ns=10",
       "+test=resetvalid"
     ]
   },

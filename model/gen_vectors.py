@@ -80,6 +80,10 @@ PROC_MBIST_CLEARED     = 15
 PROC_SNAP_RESET        = 16
 PROC_START_RESET       = 17
 PROC_APB_RESET_HELD    = 18
+PROC_MBIST_LOADED      = 22
+PROC_RECORDS_JUDGED    = 23
+PROC_RESULT_RESET      = 24
+PROC_TAP_POWER_UP      = 25
 
 # PROC_MBIST_START argument bits
 START_CREDITS_HELD = 1
@@ -89,6 +93,18 @@ EXPECT_CODE = {"survive": 1, "cull": 2, "free": 3}
 
 # Reset points in the commit handshake, every clk cycle after the CTRL write
 HANDSHAKE_OFFSETS = list(range(33))
+
+CODEBOOK_ENTRIES  = 4096
+FULL_LOAD_RECORDS = 1024
+
+# Records queued ahead of an MBIST start at full load. The TAP scans take
+# about 2,400 clk cycles at a 10 ns TCK, in which the lanes take about 900
+# records and their FIFOs hold 512 more, so some 400 are still queued.
+LOADED_RECORDS = 1800
+
+# clk cycles from rst_n to the Capture-DR edge of the MBIST register, after
+# the fail bits are cleared and before the TAP's copy of done falls
+RESULT_LEAD = 6
 
 
 
@@ -531,9 +547,17 @@ class Scenario:
 # =============================================================================
 
 def run_workload(s):
-    s.setup(24, 24)
+    # Each record draws both indices over the whole of each codebook, and
+    # every entry drawn is loaded before the first record
+    pairs = [(s.rng.randrange(CODEBOOK_ENTRIES), s.rng.randrange(CODEBOOK_ENTRIES))
+             for _ in range(FULL_LOAD_RECORDS)]
+    s.load(sorted({cov for cov, _ in pairs}), sorted({sh for _, sh in pairs}))
+    s.stage(camera_set(s.rng))
+    s.commit()
     s.link(LINK_PROMPT, 2)
-    s.records(1024)
+    records = [s.record(cov_set=[cov], sh_set=[sh]) for cov, sh in pairs]
+    s.send([(KIND_TWO_RECORDS, records[i] | records[i + 1] << 128)
+            for i in range(0, len(records), 2)])
     s.quiet()
     s.op(OP_MEASURE, 0, 400 << 20 | 900)
     s.frame_end()
@@ -1120,6 +1144,54 @@ def run_mbist(s):
     s.op(OP_SNAP_CHECK)
 
 
+def run_mbistload(s):
+    # The stuck bit is in SH word 2 of bank 1 in every lane, so traffic uses bank 0 alone
+    every_lane, fault_macro = 8, 9
+    s.setup(24, 24, banks=(0,))
+    s.link(LINK_PROMPT, 2)
+
+    # Start at full load, every lane's FIFO full and beats held at the west
+    # port. The march fails on the stuck bit.
+    s.op(OP_FAULT, every_lane, fault_macro << 24 | 37 << 8 | 1)
+    s.records(LOADED_RECORDS)
+    s.call(PROC_MBIST_LOADED)
+    s.model.march()
+    s.op(OP_FAULT, 0xFFFF, 0)
+    s.frame_end()
+    s.quiet()
+
+    # rst_n while the failed march's results cross to TCK. Busy and done
+    # read 0 after it, and the fail bits are left unjudged, as done is 0.
+    s.call(PROC_RESULT_RESET, RESULT_LEAD << 16 | 1 << 8 | fault_macro + 1)
+    s.model.core_reset()
+    s.call(PROC_MBIST_IDLE)
+
+    s.load(s.cov_set, s.sh_set)
+    s.stage(s.camera_a)
+    s.commit()
+    s.call(PROC_RECORDS_JUDGED)
+    s.records(64, ("survive", "extent"))
+    s.frame_end()
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+    s.deterministic = False
+
+
+def run_tapup(s):
+    # The TAP is reset while the unit is quiet, with codebooks and camera in
+    # place, and the records after it must see both unchanged
+    s.setup(12, 12)
+    s.link(LINK_PROMPT, 2)
+    s.records(96)
+    s.frame_end()
+    s.quiet()
+    s.call(PROC_TAP_POWER_UP)
+    s.records(96, ("survive", "extent"))
+    s.frame_end()
+    s.quiet()
+    s.op(OP_SNAP_CHECK)
+
+
 RUNS = {
     "workload": (run_workload, 30000),
     "idle": (run_idle, 10000),
@@ -1130,6 +1202,8 @@ RUNS = {
     "apb": (run_apb, 250000),
     "resets_seed1": (lambda s: run_resets(s, 1), 300000),
     "mbist": (run_mbist, 160000),
+    "mbistload": (run_mbistload, 80000),
+    "tapup": (run_tapup, 20000),
 }
 
 

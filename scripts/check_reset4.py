@@ -81,33 +81,43 @@ for line in errors[:20]:
 if compiled.returncode != 0 or not os.path.isfile(image):
     fail(f"Icarus could not compile the {label} sources ({len(errors)} errors)")
 
-try:
-    run = subprocess.run(["vvp", "-n", image], capture_output=True, text=True, timeout=1800)
-except subprocess.TimeoutExpired:
-    fail("the simulation did not finish within 30 minutes")
-before = []
-after = []
-released = False
-verdict = None
-for line in run.stdout.splitlines():
-    if re.match(r"\s*(ERROR|FATAL):", line):
-        (after if released else before).append(line.strip())
-        continue
-    if re.match(r"(resets released|FAIL|PASS|\d+ unknown)", line):
-        print(f"  {line}")
-    released = released or line.startswith("resets released")
-    if line in ("PASS", "FAIL"):
-        verdict = line
+# The TAP is reset before the core and APB resets, and then after them with
+# the core running from the TAP's unknown power-up state
+ORDERS = [("TAP reset first", []), ("TAP reset last", ["+tap_last"])]
 
-# Assertions that fire while the state is still unknown are expected, so they
-# are only counted. One that fires after the resets fails the check.
-print(f"  {len(before)} assertion messages before the resets ended, {len(after)} after")
-for line in after[:10]:
-    print(f"  {line}")
-if run.returncode != 0 or verdict is None:
-    fail("the simulation stopped before its verdict")
-if verdict != "PASS":
-    fail(f"control outputs of {arguments.dut} unknown after reset ({label})")
-if after:
-    fail("assertions fired after the resets ended")
-print(f"PASS  reset4: no control output of {arguments.dut} unknown after reset ({label})")
+failures = []
+for order, plusargs in ORDERS:
+    print(f"  {order}")
+    try:
+        run = subprocess.run(["vvp", "-n", image] + plusargs, capture_output=True, text=True, timeout=1800)
+    except subprocess.TimeoutExpired:
+        fail(f"the simulation did not finish within 30 minutes ({order})")
+    before = []
+    after = []
+    released = False
+    verdict = None
+    for line in run.stdout.splitlines():
+        if re.match(r"\s*(ERROR|FATAL):", line):
+            (after if released else before).append(line.strip())
+            continue
+        if re.match(r"(resets released|TAP reset at|FAIL|PASS|\d+ unknown)", line):
+            print(f"    {line}")
+        released = released or line.startswith("resets released")
+        if line in ("PASS", "FAIL"):
+            verdict = line
+
+    # Assertions that fire while the state is still unknown are expected, so
+    # they are only counted. One that fires after the resets fails the check.
+    print(f"    {len(before)} assertion messages before the resets ended, {len(after)} after")
+    for line in after[:10]:
+        print(f"    {line}")
+    if run.returncode != 0 or verdict is None:
+        failures.append(f"the simulation stopped before its verdict ({order})")
+    elif verdict != "PASS":
+        failures.append(f"control outputs of {arguments.dut} unknown after reset ({label}, {order})")
+    elif after:
+        failures.append(f"assertions fired after the resets ended ({order})")
+
+if failures:
+    fail("; ".join(failures))
+print(f"PASS  reset4: no control output of {arguments.dut} unknown after reset ({label}, both TAP orders)")

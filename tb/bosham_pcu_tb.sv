@@ -303,6 +303,11 @@ module bosham_pcu_tb;
   int unsigned model_frame_index = 0;
   int unsigned last_seq [8]  = '{default: 0};
   bit          lane_seen [8] = '{default: 1'b0};
+
+  // Records taken after a march meet erased codebooks. While records_loose
+  // is set, they are counted but their survivors are not judged.
+  bit          records_loose = 1'b0;
+  bit          before_start [TAGS];
   longint      survivor_cycle [$];
   realtime     survivor_time [$];
 
@@ -368,6 +373,9 @@ module bosham_pcu_tb;
     if (open_frame >= MAX_FRAMES) begin
       fail("too many frames for the scoreboard");
       return;
+    end
+    if (records_loose) begin
+      exp_kind[tag] = EXPECT_FREE;
     end
     tag_state[tag] = TAG_FLIGHT;
     tag_frame[tag] = open_frame;
@@ -1417,6 +1425,20 @@ module bosham_pcu_tb;
     ready_low_until = cycle + 64'd20000;
   endtask
 
+  // Bit 8 of the argument asks for the macro's fail bit in every lane
+  function automatic logic [97:0] mbist_expected(int unsigned fail_expected);
+    logic [97:0] expected;
+    expected = {96'b0, 2'b10};
+    if (fail_expected[7:0] != 0) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (fail_expected[8] || lane == fail_expected[15:12]) begin
+          expected[2 + 12 * lane + fail_expected[7:0] - 1] = 1'b1;
+        end
+      end
+    end
+    return expected;
+  endfunction
+
   task automatic mbist_finish(int unsigned fail_expected);
     logic [97:0]  captured;
     logic [97:0]  expected;
@@ -1449,15 +1471,7 @@ module bosham_pcu_tb;
     tap_idle();
     tap_instruction(IR_MBIST);
     mbist_scan(start_bit, captured);
-    expected = {96'b0, 2'b10};
-    // Bit 8 of the argument asks for the macro's fail bit in every lane
-    if (fail_expected[7:0] != 0) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        if (fail_expected[8] || lane == fail_expected[15:12]) begin
-          expected[2 + 12 * lane + fail_expected[7:0] - 1] = 1'b1;
-        end
-      end
-    end
+    expected = mbist_expected(fail_expected);
     if (captured !== expected) begin
       fail($sformatf("MBIST register reads %h, expected %h", captured, expected));
     end
@@ -1537,6 +1551,189 @@ module bosham_pcu_tb;
     mbist_scan(1'b0, captured);
     if (captured !== '0) begin
       fail($sformatf("MBIST register reads %h after rst_n in a march", captured));
+    end
+  endtask
+
+  // The last 256 cycles of the record stream, one bit for each cycle in
+  // which a beat was offered and not taken
+  logic [255:0] stall_history = '0;
+
+  always @(posedge clk) begin
+    stall_history <= {stall_history[254:0], rs_valid && !rs_ready};
+  end
+
+  // Start written 0 and then 1 while records arrive at full rate. The records
+  // are queued ahead of the call, so every lane's FIFO is full and the dealer
+  // holds beats at the west port when the start arrives. Every record taken
+  // before rs_ready falls for the march must leave the link before the march,
+  // with its survivor judged against the codebooks it was dealt under. The
+  // queue behind is taken after the march and is not judged.
+  task automatic mbist_start_loaded();
+    logic [97:0]  captured;
+    logic [127:0] data_out;
+    longint       start;
+    longint       low_since;
+    int unsigned  taken;
+    int unsigned  in_flight;
+    int unsigned  owed;
+    int unsigned  first_owed;
+
+    tap_idle();
+    tap_instruction(IR_MBIST);
+    mbist_scan(1'b0, captured);
+    tap_shift_dr(MBIST_BITS, {127'b0, 1'b1}, data_out);
+    start_bit = 1'b1;
+    start     = cycle;
+    if (stream_idle()) begin
+      fatal("the record stream ran dry before the start, so no beat was held at the west port");
+    end
+    if ($countones(stall_history) < 128) begin
+      fatal($sformatf("the stream was held up in %0d of the 256 cycles before the start, so the FIFOs were not full",
+                      $countones(stall_history)));
+    end
+
+    // rs_ready low for 64 cycles, so every beat taken so far came before it fell
+    low_since = cycle;
+    while (cycle - low_since < 64) begin
+      @(posedge clk);
+      if (rs_ready) begin
+        low_since = cycle;
+      end
+      if (cycle - start > 4000) begin
+        fatal("rs_ready did not stay low after the start");
+      end
+    end
+    taken     = records_taken;
+    in_flight = 0;
+    for (int tag = 0; tag < TAGS; tag++) begin
+      before_start[tag] = tag_state[tag] == TAG_FLIGHT && exp_kind[tag] == EXPECT_SURVIVE;
+      in_flight += before_start[tag];
+    end
+    records_loose   = 1'b1;
+    ready_low_until = cycle + 64'd20000;
+
+    while (!rs_ready) begin
+      @(posedge clk);
+      if (cycle - start > 80000) begin
+        fatal("rs_ready stays low after a march");
+      end
+    end
+    ready_low_until = 0;
+
+    owed       = 0;
+    first_owed = 0;
+    for (int tag = TAGS - 1; tag >= 0; tag--) begin
+      if (before_start[tag] && tag_state[tag] == TAG_FLIGHT) begin
+        owed++;
+        first_owed = tag;
+      end
+    end
+    $display("MBIST start at full load: %0d records taken before it, %0d in flight when rs_ready fell, %0d still owed when rs_ready rose after the march",
+             taken, in_flight, owed);
+    if (owed != 0) begin
+      fail($sformatf("%0d records taken before the MBIST start were not projected before the march (tag %0d first)",
+                     owed, first_owed));
+    end
+  endtask
+
+  // rst_n lands a given number of clk cycles before the Capture-DR edge of the
+  // MBIST register, after a march whose results have crossed to TCK. Done may
+  // read 1 only together with that march's fail bits.
+  task automatic mbist_result_reset(int unsigned argument);
+    logic [97:0]  expected;
+    logic [127:0] data_out;
+    realtime      capture_time;
+    realtime      lead_time;
+    int unsigned  lead;
+    lead     = argument[23:16];
+    expected = mbist_expected(argument[15:0]);
+    tap_idle();
+    tap_instruction(IR_MBIST);
+
+    // The instruction scan ends in Run-Test/Idle at a rising edge, and the
+    // third rising edge after it leaves Capture-DR. The TAP model settles
+    // before the scan starts.
+    capture_time = $realtime + 3.0 * tck_period;
+    lead_time    = to_ps((real'(lead) + 0.1 + 0.8 * real'(random_below(1000)) / 1000.0) * clk_period);
+    #1;
+    if (capture_time - lead_time < $realtime) begin
+      fatal($sformatf("rst_n %0d clk cycles ahead of Capture-DR falls before the scan starts", lead));
+    end
+    fork
+      tap_shift_dr(MBIST_BITS, '0, data_out);
+      begin
+        #(capture_time - lead_time - $realtime);
+        assert_core_reset();
+      end
+    join
+    start_bit = 1'b0;
+    release_core_reset(0);
+
+    $display("rst_n %0.2f ns before Capture-DR of a failed march's results: busy %0b, done %0b, %0d fail bits",
+             lead_time, data_out[0], data_out[1], $countones(data_out[97:2]));
+    if (data_out[0] !== 1'b0) begin
+      fail($sformatf("MBIST busy reads %b after rst_n", data_out[0]));
+    end
+    if (data_out[1] !== 1'b0 && data_out[97:0] !== expected) begin
+      fail($sformatf("MBIST register reads %h with rst_n %0.2f ns before Capture-DR, expected %h or done 0",
+                     data_out[97:0], lead_time, expected));
+    end
+  endtask
+
+  // +tap_reset gives when the TAP leaves its power-up state: before the
+  // power-up resets, after them with the unit running, or never, with TCK
+  // stopped until then. No march may follow.
+  string tap_reset_order = "after";
+
+  // TMS is already high at the first rising edge, so the controller takes
+  // five steps from whatever state it powered up in
+  task automatic tap_reset_from_stop();
+    task_tms = 1'b1;
+    task_tdi = 1'b0;
+    tck_run  = 1'b1;
+    repeat (5) begin
+      @(posedge tck);
+    end
+    start_bit = 1'b0;
+  endtask
+
+  task automatic tap_power_up_check();
+    longint start;
+    bit     watching;
+    logic [127:0] data_out;
+    if (!stream_idle()) begin
+      fatal("the stream is not idle, so rs_ready cannot show a march");
+    end
+    start    = cycle;
+    watching = 1'b1;
+    fork
+      begin
+        if (tap_reset_order == "after") begin
+          tap_reset_from_stop();
+        end
+        repeat (2000) @(posedge clk);
+        watching = 1'b0;
+      end
+      begin
+        while (watching) begin
+          @(posedge clk);
+          if (!rs_ready) begin
+            fatal($sformatf("rs_ready fell %0d cycles into the watch (TAP reset %s rst_n): a march started",
+                            cycle - start, tap_reset_order));
+          end
+        end
+      end
+    join
+    $display("TAP %s: rs_ready high for %0d cycles",
+             tap_reset_order == "never" ? "never reset" : {"reset ", tap_reset_order, " rst_n"},
+             cycle - start);
+
+    if (tap_reset_order != "never") begin
+      tap_instruction(IR_MBIST);
+      tap_shift_dr(2, '0, data_out);
+      if (data_out[1:0] !== 2'b00) begin
+        fail($sformatf("MBIST busy and done read %b after the TAP reset", data_out[1:0]));
+      end
     end
   endtask
 
@@ -2020,6 +2217,10 @@ module bosham_pcu_tb;
       PROC_CORE_RESET_VALID:  core_reset_with_valid(argument);
       PROC_APB_RESET_ACCESS:  apb_reset_in_access(argument);
       PROC_TAP_RESET_STATES:  tap_reset_states(argument);
+      PROC_MBIST_LOADED:      mbist_start_loaded();
+      PROC_RECORDS_JUDGED:    records_loose = 1'b0;
+      PROC_RESULT_RESET:      mbist_result_reset(argument);
+      PROC_TAP_POWER_UP:      tap_power_up_check();
       default:                fatal($sformatf("unknown procedure %0d", procedure));
     endcase
   endtask
@@ -2146,6 +2347,15 @@ module bosham_pcu_tb;
     // Power-up reset, both domains at their minimum length. The resets fall
     // after time 0 so that their asynchronous assertion is an event.
     #0.05;
+    void'($value$plusargs("tap_reset=%s", tap_reset_order));
+    if (tap_reset_order != "before" && tap_reset_order != "after" && tap_reset_order != "never") begin
+      fatal($sformatf("+tap_reset=%s is not before, after or never", tap_reset_order));
+    end
+    if (tap_reset_order == "before") begin
+      tap_reset_from_stop();
+      tck_run = 1'b0;
+      @(negedge tck);
+    end
     assert_core_reset();
     assert_apb_reset();
     release_resets(1'b1, 1'b1, 0);

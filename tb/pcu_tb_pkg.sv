@@ -79,6 +79,10 @@ package pcu_tb_pkg;
   localparam int PROC_CORE_RESET_VALID  = 19;  // b {percent[7:0], held beat[19:0]}
   localparam int PROC_APB_RESET_ACCESS  = 20;  // b {target[3:0], percent[7:0]}
   localparam int PROC_TAP_RESET_STATES  = 21;  // b TMS-high edges of each reset
+  localparam int PROC_MBIST_LOADED      = 22;  // start with every lane's FIFO full
+  localparam int PROC_RECORDS_JUDGED    = 23;  // codebooks loaded again after a march
+  localparam int PROC_RESULT_RESET      = 24;  // b {lead[7:0], as PROC_MBIST_FINISH[15:0]}
+  localparam int PROC_TAP_POWER_UP      = 25;  // TAP reset as +tap_reset gives
 
   // PROC_APB_RESET_ACCESS targets, the write whose access phase is cut
   localparam int ACCESS_STAGING = 0;  // a reserved staging word

@@ -17,7 +17,8 @@ BENCH_SOURCES := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_CELLS) tb/pcu_tb_pkg.sv tb
 
 # One run a line in design.json; a comma separates plusargs here
 BENCH_RUNS := test=workload test=idle test=quarter test=latency test=frames test=link \
-              test=apb test=resets,seed=1 test=mbist,tck_period_ns=10 test=resetvalid
+              test=apb test=resets,seed=1 test=mbist,tck_period_ns=10 test=mbistload,tck_period_ns=10 \
+              test=resetvalid
 
 BENCH_PERIOD_NS ?= 0.9375
 

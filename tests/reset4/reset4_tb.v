@@ -18,6 +18,7 @@ module reset4_tb;
   localparam      CORE_CYCLES   = 32;
   localparam      APB_CYCLES    = 4;
   localparam      TAP_CYCLES    = 5;
+  localparam      TAP_DELAY     = 100;
   localparam      CHECK_CYCLES  = 200;
 
   // ---------------------------------------------------------------------------
@@ -28,7 +29,9 @@ module reset4_tb;
   reg          apb_clk    = 1'b0;
   reg          apb_rst_n  = 1'b1;
   reg          tck        = 1'b0;
+  reg          tck_on     = 1'b0;
   reg          tms        = 1'b1;
+  reg          tap_last   = 1'b0;
 
   wire         rs_ready;
   wire         lk_valid;
@@ -89,7 +92,10 @@ module reset4_tb;
 
   initial begin
     #0.71;
-    forever #(TCK_HALF) tck = ~tck;
+    forever begin
+      wait (tck_on);
+      #(TCK_HALF) tck = ~tck;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -134,16 +140,23 @@ module reset4_tb;
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
-  // The TAP has no reset pin, so it is reset first by TMS held high. The core
-  // and APB resets are then asserted together, away from every clock edge, for
-  // exactly their minimum lengths. Each output is checked from the end of its
-  // own domain's reset to the end of the window.
+  // The TAP has no reset pin and is reset by TMS held high, first by default.
+  // With +tap_last, TCK stays stopped through the core and APB resets and the
+  // TAP is reset TAP_DELAY clk cycles after them, so the core runs with the
+  // TAP in its unknown power-up state. The core and APB resets are asserted
+  // together, away from every clock edge, for exactly their minimum lengths.
+  // Each output is checked from the end of its own domain's reset to the end
+  // of the window.
   initial begin
-    repeat (TAP_CYCLES) @(posedge tck);
-    @(negedge tck);
-    tms = 1'b0;
-    #0.2;
-    tap_window = 1'b1;
+    tap_last = $test$plusargs("tap_last");
+    if (!tap_last) begin
+      tck_on = 1'b1;
+      repeat (TAP_CYCLES) @(posedge tck);
+      @(negedge tck);
+      tms = 1'b0;
+      #0.2;
+      tap_window = 1'b1;
+    end
 
     repeat (4) @(posedge clk);
     #0.2;
@@ -165,6 +178,17 @@ module reset4_tb;
     join
 
     $display("resets released at %0.3f ns", $realtime);
+
+    if (tap_last) begin
+      repeat (TAP_DELAY) @(posedge clk);
+      tck_on = 1'b1;
+      repeat (TAP_CYCLES) @(posedge tck);
+      @(negedge tck);
+      tms = 1'b0;
+      #0.2;
+      tap_window = 1'b1;
+      $display("TAP reset at %0.3f ns", $realtime);
+    end
     repeat (CHECK_CYCLES) @(posedge clk);
     @(negedge clk);
     core_window = 1'b0;

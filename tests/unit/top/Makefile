@@ -22,9 +22,21 @@ XBAR_SRC   := $(COMMON) $(RTL)/xbar_req.sv $(RTL)/xbar_rsp.sv xbar_owner.sv tb_x
 APB_SRC    := $(COMMON) $(RTL)/pcu_reset.sv $(RTL)/apb_regs.sv tb_apb_regs.sv
 TAP_SRC    := $(COMMON) $(RTL)/jtag_tap.sv tb_jtag_tap.sv
 MBIST_SRC  := $(COMMON) $(RTL)/mbist_ctl.sv tb_mbist_ctl.sv
+SNAP_SRC   := $(COMMON) $(RTL)/pcu_reset.sv $(RTL)/apb_regs.sv tb_snap_reset.sv
+MTAP_SRC   := $(COMMON) $(RTL)/pcu_reset.sv $(RTL)/jtag_tap.sv $(RTL)/mbist_ctl.sv tb_mbist_tap.sv
+
+# The whole top with its testbench, in the order of the bench build
+TOP_FIRST  := $(RTL)/pcu_pkg.sv $(RTL)/lane_sched_pkg.sv
+TOP_MODELS := $(ROOT)/tb/models/pcu_fault_pkg.sv \
+              $(filter-out $(ROOT)/tb/models/pcu_fault_pkg.sv,$(sort $(wildcard $(ROOT)/tb/models/*.sv)))
+TOP_SRC    := $(TOP_MODELS) $(TOP_FIRST) $(filter-out $(TOP_FIRST),$(sort $(wildcard $(RTL)/*.sv))) \
+              $(ROOT)/tb/pcu_tb_pkg.sv $(ROOT)/tb/bosham_pcu_tb.sv tb_tap_power_up.sv
+VECTORS    := +vectors=$(ROOT)/tests/cases/bench
 
 RUNS := spine spine_late_busy xbar xbar_one_owner xbar_rsp_pair xbar_rsp_overflow xbar_req_overflow \
-        apb_regs jtag_tap jtag_tap_4state mbist_ctl mbist_ctl_4state
+        apb_regs jtag_tap jtag_tap_4state mbist_ctl mbist_ctl_4state snap_reset \
+        mbist_tap-results mbist_tap-power_up tap_power_up-after tap_power_up-before \
+        tap_power_up-never tap_power_up-shift_dr tap_power_up-pause_dr tap_power_up-exit2_dr
 
 # Runs that must fail, each with the message that shows its planted fault
 # was caught rather than the bench failing to build or run
@@ -91,6 +103,19 @@ $(OUT)/mbist/Vtb_mbist_ctl: $(MBIST_SRC)
 	@mkdir -p $(OUT)
 	$(VERILATOR) --Mdir $(OUT)/mbist --top-module tb_mbist_ctl $(CELLS) $(MBIST_SRC) -o Vtb_mbist_ctl > $(OUT)/mbist.build.log 2>&1
 
+$(OUT)/snap/Vtb_snap_reset: $(SNAP_SRC)
+	@mkdir -p $(OUT)
+	$(VERILATOR) --Mdir $(OUT)/snap --top-module tb_snap_reset $(CELLS) $(SNAP_SRC) -o Vtb_snap_reset > $(OUT)/snap.build.log 2>&1
+
+$(OUT)/mtap/Vtb_mbist_tap: $(MTAP_SRC)
+	@mkdir -p $(OUT)
+	$(VERILATOR) --Mdir $(OUT)/mtap --top-module tb_mbist_tap $(CELLS) $(MTAP_SRC) -o Vtb_mbist_tap > $(OUT)/mtap.build.log 2>&1
+
+$(OUT)/power_up/Vtb_tap_power_up: $(TOP_SRC)
+	@mkdir -p $(OUT)
+	$(VERILATOR) --timescale 1ns/1ps -Wno-INITIALDLY --Mdir $(OUT)/power_up --top-module tb_tap_power_up \
+	  $(CELLS) $(TOP_SRC) -o Vtb_tap_power_up > $(OUT)/power_up.build.log 2>&1
+
 $(OUT)/tap.vvp: $(TAP_SRC)
 	@mkdir -p $(OUT)
 	$(IVERILOG) -s tb_jtag_tap -o $@ $(CELLS) $(TAP_SRC) > $(OUT)/tap.ivl.log 2>&1
@@ -137,6 +162,33 @@ $(OUT)/mbist_ctl.log: $(OUT)/mbist/Vtb_mbist_ctl
 
 $(OUT)/mbist_ctl_4state.log: $(OUT)/mbist.vvp
 	-vvp -n $< > $@ 2>&1
+
+$(OUT)/snap_reset.log: $(OUT)/snap/Vtb_snap_reset
+	-$< +verilator+seed+1 > $@ 2>&1
+
+$(OUT)/mbist_tap-results.log: $(OUT)/mtap/Vtb_mbist_tap
+	-$< +verilator+seed+1 +part=results > $@ 2>&1
+
+$(OUT)/mbist_tap-power_up.log: $(OUT)/mtap/Vtb_mbist_tap
+	-$< +verilator+seed+1 +part=power_up > $@ 2>&1
+
+$(OUT)/tap_power_up-after.log: $(OUT)/power_up/Vtb_tap_power_up
+	-$< +test=tapup $(VECTORS) +tap_reset=after > $@ 2>&1
+
+$(OUT)/tap_power_up-before.log: $(OUT)/power_up/Vtb_tap_power_up
+	-$< +test=tapup $(VECTORS) +tap_reset=before > $@ 2>&1
+
+$(OUT)/tap_power_up-never.log: $(OUT)/power_up/Vtb_tap_power_up
+	-$< +test=tapup $(VECTORS) +tap_reset=never > $@ 2>&1
+
+$(OUT)/tap_power_up-shift_dr.log: $(OUT)/power_up/Vtb_tap_power_up
+	-$< +test=tapup $(VECTORS) +tap_reset=after +tap_state=shift_dr > $@ 2>&1
+
+$(OUT)/tap_power_up-pause_dr.log: $(OUT)/power_up/Vtb_tap_power_up
+	-$< +test=tapup $(VECTORS) +tap_reset=after +tap_state=pause_dr > $@ 2>&1
+
+$(OUT)/tap_power_up-exit2_dr.log: $(OUT)/power_up/Vtb_tap_power_up
+	-$< +test=tapup $(VECTORS) +tap_reset=after +tap_state=exit2_dr > $@ 2>&1
 
 clean:
 	rm -rf $(OUT)

@@ -18,16 +18,17 @@ module tb_jtag_tap;
   int          errors;
 
   jtag_tap u_tap (
-    .tck        (tck),
-    .tms        (tms),
-    .tdi        (tdi),
-    .tdo        (tdo),
-    .tdo_en     (tdo_en),
-    .test_en    (1'b0),
-    .bist_busy  (bist_busy),
-    .bist_done  (bist_done),
-    .bist_fail  (bist_fail),
-    .bist_start (bist_start)
+    .tck         (tck),
+    .tms         (tms),
+    .tdi         (tdi),
+    .tdo         (tdo),
+    .tdo_en      (tdo_en),
+    .test_en     (1'b0),
+    .rst_n_async (1'b1),
+    .bist_busy   (bist_busy),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail),
+    .bist_start  (bist_start)
   );
 
   task automatic fail(input string message);

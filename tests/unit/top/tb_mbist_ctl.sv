@@ -18,6 +18,7 @@ module tb_mbist_ctl;
   logic [7:0]       bist_done;
   logic [7:0][11:0] bist_fail;
   logic             busy;
+  logic [95:0]      held_fail;
   logic             done;
   logic [95:0]      fail_bits;
 
@@ -186,13 +187,15 @@ module tb_mbist_ctl;
     start = 1'b1;
     repeat (100) @(posedge clk);
     #0.4;
+    held_fail = fail_bits;
     rst_n = 1'b0;
     repeat (32) @(posedge clk);
     if (busy || done || bist_run || stop_req) begin
       fail("core reset did not clear the BIST state");
     end
-    if (fail_bits !== 96'd0) begin
-      fail("core reset did not clear the fail bits");
+    // The fail bits have no reset, so a TAP capture still in flight reads them whole
+    if (fail_bits !== held_fail) begin
+      fail("core reset changed the fail bits");
     end
     #0.3;
     rst_n = 1'b1;
