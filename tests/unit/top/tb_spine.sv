@@ -760,8 +760,10 @@ module tb_spine;
       run_until_done(target, 20000);
       wait_cycles(50);
       check_frames("frame ends behind a stalled link");
-      if (end_waits != 1) begin
-        fail($sformatf("%0d of the frame ends after %0d survivors waited for a credit, not 1", end_waits, survivors));
+      // Credits come back at random once the link moves, so a later end beat
+      // may wait again. Only the first one is certain to.
+      if (end_waits == 0) begin
+        fail($sformatf("no frame end after %0d survivors waited for a credit", survivors));
       end
     end
     check_counters("frame ends behind a stalled link");
