@@ -21,7 +21,9 @@ comparison of RTL and netlist, and timing faults found by placement and the
 clock tree. Findings DR-27 to DR-30 come from a review of the revised
 outline, spine and port registers after the first full pass, and DR-31 and
 DR-32 from a check of the program's arithmetic over its stated range and of
-the bump array against the pitch that the package allows.
+the bump array against the pitch that the package allows. DR-33 to DR-35
+come from a check of the TAP, the MBIST start and the crossings against
+every order of the resets.
 Every fix is part of the Bosham-PCU Specification and the Bosham-PCU
 Interface.
 
@@ -235,6 +237,23 @@ DR-32   Each rail on its own 50 um grid, offset by      medium    VDD and VSS sh
         on the die holds 153, so the package could                M8 and M9 straps stay as they were.             top-ir-split
         not be built and the top's drop was computed
         with twice the bumps of each rail.
+
+DR-33   The TAP powers up in Exit1-DR with the MBIST    high      rst_n clears the start bit and a flag that      tap_power_up runs,
+        instruction and bit 0 of its register set.                Capture-DR of the MBIST register sets, through  mbist_tap-power_up,
+        Five TMS-high edges after rst_n pass                      a tck reset synchronizer, and Update-DR loads   make check-reset4
+        Update-DR, load the start bit and start a                 the start bit only with the flag set. The TAP
+        march that erases every codebook.                         controller is still reset by TMS alone.
+
+DR-34   An MBIST start arrives while two beats wait     high      The dealer stops for a march only with its      test=mbistload
+        in the dealer's west entries. They are dealt              west entries empty and rs_ready low, so every
+        after the march, on erased codebooks.                     beat taken before the start is projected
+                                                                  first.
+
+DR-35   rst_n clears the core's snapshot set and the    medium    Neither has a reset. Each is loaded before the  snap_reset,
+        MBIST fail bits while the APB side or the TAP             qualifier that the other side samples it by     mbist_tap-results,
+        can still sample them, so a copy mixes old                and held while the qualifier can still be       test=mbistload
+        bits and zeros or reads a failed march as                 seen.
+        passed.
 
 ======  ==============================================  ========  ==============================================  ========================
 
