@@ -84,6 +84,7 @@ PROC_MBIST_LOADED      = 22
 PROC_RECORDS_JUDGED    = 23
 PROC_RESULT_RESET      = 24
 PROC_TAP_POWER_UP      = 25
+PROC_START_PAUSED      = 26
 
 # PROC_MBIST_START argument bits
 START_CREDITS_HELD = 1
@@ -1165,6 +1166,12 @@ def run_mbistload(s):
     s.call(PROC_RESULT_RESET, RESULT_LEAD << 16 | 1 << 8 | fault_macro + 1)
     s.model.core_reset()
     s.call(PROC_MBIST_IDLE)
+
+    # rst_n while a start scan waits in Pause-DR, then in two marches with the
+    # start bit at 1. The marches are abandoned, so the codebooks are lost.
+    s.call(PROC_START_PAUSED)
+    s.model.core_reset()
+    s.model.march()
 
     s.load(s.cov_set, s.sh_set)
     s.stage(s.camera_a)

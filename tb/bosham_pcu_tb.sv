@@ -1680,6 +1680,133 @@ module bosham_pcu_tb;
     end
   endtask
 
+  // A march shows on rs_ready within a few clk cycles of its start, so a
+  // watch of MARCH_WATCH cycles with the stream idle tells whether one began.
+  localparam int MARCH_WATCH = 200;
+
+  task automatic expect_no_march(string after);
+    longint start;
+    if (!stream_idle()) begin
+      fatal("the stream is not idle, so rs_ready cannot show a march");
+    end
+
+    // Dealer out of reset
+    while (core_release_edge <= RELEASE_EDGES + 1) begin
+      @(posedge clk);
+    end
+
+    start = cycle;
+    while (cycle - start < MARCH_WATCH) begin
+      @(posedge clk);
+      #(READY_SETTLE);
+      if (!rs_ready) begin
+        fatal($sformatf("rs_ready low after %s: a march started", after));
+      end
+    end
+  endtask
+
+  task automatic expect_march(string after);
+    longint start;
+    start = cycle;
+    while (rs_ready) begin
+      @(posedge clk);
+      if (cycle - start > MARCH_WATCH) begin
+        fatal($sformatf("rs_ready still high %0d cycles after %s: no march started",
+                        MARCH_WATCH, after));
+      end
+    end
+    ready_low_until = cycle + 64'd20000;
+  endtask
+
+  // A stopped TCK finishes the cycle under way, so it is low before rst_n falls
+  task automatic start_bit_reset(bit tck_stopped, bit with_apb);
+    if (tck_stopped) begin
+      tck_run = 1'b0;
+      #(tck_period);
+    end
+    reset_phase();
+    assert_core_reset();
+    if (with_apb) begin
+      #(to_ps(clk_period * real'(random_below(8))));
+      assert_apb_reset();
+    end
+    release_resets(1'b1, with_apb, 0);
+  endtask
+
+  // A scan that shifted a 1 into the start bit waits in Pause-DR across
+  // rst_n and apb_rst_n, and its Update-DR follows with no Capture-DR after
+  // rst_n, so it must not load the bit. A whole scan then starts a march.
+  // rst_n in that march, with the start bit at 1, starts nothing after it.
+  // It clears the bit, so the next scan of 1 starts a march.
+  task automatic start_paused_reset();
+    logic [127:0] data_out;
+    logic [97:0]  captured;
+    logic         out;
+    tap_idle();
+    tap_instruction(IR_MBIST);
+    if (start_bit) begin
+      mbist_scan(1'b0, captured);
+    end
+    if (!stream_idle() || !rs_ready) begin
+      fatal("the unit is not idle with rs_ready high before the paused scan");
+    end
+
+    // Capture-DR, a 1 shifted into bit 0, then Pause-DR
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    for (int i = 0; i < MBIST_BITS; i++) begin
+      tap_clock(i == MBIST_BITS - 1, i == 0, captured[i]);
+    end
+    tap_clock(1'b0, 1'b0, out);
+    #1;
+    if (tap_state != TAP_PAUSE_DR) begin
+      fatal($sformatf("TAP model is in %s, not Pause-DR", tap_state.name()));
+    end
+    if (captured[0] !== 1'b0) begin
+      fail("MBIST busy before the paused scan");
+    end
+
+    // Both resets at their minimum length, TCK running
+    start_bit_reset(1'b0, 1'b1);
+
+    // Exit2-DR, Update-DR, Run-Test/Idle
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b1, 1'b0, out);
+    tap_clock(1'b0, 1'b0, out);
+    start_bit = 1'b0;
+    expect_no_march("an Update-DR with no Capture-DR since rst_n");
+    tap_shift_dr(2, '0, data_out);
+    if (data_out[1:0] !== 2'b00) begin
+      fail($sformatf("MBIST busy and done read %b after the paused scan's Update-DR",
+                     data_out[1:0]));
+    end
+
+    // Whole scan of 1
+    mbist_scan(1'b1, captured);
+    if (captured !== '0) begin
+      fail($sformatf("MBIST register reads %h in the first whole scan after rst_n", captured));
+    end
+    expect_march("a whole scan of start 1 after the paused one");
+
+    // rst_n in the march, start bit 1, TCK stopped
+    repeat (300) @(posedge clk);
+    start_bit_reset(1'b1, 1'b0);
+    expect_no_march("rst_n in a march with the start bit at 1 and TCK stopped");
+    mbist_scan(1'b1, captured);
+    if (captured !== '0) begin
+      fail($sformatf("MBIST register reads %h after rst_n in a march", captured));
+    end
+    expect_march("a scan of start 1 after rst_n cleared the start bit");
+
+    // rst_n in the march, start bit 1, TCK running
+    repeat (300) @(posedge clk);
+    start_bit_reset(1'b0, 1'b0);
+    expect_no_march("rst_n in a march with the start bit at 1 and TCK running");
+    mbist_idle_check();
+    $display("start scan paused across rst_n: no march after its Update-DR, one after each whole scan of 1, none after rst_n in those marches");
+  endtask
+
   // +tap_reset gives when the TAP leaves its power-up state: before the
   // power-up resets, after them with the unit running, or never, with TCK
   // stopped until then. No march may follow.
@@ -2221,6 +2348,7 @@ module bosham_pcu_tb;
       PROC_RECORDS_JUDGED:    records_loose = 1'b0;
       PROC_RESULT_RESET:      mbist_result_reset(argument);
       PROC_TAP_POWER_UP:      tap_power_up_check();
+      PROC_START_PAUSED:      start_paused_reset();
       default:                fatal($sformatf("unknown procedure %0d", procedure));
     endcase
   endtask

@@ -83,6 +83,7 @@ package pcu_tb_pkg;
   localparam int PROC_RECORDS_JUDGED    = 23;  // codebooks loaded again after a march
   localparam int PROC_RESULT_RESET      = 24;  // b {lead[7:0], as PROC_MBIST_FINISH[15:0]}
   localparam int PROC_TAP_POWER_UP      = 25;  // TAP reset as +tap_reset gives
+  localparam int PROC_START_PAUSED      = 26;  // rst_n with a start scan in Pause-DR
 
   // PROC_APB_RESET_ACCESS targets, the write whose access phase is cut
   localparam int ACCESS_STAGING = 0;  // a reserved staging word
