@@ -261,6 +261,13 @@ DR-35   rst_n clears the core's snapshot set and the    medium    Neither has a 
 3 Open items
 -----------------------------------------------------------------------------
 
+DR-09's margin is 6 cycles at ``FMA_UNITS`` 6 and 2 at 7 to 9. At 10 the
+13-cycle round trip of a lookup pair fills the interval, so after 2 cycles
+that the beats absorb, every cycle that a pair waits at its owner costs the
+lane a cycle (Bosham-PCU Specification, section 3.4). No run measures
+``FMA_UNITS`` 10 at full load with contention, since the hardened lane has
+six units.
+
 The march IR run of DR-16 (``make march-ir``) was made on the lane of R26.
 With one SH macro at the march step's 128 mW, the other macros at full load
 and the cells idle, the lane's static drop is 2.29% on VDD and 2.25% on VSS
