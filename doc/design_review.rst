@@ -213,10 +213,12 @@ DR-28   A die goal 0.5% above the derived outline is    medium    The die goal i
                                                                   outline margin on each side.
 
 DR-29   With the first pass's layer split (69% of       high      The 60% bar holds on each layer. M4 holds       cut_use.py at
-        the east-west wire on M4), a 105.4 um spine               back 30% of its capacity in global routing,     global route (R27:
+        the east-west wire on M4), a 105.4 um spine               back 25% of its capacity in global routing,     global route (R27:
         still puts M4 at 68% of its tracks at the                 which moves the rest to M6, and the use of      M4 50.2%, M6
-        busiest cut.                                              each layer at every cut is reported before      52.1%), detailed
-                                                                  detailed routing.                               route
+        busiest cut.                                              each layer at every cut is reported before      52.1%; R39 at 25%:
+                                                                  detailed routing.                               M4 54.4%, M6
+                                                                                                                  58.8%), detailed
+                                                                                                                  route
 
 DR-30   rs_valid reached the clock-gate enables of      high      A port input reaches only flops. The west       test=resetvalid,
         the dealer's west entries, and apb_psel and               entries are enabled from registered ready       test=apb, top setup

@@ -52,9 +52,10 @@ TOP_SCAN_REPEATER_STEP_UM = 50
 # global route of its tree database at 0.50 had no overflow, with M2 at 35.0%
 # (41.3%) and M4 and M6 at 49.6% and 53.3% at the busiest cut.
 TOP_ROUTING_M2_ADJUSTMENT = 0.50
-# M4 holds back 30% of its tracks, so that M4 and M6 share the spine's
-# wires by their tracks (R27: 48.0% and 51.2% at the busiest cut)
-TOP_SPINE_M4_ADJUSTMENT   = 0.30
+# M4 holds back 25% of its tracks, so that M4 and M6 share the spine's
+# wires by their tracks. At 30% the repairs of R38's global route pushed M6
+# to 60.5% at the busiest cut with M4 at 52.7%; 25% gave 54.4% and 58.8%.
+TOP_SPINE_M4_ADJUSTMENT   = 0.25
 TOP_SLEW_MARGIN_PCT       = 30
 TOP_ROUTE_THREADS        ?= 8
 # The router stops early once no fault is left. The lane's route of R28
