@@ -151,7 +151,10 @@ and the block routes signals on M1 to M7 only.
 The block's static IR drop is held to 2.4% of the supply at full-load power,
 split 1.6% at the top and 0.8% in a lane. The SoC's own drop up to the bumps
 is outside that budget. The table gives the figures measured so far, all
-estimates on the typical-only SRAM views.
+estimates on the typical-only SRAM views. They were measured on an earlier
+bump map, which gave each rail its own 50 um grid (153 VDD and 136 VSS
+bumps), and on an earlier full-load workload, and have not yet been made
+again on the array above.
 
 =================================  ==========================  ============
 Case                               Drop                        Limit

@@ -795,7 +795,8 @@ Power is judged on the three workloads below, each a bench run.
 =============  ==================================================  =======================
 Workload       Activity                                            Standard-cell power
 =============  ==================================================  =======================
-Full load      All lanes fed, random indices, nothing culled       reference
+Full load      All lanes fed, both indices drawn at random over    reference
+               all 4,096 entries, nothing culled
 Idle           Clocks running, no records                          at most 15% of full load
 Quarter load   Records at a quarter of the full rate, half of      at most 40% of full load
                them culled before lookup
@@ -807,7 +808,10 @@ assertion checks this in every bench run.
 The figures below come from the sign-off power check of each workload on
 the lane's routed netlist of run R28 and the top's routed netlist of run
 R30 (``make power-runs``, lane part at commit 5bee359, top part at fc61172,
-tabled by ``make power-table``). The design counts eight lanes and the top.
+tabled by ``make power-table``). Those runs used an earlier full-load
+workload that drew its indices from 24 entries of each codebook, so they
+understate the switching of the response buses at full load, and they have
+not yet been made on the workload above. The design counts eight lanes and the top.
 Standard-cell power is the total less the SRAM macros, and the clock
 network is part of it. Every figure is an estimate, since the SRAM views are
 typical only. The SRAM figure does not fall with the load, because both its

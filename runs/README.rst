@@ -49,6 +49,9 @@ R33  top    global route   572a963  -222.2    -39,059   -33.7 (FF)   0         n
 R34  top    routed, GDS    572a963  -130.4    -18,582   -30.5 (FF)   0         0          374,555 (die)
 R35  top    tree, stopped  03c0408  n/a       n/a       n/a          n/a       n/a        374,555 (die)
 R36  top    global route   b825f3f  -192.6    -34,685   -68.5 (FF)   0         n/a        374,555 (die)
+R37  lane   routing        badfbf2  +14.7     0         +10.8 (FF)   0         8          18,103 (54%)
+R38  top    global route   badfbf2  -124.6    -59,200   -30.5 (FF)   0         n/a        374,555 (die)
+R39  top    global route   badfbf2  -139.6    -28,936   -26.2 (FF)   0         n/a        374,555 (die)
 ===  =====  =============  =======  ========  ========  ===========  ========  =========  ====================
 
 R14 stopped in its global route: its timing is that after the tree, and its
@@ -79,7 +82,14 @@ R34 is R33's tree database with the south pins moved by the floorplan of
 656e97f; its timing is that of its final database, its DRC count the
 router's after six passes. R35 was stopped in its tree stage when R36's RTL
 landed. R36 is the RTL of b825f3f on the flow of 6ae82f0, and its timing is
-that of its global route.
+that of its global route. R37 and R38 are the lane and the top of ``make
+signoff`` from an empty build folder at 5bbd3d0, whose RTL is that of
+badfbf2. R37's timing is that of its global route, and its DRC count that
+of its eighth detailed-route pass, with the route still running. R38 ran on R37's early views, its timing is that of its global
+route, and its spine check stopped it before detailed routing. R39 is a
+global route of R38's tree database outside the flow, with M4 holding back
+25% of its tracks where R38 held back 30%, which the flow takes from
+ddb0c94 on.
 R23 is the top on R22's views in the same build folder, at 6802015. R24
 routes R23's global route at a121aa6; its timing is the sign-off run's, and
 its DRC count the router's after three passes.

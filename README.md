@@ -29,17 +29,20 @@ The picture is the final stage's, reduced by `scripts/shrink_png.py`.
 
 The design is not signed off. The table gives each target with the latest
 measured figure and the run and commit that gave it. Figures on SRAM timing or
-power rest on the kit's typical-only SRAM views and are estimates.
+power rest on the kit's typical-only SRAM views and are estimates. Figures of
+R28, R30 and R34 are of the RTL before the repairs listed under "What is
+closed and what is open", and those on power and IR also of the earlier
+full-load workload (24 entries of each codebook) and bump map.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22) | `make ci` (`signoff run --only lock,design,bench,coverage,mutants`, `test=workload`) at 3bbed56 |
+| Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22), indices drawn over all 4,096 entries; `lane_traffic_tb` at FMA_UNITS 10: 13.00 cycles a Gaussian (II 13) | `make ci` on a fresh clone of 5e95182 (`signoff run --only lock,design,bench,coverage,mutants`, `test=workload`); `make unit` at b544fb2 |
 | First beat of an uncontended lookup | at most 9 cycles | 9 cycles | the same run, `test=latency` |
-| Bench runs | all pass | 15 of 15 items at the top on RTL, and the lane's bench | the same run at both levels |
+| Bench runs | all pass | 16 of 16 items at the top on RTL, 12 of 12 at the lane | the same run at both levels |
 | Coverage, lines and branches | at least 90% | lane 99.5% and 98.2%, top 99.6% and 98.8% | the same |
 | Mutants caught | at least 85% | lane 96.7% (control 95%), top 93.3% (control 95%); the survivors are listed below | the same |
-| Lane cells | about 35,500 (plan, section 12.1) | 35,563 at FMA_UNITS 6 | lane synthesis in R28, e828887 |
-| Top cells | about 16,000 | 41,172 on the RTL of 572a963 (R33, R34), 43,240 on the RTL of b825f3f with the column stations (R36) | top synthesis in R33, 572a963, and R36, b825f3f |
+| Lane cells | about 35,500 (plan, section 12.1) | 36,027 at FMA_UNITS 6 (R28: 35,563) | lane synthesis in R37, 5bbd3d0 |
+| Top cells | about 16,000 | 43,065 (R36: 43,240; R33 and R34: 41,172) | top synthesis in R38, 5bbd3d0 |
 | Placed lane setup slack, SS, func | no worse than -47 ps | +0.7 ps | R13, a3bb50d |
 | Placed top setup slack, SS, func | no worse than -47 ps | -376.8 ps in R30 on early lane views with the lanes' insertion delay not yet modelled (the lanes' record inputs), -436.9 ps in R29 with the stations under their columns; R23, on the first outline, -333.8 ps | R30 at 8d1dc20, R29 at 5f5feeb |
 | Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +5.7 ps at SS, hold +5.2 ps at FF on `6_1_eco` after 14 threshold swaps (R26: -7.0 and -3.9 ps) | R28's lane sign-off run, 5bee359 |
@@ -56,14 +59,14 @@ power rest on the kit's typical-only SRAM views and are estimates.
 | Scan shift through every chain | every bit returns | lane 2 chains of 7,350 flops; top 17 chains of 71,409 flops | `make check-scan` on R28's lane and R34's top, 656e97f |
 | MBIST march through the TAP on netlists | passes, and fails on a fault | 5 of 5 runs pass: the TAP reset by five TMS-high edges from power-up and every state with IDCODE and BYPASS, a march with the bench's stuck bit, a clean march, lane 5's macro 1 stuck alone, and each macro number stuck in every lane in turn; a wrong IDCODE and a four-edge reset fail | `make check-mbist` on R28's lane and R34's top, 656e97f |
 | No SRAM enabled without an access | none, in three workloads | none: workload 7,168 reads, idle 0, quarter load 1,152, in 96 macros | `make check-sram-enable` on R28's lane and R34's top, 656e97f |
-| Idle standard-cell power | at most 15% of full load | 13.22% for the whole design (21.03 of 159.09 mW); lane 9.7%, top's own cells 42.1% (estimates) | the six power runs on R28's lane (5bee359) and R30's top (fc61172), `make check-power-ratios` and `make power-table` |
-| Quarter-load standard-cell power | at most 40% of full load | 40.23% for the whole design (64.00 of 159.09 mW), missed; lane 38.7%, top's own cells 52.7%, whose 551 latency buffers draw 2.77 mW in every cycle (estimates) | the same |
-| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD and 0.75% on VSS (R28); top 0.72% on VDD and 0.59% on VSS on R30's routed top with the lanes' straps cut into 2.7 um pieces, since `signoff` attaches each lane's current at one node, where its check on R34 reads 5.016% (a `tool:` row); 1.50% and 1.33% summed (estimates) | R28's lane sign-off run, 5bee359; `make top-ir-split` on R30, 77e3cde |
+| Idle standard-cell power | at most 15% of full load | 13.22% for the whole design (21.03 of 159.09 mW); lane 9.7%, top's own cells 42.1% (estimates), on the earlier workload of 24 entries a codebook; not yet run on the new one | the six power runs on R28's lane (5bee359) and R30's top (fc61172), `make check-power-ratios` and `make power-table` |
+| Quarter-load standard-cell power | at most 40% of full load | 40.23% for the whole design (64.00 of 159.09 mW), missed; lane 38.7%, top's own cells 52.7%, whose 551 latency buffers draw 2.77 mW in every cycle (estimates), on the earlier workload | the same |
+| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD and 0.75% on VSS (R28); top 0.72% on VDD and 0.59% on VSS on R30's routed top with the lanes' straps cut into 2.7 um pieces, since `signoff` attaches each lane's current at one node, where its check on R34 reads 5.016% (a `tool:` row); 1.50% and 1.33% summed (estimates); not yet run on the shared 50 um bump array, which gives each rail about half the bumps of R30's, or on the new full-load workload | R28's lane sign-off run, 5bee359; `make top-ir-split` on R30, 77e3cde |
 | Static IR drop in the march | at most 0.8% in a lane, 1.6% in the top, without the 1.25 factor | lane 2.29% on VDD and 2.25% on VSS with one SH macro at 128 mW (missed); top 10.69% on VDD with each lane at 203.42 mW drawn at one node, which is how `signoff` attaches a block's current, so not a figure of the grid (estimates) | `make march-ir` on R28's lane and R30's top, 1606f96 |
 | Lane and top full-load power | for the ratios and IR | lane 95.5 mW on R28, of which the SRAMs draw 77.7 mW: 41.7 mW from the kit's Liberty views and 36.0 mW of per-macro estimate added on top, so the IR figures are conservative; the SRAM figure does not fall at idle (77.7 mW), since both parts are counted every cycle; the whole design 781.0 mW, the top's own cells 17.24 mW (R30) (estimates) | the same |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
-| Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | R34: M4 51.0%, M6 59.5%, M2 34.9% at x = 490 um (2,595 nets), M6 at most 60.9% (x = 475 um); R36 on the RTL of b825f3f: M4 49.7%, M6 57.0% at x = 480 um, M6 at most 59.5%; no overflow in either | `make top-cut` in R34 (656e97f) and R36 (b825f3f) |
-| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28); top not signed off: on R34, routing, drc, lvs, macros, placement, grid, structure, equiv, crossings and power pass, electrical, parasitics and corners pass in a second run, slack fails (setup -107.0 ps at SS, hold -62.4, -37.0 and -30.5 ps at SS, TT and FF), ir fails at the lanes' single nodes (a `tool:` row), and clocks had no verdict at the landing; on R30, lock, size, design, bench, coverage, gatesim, rtl and power passed | R28's lane sign-off run at 5bee359; R34's sign-off runs from a worktree at 656e97f; R30's runs at fc61172 and 77e3cde |
+| Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | R38 on the RTL of this commit: M4 52.7%, M6 60.5% at x = 495 um (2,674 nets), so the spine check stopped it before detailed routing; R34: M4 51.0%, M6 59.5%, M2 34.9% at x = 490 um (2,595 nets); R36: M4 49.7%, M6 57.0% at x = 480 um; no overflow in any | `make top-cut` in R38 (5bbd3d0), R34 (656e97f) and R36 (b825f3f) |
+| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28, on the RTL before the repairs); R37, the lane on this RTL, not yet routed to the end; top not signed off: no routed top of this RTL yet (R38 stopped at global route), and on R34 (earlier RTL) routing, drc, lvs, macros, placement, grid, structure, equiv, crossings, power, electrical, parasitics and corners passed, slack failed (setup -107.0 ps at SS, hold -62.4, -37.0 and -30.5 ps at SS, TT and FF) and ir failed at the lanes' single nodes (a `tool:` row) | R28's lane sign-off run at 5bee359; R37 and R38 from `make signoff` at 5bbd3d0; R34's sign-off runs at 656e97f |
 
 ## Power
 
@@ -117,163 +120,60 @@ floorplan of this commit, drawn from its `2_floorplan` database).
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 47ea4aa. From that commit on, a change to the RTL
-needs a reason from a report, a review or a failing test, and its commit names
-that reason. The last changes before the freeze came from R16's reports (the
-reset pipeline that synthesis had merged into two flops, the response
-switch's destination decode) and from the failing four-state reset run (the
-loops of `rtl/lane_post.sv` that Icarus could not compile, proven equal to
-the hardened lane's RTL by `make check-equiv`). R24 is the routed top of the frozen
-RTL, and R18 a routed top of the RTL before it.
+The RTL of this commit takes seven repairs against the version laid out in
+R28 and R34, each with a test that fails on the earlier RTL and passes now:
 
-Closed: the specification, interface and integration documents with the review
-table (DR-01 to DR-30); the reference model and the schedule generator; the
-RTL of every unit; the self-checking bench, whose runs pass in `signoff` at
-both levels with coverage and mutants above their bars; constraints for
-`func`, `shift` and `bist` at both levels; the lane flow from synthesis to a
-routed GDS and hand-off views, rebuilt on the frozen RTL by `make signoff`
-from a clean checkout (R22); the top flow from synthesis to a routed GDS and
-hand-off views, run on the frozen RTL in the same build folder (R23, R24).
-On the final netlists of both levels, scan shifts through every chain, the
-MBIST march through the TAP passes and finds a stuck-at bit, no SRAM is
-enabled without an access, no control output is unknown after reset, and
-clock gating and the SLVT share are within their limits. The idle ratio of
-standard-cell power is within 15% (estimate).
+| Repair | Test |
+|---|---|
+| The determinant is formed as c00 h with h = c11 - c01 (c01 / c00), and the eigenvalue term as (c00 - c11)^2 / 4 + c01^2 in an unscaled and a 2^-14 range whose larger root is kept by the SFU's MAX0, so the conic and radius hold for determinants from 0.0625 to 2^24 - 2^12 (Specification, section 3.3; DR-31). The program grows to 125 multiply-adds and seven SFU operations with II unchanged | `lane_traffic_tb` `test=conic` at FMA_UNITS 6 to 10, and the lane vectors of `lane_core_tb` |
+| At FMA_UNITS 10 a lookup pair counts as complete in the cycle of its fourth beat, so the lane takes a Gaussian every 13 cycles (13.94 before) | `lane_traffic_tb` `test=rate` |
+| At FMA_UNITS 10 the radius count moves only while the array advances, so a survivor held for credits keeps its own radius and extent verdict | `lane_traffic_tb` `test=late_*` |
+| The dealer stops for a march only with its west entries empty, so beats taken before an MBIST start are projected first (DR-34) | `test=mbistload` |
+| `rst_n` clears the TAP's MBIST start bit and a Capture-DR flag through a `tck` reset synchronizer, so no power-up state of the TAP starts a march (DR-33) | `tap_power_up` and `mbist_tap-power_up` unit runs, `test=mbistload`, `make check-reset4` with the TAP reset last |
+| The core's snapshot set and the fail bits have no reset, so a copy across `rst_n` is whole (DR-35) | `snap_reset` and `mbist_tap-results` unit runs, `test=mbistload` |
+| VDD and VSS share one 50 um bump array (DR-32) | the top's IR run, not yet made on it |
 
-`make signoff` runs its steps side by side where their inputs allow. The
-top is synthesized and placed on a working view of the lane's floorplan
-while the lane is placed and routed. Its clock tree and global route run on
-the lane's early views (`make lane-early-views`, written from the lane's
-global-routed database with global-route parasitics) beside the lane's
-detailed route. The two detailed routes each take about 21 GB, so the top's
-waits for the lane's. The top's final stage checks the lane's outline and
-pins against the final views (`flow/top/view_match.py`), which time its
-reports, views and sign-off. The lane's sign-off run goes on while the top
-is routed, and the own checks follow the top's build. On R28's lane the
-early view's clock tree path is 533.0 ps at SS against the final view's
-506.1 ps, so a top built this way has its registers up to 27 ps late
-against the lanes until the final views time it. The target has not yet
-run end to end in one invocation. From the stages' times it would take
-about 6 hours: the lane about 25 minutes to its global route and 1 hour
-42 minutes of detailed route at eight threads (R28), the top's detailed
-route 1 hour 42 minutes at twelve (R34) after the lane's, its final stages
-and views about 25 minutes (R34), and its sign-off run, whose sampled drc
-alone takes about two hours on six cores (R34).
+The full-load workload now draws both indices over all 4,096 entries of
+each codebook, with the 914 covariance and 917 SH entries that it reads
+loaded first, and still runs at 100.5% of the lanes' rate.
 
-After the first full pass the outline was revised (Specification, section
-8): the lane's core is 207.252 x 162.540 um at 53%, the spine 105.57 um for
-60% of the M4 and M6 tracks, and the die 865.404 x 432.810 um. Four RTL
-changes followed, each from a report or a review: the march's read word is
-reduced by slice into registers ahead of its compare (R22's lane setup
-miss), no port input reaches a clock-gate enable at the top (R24's -232.4
-ps on `rs_valid`), `rs_ready` and `apb_pready` each take a copy of their
-reset synchronizer inside their own unit (R24's `rs_ready` miss and review
-finding DR-27), and the march's slice flags became plain vectors (R26's
-RTL comparison). The bench checks each reset while its valid is high
-(`test=resetvalid`) and the release from each reset to the edge.
+R37 takes the lane on this RTL from synthesis: 36,027 cells, and at global
+route setup +14.7 ps at SS and hold +10.8 ps at FF with no overflow. Its
+detailed route went from 18,614 faults to 4,087, 3,477, 222, 33, 19, 10 and
+8 in eight passes, about three hours at eight threads on a machine that ran
+other jobs beside it, and was still running at this commit, so its final
+database, hand-off views and sign-off run are not made yet.
 
-The lane is signed off on the revised outline. Its sign-off run on R28
-ends SIGNOFF PASS with 27 checks passed (`signoff run
-signoff/pcu_lane.toml --record` at 5bee359, on the database of 2f03376).
-R26's four misses were each fixed at their stage: the march flags for the
-RTL comparison, leaves split beyond one and a half cluster diameters for
-the clock slew (68.0 to 58.6 ps at TT), hold repaired after the slew repair
-at global route, and a scripted ECO on the routed database that changes
-only threshold flavours, found in one session and made on the untouched
-database in a second, so no wire is released. Its 14 swaps took setup from
--9.9 to +5.7 ps and hold from +2.3 to +5.2 ps at FF, the 5 ps that flat
-timing needs inside a block. The lane's IR drop is 0.79% against 0.8%,
-within the limit with almost no margin (estimate).
+R38 takes the top to global route on this RTL and the new bump array:
+-124.6 ps at SS (TNS -59.2 ns) and hold -58.3 ps at SS and -30.5 ps at FF,
+with no overflow. Its spine check then stopped the run before detailed
+routing, because M6 carried 60.5% of its tracks at the busiest cut against
+the plan's 60%. M4, which held back 30% of its tracks, carried 52.7%. R39,
+a global route of R38's tree database with M4 holding back 25%, gives M4
+54.4% and M6 58.8% at that cut, setup -139.6 ps (TNS -28.9 ns) and hold
+-54.0 and -26.2 ps, with no overflow, and the flow uses 25% from ddb0c94
+on.
 
-The top is routed on the revised outline by the flow's own targets. R27,
-on early lane views, reached global route with no overflow and M4 at 50.2%
-and M6 at 52.1% of their tracks at the busiest cut. R29 placed each lane's
-stations under its column and missed setup by 436.9 ps at placement, since
-a request crosses the spine and runs the owner's arbitration in one cycle
-and a lookup already takes the full 9 cycles, so it was not taken further.
-R30 placed the top at a density target of 0.30, which caps the middle of
-the spine at 22 to 24% of its area, and its detailed route showed that the
-top converges once the router starts to weigh its fault markers in its
-fourth pass. Its 22 faults at the west and clock pins and R32's 4 at three
-south pins each came from pins on tracks beside the core's supply straps,
-and the floorplan now keeps every pin off those tracks (fc61172, 656e97f).
-R34, on that floorplan, routed with no fault in six passes (25,536, 4,323,
-2,993, 117, 8 and 0 faults) in 1 h 42 min at twelve threads. Its sign-off
-runs pass routing, drc (766 sampled windows, no marker in a judged rule),
-lvs, macros, placement, grid, structure, equiv, crossings and power. R32's clock tree,
-kept since, makes the builder's delay chains BUFx2 and builds the branch
-balance from HB4 and HB1 delay cells, which on its placement took the
-latency cells from 2.45 to 1.15 mW (the tree stage's report, slow views).
+So no routed top of this RTL exists yet, and every top figure of the table
+above that rests on R34 or R30 is of the earlier RTL, workload and bump
+map. The top's sign-off run, its IR runs on the new bump array, the power
+runs of both levels on the new workload and the own checks on the final
+netlists wait for a routed top. `make signoff` ran from an empty build
+folder up to the top's global route (R37 and R38, from a worktree at
+5bbd3d0), so it has still not run end to end in one invocation. Every open
+item stands in `signoff/pending` with its figure.
 
-Three RTL changes from R33's timing classes followed R34 (Specification,
-sections 6.1 and 8): the record and camera stage copied per column, the
-merge's counters split by reader, and the request switch's arbitration
-made shallow. R36 builds them to global route: -192.6 ps (TNS -34.7 ns)
-against R33's -222.2 ps (TNS -39.1 ns). The far record bus, the switch's
-fills and the merge's gate leave the list of misses, and the dealer's
-credit counters lead. The global route now also repairs hold, which on
-R34's database took hold at SS from -62.8 to -19.4 ps in five minutes.
-
-On R34's final netlist with R28's lane, scan shifts through all 17 chains
-(71,409 flops), the MBIST march through the TAP passes in all five runs of
-`check-mbist`, no SRAM is enabled without an access in the three
-workloads, no control output is unknown after reset, clock gating covers
-94.91% of the top's flops, and `check-partitions` passes, the channels
-holding no logic cell.
-
-Open at the top:
-
-- Timing. On R34's final database setup misses by 130.4 ps at SS in
-  `func` (TNS -18.6 ns) and hold by 62.4 ps at SS and 30.5 ps at FF, the
-  hold misses from the lanes' outputs into the spine's input registers,
-  which the global route did not repair in R34 (it does from b55414a).
-  R36, with the column stations, the split merge counters and the shallow
-  request switch, improves the global route to -192.6 ps (TNS -34.7 ns).
-  What remains is the dealer's credit counters, which take every lane's
-  `rx_credit` at the west end in one cycle, the `rr_data` port registers,
-  the dealer's receive enable from `rs_valid` and `ls_index`, and R36's
-  tree leaves more hold misses at FF than R33's (2,062 hold buffers,
-  -69.3 ps).
-- Flat timing. Setup -210.2 ps at SS in `func` at the `scan_out` ports,
-  which `func` times although only `shift` uses them, and hold -91.9 ps at
-  SS and -37.2 ps at FF (R34).
-- IR drop. `signoff`'s ir check draws a hardened lane's whole current at one
-  node for each supply pin shape, at the shape's centre, so each lane's
-  30 M6 straps feed the top's grid in one column at the lane's centre. Run
-  again on R34's routed top, it reads 5.016% on VDD and 4.65% on VSS at a
-  lane's centre node (R24 routed: 4.75%), where the same metal with the straps cut into 2.7 um
-  pieces reads 0.72% on VDD and 0.59% on VSS on R30's routed top against
-  the top's 1.6% (`make top-ir-split`, `make check-top-ir`, estimates). The row stays open
-  with a reason that starts with 'tool:', and the run with cut straps
-  stands in for the top's share.
-- Power ratios. Quarter load draws 40.23% of full-load standard-cell power
-  for the whole design against 40%, and idle 13.22% (R28 and R30,
-  estimates). The top's own cells draw 42.1% of their full-load power at
-  idle, 2.77 mW of it in the latency buffers that delay its registers to
-  the lanes' insertion (Specification, section 9.1). The delay-cell tree of
-  132b0e0 leaves them at 1.39 mW against 2.52 mW in R32's sign-off power
-  check at full load, where the top's own cells draw 16.15 mW (R30: 17.24
-  mW, estimates). The idle and quarter-load runs have not been made on R32
-  or R34, so the ratios stand on R30.
-
-The march IR run (`make march-ir`) gives one SH macro of the lane a run-time
-copy of its LEF and Liberty under another master name, since `signoff`
-adds a macro's power to every instance of its master. On R28's lane, with
-`u_sram_sh_b1_w0` at the march step's 128 mW, the drop is 2.29% on VDD and
-2.25% on VSS against 0.8%, at the marched macro's centre (estimates). The
-march misses its IR limit. The top's march run on R30 reads 10.69%, at the
-lanes' single nodes, and its run with cut straps has not been made.
-Every open item stands in `signoff/pending` with its figure.
+Earlier runs and their causes are recorded under `runs/`. The lane was
+first signed off in R28 (SIGNOFF PASS, 27 checks), and the top was last
+routed in R34 with no router fault, passing routing, drc, lvs and
+electrical at sign-off but missing setup by 130.4 ps at SS.
 
 Five mutants survive the bench at the two levels, and for each the reason is
-given here. Two more are now caught by the lane's own bench: the one that
-inverted `~rst_n` in the MBIST engine's clock-gate enable
-(`rtl/lane_mbist.sv` line 69), and the one that held a unit's `rst_n` at 1
-in a camera word's gate enable (`rtl/lane_core.sv` line 78), which a record
-culled by the cleared camera after a core reset now shows (Specification,
-section 6.3). With that test the lane catches 29 of 30 mutants and 19 of 20
-in control logic, and the top 28 of 30 and 19 of 20, with the same five
-survivors (`make ci` at 3bbed56).
+given below. The lane catches 29 of 30 mutants and 19 of 20 in control
+logic, and the top 28 of 30 and 19 of 20 (`make ci` on a fresh clone of
+5e95182). A sixth, which held the second stage of the TAP's new start reset
+synchronizer at 1, survived until `test=mbistload` scanned a start bit across
+`rst_n`, and is now caught.
 
 The request switch's unit bench (`tb_xbar`) predicts every grant from a
 reference of the owner arbitration and fills requester queues that take an
@@ -290,13 +190,14 @@ of two rules out in any legal run.
 | top | `rtl/sram_256x128.sv` line 33 | bit 6 of the SH macro's address select inverted | reads and writes are inverted alike, and only codebook contents after a march would show it, which the interface leaves undefined |
 | top | `rtl/cb_server.sv` line 168 | a bit of `hold_cycles` held at 0 | the count is only compared with zero, and the mutant turns 2, 1, 0 into 2, 3, 0, which is non-zero in the same cycles; a trace of every output in every cycle showed no difference |
 
-The unit benches (`make unit`, 24 runs under `tests/unit/top`, `tests/unit/lane`
-and `tests/unit/arith`) are not run by `make ci`. All 24 passed at 9e57c45 in
-309 s with six jobs, and the three runs that plant a fault fail with their own messages.
-The 12 runs under `tests/unit/top` passed again at 3bbed56. The lane and
-arithmetic benches were not run again, since their sources have not changed. The
-`mbist` bench run takes 39 to 42 s in some mutant builds, near the 40 s bench
-budget.
+The unit benches (`make unit`, 38 runs under `tests/unit/top`,
+`tests/unit/lane` and `tests/unit/arith`) are not run by `make ci`. All 38
+passed at b544fb2 in 1,000 s with three jobs, and the three runs that plant
+a fault fail with their own messages. The lane's `lane_traffic_tb` runs
+under Icarus, because a Verilator build of it, and of `lane_core_tb`,
+reports wrong survivor fields where Icarus and the bench runs of `signoff`
+agree with the model; the cause was not looked into. The top's bench runs take 42 to 44 s
+in all, over the 40 s that `signoff` advises for gate-level and mutant runs.
 
 ## Tools
 
