@@ -15,7 +15,8 @@ The routed lane of run R28 (RTL of e828887, flow of 2f03376, built by `make
 signoff-lane-build` from synthesis): the SRAM wall along the far edge in
 facing pairs, the record FIFO pair by the spine edge, and the ports along the
 spine edge at the top of the picture. Its database after the threshold-swap
-ECO (`6_1_eco`) is the lane's hand-off.
+ECO (`6_1_eco`) is the lane's hand-off for that RTL, which predates the
+repairs below, so no hand-off of the current RTL exists yet.
 
 ![bosham_pcu routed](runs/img/bosham_pcu_r34_6_final.png)
 
@@ -23,7 +24,8 @@ The routed top of run R34 (RTL of 572a963, floorplan of 656e97f, clock tree
 of 132b0e0, on R28's lane views): the eight lanes as blocks in two rows, the
 spine between them with its cell density, and the ports on the west, east
 and south edges. Its detailed route converged to no fault in six passes.
-The picture is the final stage's, reduced by `scripts/shrink_png.py`.
+The picture is the final stage's, reduced by `scripts/shrink_png.py`. The
+bump array of that run was the earlier one, with each rail on its own grid.
 
 ## Targets and results
 
