@@ -71,7 +71,23 @@ gives:
    stage fast   hold  worst    -26.2 ps  total    -2869.8 ps
 
 Its total negative slack is half of R38's, its worst slack 15 ps worse, and
-it left no overflow. The flow's adjustment is 25% from ddb0c94 on.
+it left no overflow. Its setup classes at SS (global-route parasitics,
+endpoints under -50 ps, worst slack and count) are those of R36 in a new
+order:
+
+.. code-block:: text
+
+   u_xbar_rsp.g_requester[*].u_port_icg      -139.6    1
+   ls_index[*]                               -126.3   17
+   u_dealer.rx_enable_q                      -109.4    1
+   u_dealer.west_enable_q[*]                 -102.9    2
+   u_dealer.west_fill[*]                     -102.3    2
+   u_dealer.credit[*]                         -99.4   26
+   u_dealer.u_count_icg                       -99.2    1
+   lk_data[*] (output)                        -98.6    1
+   u_merge.g_station[*].slot_data[*]          -83.7   47
+   rr_data[*]                                 -77.9   21
+   u_dealer.deal_data[*]                      -73.2   81 The flow's adjustment is 25% from ddb0c94 on.
 
 3 Not done
 ----------
