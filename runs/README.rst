@@ -49,7 +49,7 @@ R33  top    global route   572a963  -222.2    -39,059   -33.7 (FF)   0         n
 R34  top    routed, GDS    572a963  -130.4    -18,582   -30.5 (FF)   0         0          374,555 (die)
 R35  top    tree, stopped  03c0408  n/a       n/a       n/a          n/a       n/a        374,555 (die)
 R36  top    global route   b825f3f  -192.6    -34,685   -68.5 (FF)   0         n/a        374,555 (die)
-R37  lane   routing        badfbf2  +14.7     0         +10.8 (FF)   0         8          18,103 (54%)
+R37  lane   route stopped  badfbf2  +14.7     0         +10.8 (FF)   0         7          18,103 (54%)
 R38  top    global route   badfbf2  -124.6    -59,200   -30.5 (FF)   0         n/a        374,555 (die)
 R39  top    global route   badfbf2  -139.6    -28,936   -26.2 (FF)   0         n/a        374,555 (die)
 ===  =====  =============  =======  ========  ========  ===========  ========  =========  ====================
@@ -85,7 +85,7 @@ landed. R36 is the RTL of b825f3f on the flow of 6ae82f0, and its timing is
 that of its global route. R37 and R38 are the lane and the top of ``make
 signoff`` from an empty build folder at 5bbd3d0, whose RTL is that of
 badfbf2. R37's timing is that of its global route, and its DRC count that
-of its eighth detailed-route pass, with the route still running. R38 ran on R37's early views, its timing is that of its global
+of its twelfth detailed-route pass, after which the route was stopped. R38 ran on R37's early views, its timing is that of its global
 route, and its spine check stopped it before detailed routing. R39 is a
 global route of R38's tree database outside the flow, with M4 holding back
 25% of its tracks where R38 held back 30%, which the flow takes from

@@ -45,13 +45,23 @@ jobs beside it:
    4         222   20
    5          33    9
    6          19   22
-   7          10   about 12
-   8           8   about 8
+   7          10   12
+   8           9   10
+   9           8    9
+   10          8   20
+   11          7   12
+   12          7   20
+
+From the eighth pass on, the router worked on the same few faults, which
+the log does not place, and the route was stopped in its thirteenth pass,
+3 h 48 min after it began, when the session landed. The fault report is
+written only at the end, so where the 7 faults lie is not known. R28 reached
+no fault in five passes (17,230, 3,126, 2,470, 63 and 7, then 0).
 
 3 Not done
 ----------
 
-The detailed route was still running at the landing. The final database,
+The detailed route did not finish. The final database,
 the threshold-swap ECO, the hand-off views and the lane's sign-off run on
 this RTL are not made yet, so R28 stays the signed-off lane, on the RTL
 before these repairs. The passes took longer than R28's (99 minutes in

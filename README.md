@@ -68,7 +68,7 @@ full-load workload (24 entries of each codebook) and bump map.
 | Lane and top full-load power | for the ratios and IR | lane 95.5 mW on R28, of which the SRAMs draw 77.7 mW: 41.7 mW from the kit's Liberty views and 36.0 mW of per-macro estimate added on top, so the IR figures are conservative; the SRAM figure does not fall at idle (77.7 mW), since both parts are counted every cycle; the whole design 781.0 mW, the top's own cells 17.24 mW (R30) (estimates) | the same |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
 | Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | R38 on the RTL of this commit: M4 52.7%, M6 60.5% at x = 495 um (2,674 nets), so the spine check stopped it before detailed routing; R34: M4 51.0%, M6 59.5%, M2 34.9% at x = 490 um (2,595 nets); R36: M4 49.7%, M6 57.0% at x = 480 um; no overflow in any | `make top-cut` in R38 (5bbd3d0), R34 (656e97f) and R36 (b825f3f) |
-| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28, on the RTL before the repairs); R37, the lane on this RTL, not yet routed to the end; top not signed off: no routed top of this RTL yet (R38 stopped at global route), and on R34 (earlier RTL) routing, drc, lvs, macros, placement, grid, structure, equiv, crossings, power, electrical, parasitics and corners passed, slack failed (setup -107.0 ps at SS, hold -62.4, -37.0 and -30.5 ps at SS, TT and FF) and ir failed at the lanes' single nodes (a `tool:` row) | R28's lane sign-off run at 5bee359; R37 and R38 from `make signoff` at 5bbd3d0; R34's sign-off runs at 656e97f |
+| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28, on the RTL before the repairs); R37, the lane on this RTL, stopped in detailed routing with 7 faults; top not signed off: no routed top of this RTL yet (R38 stopped at global route), and on R34 (earlier RTL) routing, drc, lvs, macros, placement, grid, structure, equiv, crossings, power, electrical, parasitics and corners passed, slack failed (setup -107.0 ps at SS, hold -62.4, -37.0 and -30.5 ps at SS, TT and FF) and ir failed at the lanes' single nodes (a `tool:` row) | R28's lane sign-off run at 5bee359; R37 and R38 from `make signoff` at 5bbd3d0; R34's sign-off runs at 656e97f |
 
 ## Power
 
@@ -141,10 +141,11 @@ loaded first, and still runs at 100.5% of the lanes' rate.
 
 R37 takes the lane on this RTL from synthesis: 36,027 cells, and at global
 route setup +14.7 ps at SS and hold +10.8 ps at FF with no overflow. Its
-detailed route went from 18,614 faults to 4,087, 3,477, 222, 33, 19, 10 and
-8 in eight passes, about three hours at eight threads on a machine that ran
-other jobs beside it, and was still running at this commit, so its final
-database, hand-off views and sign-off run are not made yet.
+detailed route went from 18,614 faults to 4,087, 3,477, 222, 33, 19, 10, 9,
+8, 8, 7 and 7 in twelve passes, 3 h 48 min at eight threads on a machine
+that ran other jobs beside it, and was stopped at the landing with 7 faults
+left, so its final database, hand-off views and sign-off run are not made
+yet. R28 reached no fault in five passes.
 
 R38 takes the top to global route on this RTL and the new bump array:
 -124.6 ps at SS (TNS -59.2 ns) and hold -58.3 ps at SS and -30.5 ps at FF,
