@@ -223,7 +223,10 @@ $(LANE_DIR)/5_1_groute.odb: $(LANE_DIR)/5_1_groute.stamp
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
-LANE_ROUTE_ENV = REPORT_DIR=$(LANE_REPORTS) ANTENNA_DIODE="$(LANE_ANTENNA_DIODE)"
+# The lane has converged in five to thirteen passes; sixteen bound a run
+# that does not.
+LANE_ROUTE_ITERATIONS ?= 16
+LANE_ROUTE_ENV = REPORT_DIR=$(LANE_REPORTS) ANTENNA_DIODE="$(LANE_ANTENNA_DIODE)" ROUTE_ITERATIONS=$(LANE_ROUTE_ITERATIONS)
 
 lane-route: $(LANE_DIR)/5_2_route.odb
 

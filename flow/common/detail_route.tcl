@@ -5,8 +5,13 @@ source [file join [file dirname [info script]] open.tcl]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 
+# The faults are written after every pass, so that their places can be read
+# while the router runs, and the router stops after ROUTE_ITERATIONS passes,
+# so that a run that is not converging still leaves a database whose faults
+# can be read.
 set drc_report $::env(REPORT_DIR)/5_2_route_drc.rpt
-set route_args [list -output_drc $drc_report -verbose 1]
+set route_args [list -output_drc $drc_report -drc_report_iter_step 1 \
+                  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
 
 # -----------------------------------------------------------------------------
