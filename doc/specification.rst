@@ -806,12 +806,9 @@ No SRAM enable is high without an access in any workload. The wrapper
 assertion checks this in every bench run.
 
 The figures below come from the sign-off power check of each workload on
-the lane's routed netlist of run R28 and the top's routed netlist of run
-R30 (``make power-runs``, lane part at commit 5bee359, top part at fc61172,
-tabled by ``make power-table``). Those runs used an earlier full-load
-workload that drew its indices from 24 entries of each codebook, so they
-understate the switching of the response buses at full load, and they have
-not yet been made on the workload above. The design counts eight lanes and the top.
+the lane's routed netlist of run R40 and the top's routed netlist of run
+R41 (``make power-runs`` in ``make signoff`` at commit e9473cc, tabled by
+``make power-table``). The design counts eight lanes and the top.
 Standard-cell power is the total less the SRAM macros, and the clock
 network is part of it. Every figure is an estimate, since the SRAM views are
 typical only. The SRAM figure does not fall with the load, because both its
@@ -821,42 +818,25 @@ section 4) are counted in every cycle.
 ============  ======  ==========  ==========  =========  ==========  =================
 Workload      Level   Cells (mW)  Clock (mW)  SRAM (mW)  Total (mW)  Cells / full load
 ============  ======  ==========  ==========  =========  ==========  =================
-Full load     Lane    17.73       6.14        77.74      95.47
-Full load     Top     17.24       7.52        0.00       17.24
-Full load     Design  159.09      56.61       621.88     780.97
-Idle          Lane    1.72        1.59        77.70      79.42       9.7%
-Idle          Top     7.26        5.93        0.00       7.26        42.1%
-Idle          Design  21.03       18.62       621.57     642.60      13.2%
-Quarter load  Lane    6.87        3.49        77.70      84.57       38.7%
-Quarter load  Top     9.08        6.15        0.00       9.08        52.7%
-Quarter load  Design  64.00       34.07       621.60     685.61      40.2%
+Full load     Lane    19.70       6.72        77.76      97.46
+Full load     Top     16.98       6.79        0.00       16.98
+Full load     Design  174.55      60.54       622.09     796.64
+Idle          Lane    1.72        1.58        77.70      79.41       8.7%
+Idle          Top     6.60        5.12        0.00       6.60        38.8%
+Idle          Design  20.34       17.77       621.57     641.91      11.7%
+Quarter load  Lane    7.52        3.76        77.71      85.23       38.2%
+Quarter load  Top     8.28        5.36        0.00       8.28        48.8%
+Quarter load  Design  68.45       35.43       621.65     690.10      39.2%
 ============  ======  ==========  ==========  =========  ==========  =================
 
-Quarter load misses its limit by 0.2% of full load. What does not scale is
-the clock distribution ahead of the clock gates. Each lane's registers are
-clocked 506 ps after its clock pin at SS, so the top delays its own
-registers to the lanes' 927 ps through delay buffers at the roots of its
-register tree, and the lane balances its registers to its SRAM clock pins
-the same way. These buffers run in every cycle. The table below gives them
-from each run's ``instances.tsv``.
-
-=========================================  ===========  ==========  ==========  ============
-Cells                                      Full load    Idle        Quarter     Level
-                                           (mW)         (mW)        load (mW)
-=========================================  ===========  ==========  ==========  ============
-Builder's latency buffers (167)            1.45         1.45        1.45        top
-Balancing and lane-branch buffers (384)    1.32         1.32        1.32        top
-Clock tree buffers and dummy loads         3.13         1.59        1.79        top
-Wire repeaters, clock and data             3.76         1.54        2.08        top
-Dealer and request-switch registers        0.92         0.84        0.83        top
-Latency buffers (154) and clock delay      1.73         0.98        1.61        lane
-buffers (290)
-=========================================  ===========  ==========  ==========  ============
-
-The top's two groups of latency buffers alone are 2.77 mW in every cycle,
-16% of its full-load power, and fewer or smaller buffers there, or a
-shorter tree inside the lane, would bring quarter load within its limit.
-Neither has been built yet.
+Both ratios are within their limits, quarter load by 0.8% of full load
+(39.21% against 40%) and idle by 3.3% (11.66% against 15%). What does not
+scale with the load is the clock distribution ahead of the clock gates.
+Each lane's registers are clocked about 506 ps after its clock pin at SS,
+so the top delays its own registers to the lanes' arrival through delay
+buffers at the roots of its register tree, and the lane balances its
+registers to its SRAM clock pins the same way. These buffers run in every
+cycle, whatever the load.
 
 9.2 Clock gating
 ================

@@ -52,6 +52,8 @@ R36  top    global route   b825f3f  -192.6    -34,685   -68.5 (FF)   0         n
 R37  lane   route stopped  badfbf2  +14.7     0         +10.8 (FF)   0         7          18,103 (54%)
 R38  top    global route   badfbf2  -124.6    -59,200   -30.5 (FF)   0         n/a        374,555 (die)
 R39  top    global route   badfbf2  -139.6    -28,936   -26.2 (FF)   0         n/a        374,555 (die)
+R40  lane   ECO, GDS       badfbf2  +7.1      0         -6.3 (SS)    0         0          18,103 (54%)
+R41  top    routed, GDS    badfbf2  -143.3    -20,403   -41.8 (FF)   0         0          374,555 (die)
 ===  =====  =============  =======  ========  ========  ===========  ========  =========  ====================
 
 R14 stopped in its global route: its timing is that after the tree, and its
@@ -89,7 +91,12 @@ of its twelfth detailed-route pass, after which the route was stopped. R38 ran o
 route, and its spine check stopped it before detailed routing. R39 is a
 global route of R38's tree database outside the flow, with M4 holding back
 25% of its tracks where R38 held back 30%, which the flow takes from
-ddb0c94 on.
+ddb0c94 on. R40 and R41 are the lane and the top of ``make signoff`` at
+e9473cc in the same build folder, which kept R37's lane and R38's top up
+to global route and R39's database as the top's global route. R40's
+figures are its sign-off run's, on the database after its threshold-swap
+ECO, with hold at SS. R41's timing is that of its final database, and its
+DRC count the router's after eight passes.
 R23 is the top on R22's views in the same build folder, at 6802015. R24
 routes R23's global route at a121aa6; its timing is the sign-off run's, and
 its DRC count the router's after three passes.
