@@ -270,9 +270,12 @@ lane a cycle (Bosham-PCU Specification, section 3.4). No run measures
 ``FMA_UNITS`` 10 at full load with contention, since the hardened lane has
 six units.
 
-The march IR run of DR-16 (``make march-ir``) was made on the lane of R26.
-With one SH macro at the march step's 128 mW, the other macros at full load
-and the cells idle, the lane's static drop is 2.29% on VDD and 2.25% on VSS
-against its 0.8%, at the marched macro's centre. These are estimates on the
-typical-only SRAM views. The finding stays open, and the top's run waits for
-a routed top on the revised outline.
+The march IR runs of DR-16 (``make march-ir`` and ``make top-ir-split
+LANE_MW=203.41``) were made on the lane of R40 and the top of R41. With one
+SH macro at the march step's 128 mW, the other macros at full load and the
+cells idle, the lane's static drop is 2.29% on VDD and 2.25% on VSS against
+its 0.8%, at the marched macro's centre. With each lane at that 203.41 mW
+and the lanes' straps cut into pieces, the top's drop on the shared bump
+array is 1.74% on VDD against its 1.6%, and 1.24% on VSS. These are
+estimates on the typical-only SRAM views. The finding stays open at both
+levels.

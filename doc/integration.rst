@@ -150,29 +150,31 @@ and the block routes signals on M1 to M7 only.
 
 The block's static IR drop is held to 2.4% of the supply at full-load power,
 split 1.6% at the top and 0.8% in a lane. The SoC's own drop up to the bumps
-is outside that budget. The table gives the figures measured so far, all
-estimates on the typical-only SRAM views. They were measured on an earlier
-bump map, which gave each rail its own 50 um grid (153 VDD and 136 VSS
-bumps), and on an earlier full-load workload, and have not yet been made
-again on the array above.
+is outside that budget. The table gives the figures measured on the array
+above, on the lane of run R40 and the top of run R41 (``make signoff``,
+``make top-ir-split`` and ``make march-ir`` at commit e9473cc), all
+estimates on the typical-only SRAM views. The full-load workload draws its
+indices at random over all 4,096 entries of each codebook.
 
 =================================  ==========================  ============
 Case                               Drop                        Limit
 =================================  ==========================  ============
-Lane at full load (R28)            0.79% on VDD                0.8%
-Top at full load, routed (R30)     0.72% on VDD, 0.59% on VSS  1.6%
-Both levels, summed                1.50% on VDD, 1.33% on VSS  2.4%
+Lane at full load                  0.79% on VDD, 0.75% on VSS  0.8%
+Top at full load, routed           1.08% on VDD, 0.74% on VSS  1.6%
+Both levels, summed                1.87% on VDD, 1.49% on VSS  2.4%
 Lane in the march, one SH macro    2.29% on VDD, 2.25% on VSS  0.8%
-at 128 mW (R26)
+at 128 mW
+Top in the march, each lane at     1.74% on VDD, 1.24% on VSS  1.6%
+203.41 mW
 =================================  ==========================  ============
 
-The top's figure comes from a run in which each lane's M6 supply straps are
+The top's figures come from runs in which each lane's M6 supply straps are
 cut into 2.7 um pieces of the same metal (``make top-ir-split``), because
 the sign-off IR check draws a hardened block's whole current at one node
-for each supply pin shape. With the straps whole, the placed top read
-5.02% at the lanes' centres. The sum adds the lane's worst node to the
-top's, although they are not at the same place. The march misses the lane's limit, and its top-level
-run has not been made.
+for each supply pin shape. The top's march run takes its own cells at
+full-load power, more than the march draws there. The sum adds the lane's
+worst node to the top's, although they are not at the same place. The
+march misses the lane's limit and, on VDD, the top's.
 
 -----------------------------------------------------------------------------
 8 Views delivered
@@ -184,9 +186,11 @@ sign-off checks. The lane's views are written into ``build/pcu_lane/views/``
 from its database after the threshold-swap ECO (``6_1_eco``), each Liberty
 view in a session with its corner alone. The top's views are written the
 same way into ``build/bosham_pcu/views/`` from its final database. The lane
-is signed off (run R28). The top has been routed on its current outline
-(run R30) with 22 router faults left at its pins and setup missing by
-316.1 ps at SS, so its views have been written but are not signed off.
+of the current RTL (run R40) is routed with no fault, and its sign-off run
+is open on hold misses of up to 6.3 ps at three endpoints. The top (run
+R41) is routed with no fault on those views and misses setup by 143.3 ps
+and hold by 89.7 ps at SS, so the views of both levels have been written
+but are not signed off.
 
 ==================  ==========================================================
 View                Contents

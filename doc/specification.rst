@@ -964,16 +964,19 @@ since the bound already takes the whole full-load figure as access energy.
 
 The sign-off IR check adds a macro's power to every instance of its master,
 so the run gives the marched macro a run-time copy of its LEF and Liberty
-under another master name (``make march-ir``). On the lane of R26, with
-``u_sram_sh_b1_w0`` at 128 mW, the drop is 2.29% on VDD and 2.25% on VSS
-against 0.8%, at the marched macro's centre, where 183 mA enters the lane's
-grid through the M5 straps over one macro. The bank 0 macro
-``u_sram_sh_b0_w0`` gives 1.91%. The lane of R28 gives the same 2.29% and
-2.25%. The march therefore misses its IR limit. At the top (R30, each lane
-at 203.42 mW) the check reads 10.69% at the lanes' single nodes, which is
-how it attaches a block's current, so that figure does not describe the
-top's grid, and the run with the lanes' straps cut into pieces has not been
-made in the march.
+under another master name (``make march-ir``). On the lane of R40, with
+``u_sram_sh_b1_w0`` at 128 mW (203.41 mW for the lane), the drop is 2.29%
+on VDD and 2.25% on VSS against 0.8%, at the marched macro's centre, where
+the macro's current enters the lane's grid through the M5 straps over one
+macro. The march therefore misses its IR limit in the lane. At the top (R41,
+on the shared 50 um bump array, each lane at 203.41 mW) the run with the
+lanes' straps cut into pieces (``make top-ir-split LANE_MW=203.41``) gives
+1.74% on VDD against 1.6% and 1.24% on VSS, with the top's own cells at
+full-load power, so the march misses the top's limit on VDD as well. The
+sign-off check's own top run reads 13.42% at the lanes' single nodes, which
+is how it attaches a block's current, so that figure does not describe the
+top's grid. All these figures are estimates on the typical-only SRAM views
+(``make march-ir`` and ``make top-ir-split`` at commit e9473cc).
 
 -----------------------------------------------------------------------------
 11 Test

@@ -96,3 +96,34 @@ in ``signoff/pending`` under ``pcu_lane:slack``.
 Clock arrival at SS from the final stage's clock report: flops 512.1 to
 583.6 ps (mean 545.5 ps), macros 531.0 to 572.2 ps, ports 521.4 to
 558.8 ps.
+
+4 Sign-off
+----------
+
+``signoff run signoff/pcu_lane.toml -j 3`` in ``make signoff`` gave SIGNOFF
+FAIL with 25 checks passed, ``slack`` open on its pending row, and two
+checks failed for want of a change to the project's files, not of the
+lane: ``ir`` passed its drops but failed because its pending row, written
+for the new workload before the run, named a miss that R40 does not have,
+and ``record`` because ``runs/signoff.csv`` still held R28's figures. The
+row was removed. The figures of the run:
+
+.. code-block:: text
+
+   setup_slack_func_SS_ns=0.007077  hold_slack_func_SS_ns=-0.006326
+   hold_slack_func_TT_ns=-0.001896  hold_slack_func_FF_ns=-0.003549
+   clock_slew_ps=48.6   port_skew_ns=0.021522   clock_latency_ns=0.506
+   ir_drop_pct=0.786    power_mw=97.457 (SRAM 77.762)
+   synth_cells=36015    cell_area_um2=7053.0    utilisation_pct=53.74
+   wire_length_um=561992   router_violations=0   drc_violations=0
+
+The power and IR figures are of the full-load workload that draws its
+indices over all 4,096 entries, and are estimates, since the SRAM views
+are typical only. The lane's drop is 0.79% on VDD and 0.75% on VSS, as on
+R28, at the record FIFO macro's node, whose current does not change with
+the workload. The lane's full-load power rose from R28's 95.47 mW to
+97.46 mW, of which 1.97 mW in the standard cells.
+
+The run was made again at ``e9473cc`` with ``--record`` on cores 12 to 14,
+which wrote the lane's row of ``runs/signoff.csv`` from R40's figures. It
+gave SIGNOFF OPEN: 26 checks passed and ``slack`` open on its pending row.

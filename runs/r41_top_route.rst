@@ -71,3 +71,103 @@ the lanes' outputs into the merge's beat registers (-89.7 ps at
 (-79.4 ps): the lanes' outputs, timed in their views from a clock pin
 whose insertion the top's tree matches only on average, reach registers
 whose clock arrives later.
+
+4 Sign-off
+----------
+
+``signoff run signoff/bosham_pcu.toml -j 12`` in ``make signoff`` (cores 0
+to 11) was killed for lack of memory after 49 minutes, during its drc
+check, while the march IR runs ran beside it on cores 12 to 14. The checks
+that it had finished stand; the others ran again with ``--only`` in two
+groups at ``e9473cc``, timing (``-j 3``) and layout (drc, routing, ir and
+levels). The layout group was stopped once its ``ir`` check had passed,
+since its drc sampled windows at a third of the rate of the first run, and
+drc, routing and levels ran again with ``-j 11``.
+
+=================  ================================================
+Check              R41
+=================  ================================================
+lock, size         pass
+design, structure  pass
+equiv, rtl         pass
+bench              pass, 16 of 16 items
+coverage, mutants  pass; the same three survivors as before
+crossings          pass, 10 of 10 items
+placement, grid    pass
+power              pass, 796.64 mW for the whole design, each lane
+                   counted with its own run's 97.46 mW
+lvs                pass, 7 of 7 items
+ir                 pass: 0.48% on VDD (3.39 mV) and 0.45% on VSS
+parasitics         pass
+corners            pass
+gatesim            fail, 0 of 22 items (see below)
+macros             fail, 6 of 7 items (see below)
+electrical         fail, 16 of 19 items: 6 pins over 320 ps at SS,
+                   worst ``_64142_/A`` at 333.7 ps
+slack              open, 50 of 63 items
+@@R41MORE@@
+=================  ================================================
+
+``slack``:
+
+.. code-block:: text
+
+   setup/func/SS: -0.14335 ns, u_xbar_rsp.st_valid[6] to
+        u_xbar_rsp.g_requester[4].u_port_icg.u_cell/ENA; 587 of 29364 endpoints miss, by 20.34 ns
+   output_setup/func/SS: -0.05558 ns, u_xbar_rsp.st_data[628] to scan_out[0]; 3 of 251 endpoints
+   hold/func/SS: -0.089683 ns, u_lane1/sv_data[109] to u_merge.g_lane[1].beat0[109]/D; 465 endpoints
+   hold/func/TT: -0.054309 ns, u_lane5/bist_fail[7] to bist_fail_all[67]/D; 356 endpoints
+   hold/func/FF: -0.041351 ns, lk_credit to u_merge.credit_in_q/D; 618 endpoints
+
+``ir`` passed in signoff 1.6d, where the top's ``ir`` check had read 5.016%
+at the lanes' single nodes on R34, so the ``tool:`` row that stood for it
+was removed. The project's run with the lanes' straps cut into 2.7 um
+pieces (``make top-ir-split``) reads more, 1.08% on VDD at a repeater in
+the channel between lanes 1 and 2 and 0.74% on VSS, and is kept as the
+stricter figure. Both are estimates on the typical-only SRAM views.
+
+``macros`` fails on the lane's LEF: the hand-off abstract is bloated from
+the routed lane after its ECO, with obstructions from (0.54, 0.325) to
+(207.893, 163.62) um, and the early abstract that the top's tree and routes
+used from the global-routed lane, from (0.54, 0.576) to (207.792,
+163.62) um. The next top layout needs early and final abstracts with the
+same obstructions.
+
+``gatesim`` fails in every test at 2 ns of the run, on the synthesized
+netlist from random starts 2 and 3 and on the final netlist from random
+start 1, where a lane's ``no_record_before_credits`` (and in two tests
+``lane_precull``'s response-beat check) fires. The RTL bench passes from the
+same random starts. Each lane's reset comes from the top through two plain
+flops (``pcu_reset``, ``g_lane``), which start in random states, so a lane
+can see its ``rst_n`` low for one cycle and high for the next before the
+bench's reset, asserted at 0.05 ns, reaches it through them. The lane's
+assertions are armed by the first low ``rst_n`` ("checks begin at the
+first reset"), and the top's state is still random in that cycle. This is
+the probable cause; no trace was taken to confirm it.
+
+5 Own checks
+------------
+
+The own checks of ``make signoff`` on R41 with R40's lane:
+
+==============================  ==============================================
+Check                           Result
+==============================  ==============================================
+``check-final-netlists``        PASS: clock gating 94.84% (top), SLVT 5.61%
+                                (top), 4.95% in all, no control output
+                                unknown after reset
+``check-scan``                  PASS, 17 chains of 72,611 flops
+``check-mbist``                 PASS, 5 of 5 runs
+``check-sram-enable``           PASS, 3 of 3 workloads
+``check-partitions``            PASS, no logic cell in a channel
+``check-flat-timing``           FAIL, 0 of 6 sessions: setup -160.1 ps at SS
+                                at ``scan_out[0]``, hold -156.6 ps at SS at
+                                ``lk_credit`` and -62.9 ps at FF
+``check-power-ratios``          PASS, idle 11.66%, quarter load 39.21%
+``check-reset4``                PASS
+``check-bad-inputs``            PASS, 22 expected failures
+``top-ir-split``                PASS, 1.08% on VDD, 0.74% on VSS
+``march-ir``                    FAIL, lane 2.29% on VDD; top 13.42% at the
+                                lanes' single nodes
+``top-ir-split`` in the march   FAIL, 1.74% on VDD, 1.24% on VSS
+==============================  ==============================================
