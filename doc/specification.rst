@@ -1004,9 +1004,10 @@ runs table.
 12 Sign-off
 -----------------------------------------------------------------------------
 
-Both ``pcu_lane`` and ``bosham_pcu`` are signed off. The lane is tested where
-it stands by the top's testbench, with instance ``dut.u_lane0``. The bench
-runs that measure the specification's figures are below.
+Both ``pcu_lane`` and ``bosham_pcu`` are judged by the sign-off command, each
+at its own level. The lane is tested where it stands by the top's testbench,
+with instance ``dut.u_lane0``. The bench runs that measure the
+specification's figures are below.
 
 ====================  =============================================
 Run                   Figure

@@ -82,7 +82,8 @@ that it had finished stand; the others ran again with ``--only`` in two
 groups at ``e9473cc``, timing (``-j 3``) and layout (drc, routing, ir and
 levels). The layout group was stopped once its ``ir`` check had passed,
 since its drc sampled windows at a third of the rate of the first run, and
-drc, routing and levels ran again with ``-j 11``.
+drc, routing and levels ran again with ``-j 11``, beside the lane's run
+with ``--record``.
 
 =================  ================================================
 Check              R41
@@ -105,7 +106,16 @@ macros             fail, 6 of 7 items (see below)
 electrical         fail, 16 of 19 items: 6 pins over 320 ps at SS,
                    worst ``_64142_/A`` at 333.7 ps
 slack              open, 50 of 63 items
-@@R41MORE@@
+clocks             open, 24 of 33 items: port skew 189.8 ps at SS
+                   at ``u_dealer.ready_sync_n`` (81 of 754 port
+                   registers over 46.9 ps), clock slew 68.8 ps at
+                   TT at 20 clock pins
+sdc, constrained   pass
+exceptions         pass
+drc, routing,      no verdict: the run with ``-j 11`` was stopped at
+levels             the landing, its drc after about 200 of the die's
+                   windows and its routing check in its tiles
+record             not run; the top has no row in ``runs/signoff.csv``
 =================  ================================================
 
 ``slack``:

@@ -11,119 +11,118 @@ each) and a top level (`bosham_pcu`) that holds the spine.
 
 ![pcu_lane routed](runs/img/pcu_lane_6_final.png)
 
-The routed lane of run R28 (RTL of e828887, flow of 2f03376, built by `make
-signoff-lane-build` from synthesis): the SRAM wall along the far edge in
-facing pairs, the record FIFO pair by the spine edge, and the ports along the
-spine edge at the top of the picture. Its database after the threshold-swap
-ECO (`6_1_eco`) is the lane's hand-off for that RTL, which predates the
-repairs below, so no hand-off of the current RTL exists yet.
+The routed lane of run R40 (RTL of badfbf2, `make signoff` at e9473cc): the
+SRAM wall along the far edge in facing pairs, the record FIFO pair by the
+spine edge, and the ports along the spine edge at the top of the picture.
+The picture is of the final stage; the lane's hand-off is its database
+after the threshold-swap ECO (`6_1_eco`), which changes only threshold
+flavours.
 
-![bosham_pcu routed](runs/img/bosham_pcu_r34_6_final.png)
+![bosham_pcu routed](runs/img/bosham_pcu_r41_6_final.png)
 
-The routed top of run R34 (RTL of 572a963, floorplan of 656e97f, clock tree
-of 132b0e0, on R28's lane views): the eight lanes as blocks in two rows, the
-spine between them with its cell density, and the ports on the west, east
-and south edges. Its detailed route converged to no fault in six passes.
-The picture is the final stage's, reduced by `scripts/shrink_png.py`. The
-bump array of that run was the earlier one, with each rail on its own grid.
+The routed top of run R41 (RTL of badfbf2, the same `make signoff`, on
+R40's lane views): the eight lanes as blocks in two rows, the spine between
+them with its cell density, and the ports on the west, east and south
+edges. Its detailed route converged to no fault in eight passes.
 
 ## Targets and results
 
 The design is not signed off. The table gives each target with the latest
-measured figure and the run and commit that gave it. Figures on SRAM timing or
-power rest on the kit's typical-only SRAM views and are estimates. Figures of
-R28, R30 and R34 are of the RTL before the repairs listed under "What is
-closed and what is open", and those on power and IR also of the earlier
-full-load workload (24 entries of each codebook) and bump map.
+measured figure and the run and commit that gave it. Unless a row says
+otherwise, the figures come from `make signoff` at e9473cc, which rebuilt
+both levels of the RTL of badfbf2 (R40 and R41) and ran `signoff` at each
+level and every own check. Figures on SRAM timing or power rest on the
+kit's typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22), indices drawn over all 4,096 entries; `lane_traffic_tb` at FMA_UNITS 10: 13.00 cycles a Gaussian (II 13) | `make ci` on a fresh clone of 5e95182 (`signoff run --only lock,design,bench,coverage,mutants`, `test=workload`); `make unit` at b544fb2 |
-| First beat of an uncontended lookup | at most 9 cycles | 9 cycles | the same run, `test=latency` |
-| Bench runs | all pass | 16 of 16 items at the top on RTL, 12 of 12 at the lane | the same run at both levels |
-| Coverage, lines and branches | at least 90% | lane 99.5% and 98.2%, top 99.6% and 98.8% | the same |
+| Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22), indices drawn over all 4,096 entries; `lane_traffic_tb` at FMA_UNITS 10: 13.00 cycles a Gaussian (II 13) | bench runs of both sign-off runs (`test=workload`), e9473cc; `make unit` at b544fb2 |
+| First beat of an uncontended lookup | at most 9 cycles | 9 cycles | the same runs, `test=latency` |
+| Bench runs | all pass | 16 of 16 items at the top, 12 of 12 at the lane | the same runs |
+| Coverage, lines and branches | at least 90% | lane 99.5% and 98.2%, top 99.6% and 98.8% | `make ci` on a fresh clone of e9473cc with an empty HOME (6 passed, 0 failed), and the sign-off runs |
 | Mutants caught | at least 85% | lane 96.7% (control 95%), top 93.3% (control 95%); the survivors are listed below | the same |
-| Lane cells | about 35,500 (plan, section 12.1) | 36,027 at FMA_UNITS 6 (R28: 35,563) | lane synthesis in R37, 5bbd3d0 |
-| Top cells | about 16,000 | 43,065 (R36: 43,240; R33 and R34: 41,172) | top synthesis in R38, 5bbd3d0 |
+| Lane cells | about 35,500 (plan, section 12.1) | 36,027 at FMA_UNITS 6 (R28: 35,563) | lane synthesis of R37, kept in R40 |
+| Top cells | about 16,000 | 43,065 (R36: 43,240; R33 and R34: 41,172) | top synthesis of R38, kept in R41 |
 | Placed lane setup slack, SS, func | no worse than -47 ps | +0.7 ps | R13, a3bb50d |
-| Placed top setup slack, SS, func | no worse than -47 ps | -376.8 ps in R30 on early lane views with the lanes' insertion delay not yet modelled (the lanes' record inputs), -436.9 ps in R29 with the stations under their columns; R23, on the first outline, -333.8 ps | R30 at 8d1dc20, R29 at 5f5feeb |
-| Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +5.7 ps at SS, hold +5.2 ps at FF on `6_1_eco` after 14 threshold swaps (R26: -7.0 and -3.9 ps) | R28's lane sign-off run, 5bee359 |
-| Routed lane DRC and LVS | clean | 0 router violations, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | the same |
-| Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | no pin over the limit; clock slew 58.6 ps at TT (R26: 68.0 ps at 9 pins) | the same |
-| Top clock tree balanced to the lanes | lanes' registers at the top's mean | lanes' registers at 922.8 to 929.1 ps at SS against the top's mean of 932.7 ps after the tree's repair (R32, the tree of 132b0e0); on R34's global route the port registers lie within -17.9 and +12.8 ps of the mean (971.4 ps at SS), except `rs_ready_q` at +188.0 ps on a leaf that reaches the west edge through ten repeaters (R24: port skew 133.6 ps at SS against 46.9 ps, and clock slew 66.8 ps at TT against 60 ps) | R32's tree, 132b0e0; R34's global route, measured on its database; R24 sign-off run, c0c49a4 |
-| Routed top | routed GDS, sign-off run | R34 routed with no router fault after six passes (1 h 42 min at twelve threads) and no antenna violation; setup -130.4 ps at SS in `func` (TNS -18.6 ns), hold -62.4 ps at SS (TNS -6.9 ns) and -30.5 ps at FF, from the lanes' outputs into the merge's and the response switch's input registers, in the final stage's report; sign-off routing, drc and lvs pass | R34, RTL of 572a963, floorplan of 656e97f, tree of 132b0e0; sign-off from a worktree at 656e97f |
-| Flat timing across the hierarchy | no negative slack | setup -210.2 ps at SS in func and bist, at the `scan_out` ports, which func times although only shift uses them; hold -91.9 ps at SS (the `lk_credit` port into the merge, and the lanes' outputs into the spine's input registers) and -37.2 ps at FF in every mode; every driver with a load has parasitics | `make check-flat-timing` on R28's lane and R34's top, 656e97f |
-| Partition utilization | 53% | lane 53.2% on `6_1_eco` (the lane part of `check-partitions`), and the top's outline and channel part passes on R34 | `make check-partitions` on R28's lane and R34's top, 656e97f |
-| Plain channel width | at most 12 um | 10.692 um, and no logic cell in the channels of the routed top; `check-partitions` passes at both levels | `make check-partitions` on R28's lane and R34's top, 656e97f |
-| SLVT share of cells | at most 32% | lane 4.60% on R28's final netlist; top 8.50% on R34's final netlist; 5.22% in all | `make check-final-netlists` on R28's lane and R34's top, 656e97f |
-| Flops behind clock gates | at least 92% | lane 99.31% on R28's final netlist, top 94.91% on R34's final netlist | the same |
-| No control output unknown after reset | none unknown | none on RTL and on the final netlists | `make check-reset4` on RTL; `make check-final-netlists` on R28's lane and R34's top, 656e97f |
-| Scan shift through every chain | every bit returns | lane 2 chains of 7,350 flops; top 17 chains of 71,409 flops | `make check-scan` on R28's lane and R34's top, 656e97f |
-| MBIST march through the TAP on netlists | passes, and fails on a fault | 5 of 5 runs pass: the TAP reset by five TMS-high edges from power-up and every state with IDCODE and BYPASS, a march with the bench's stuck bit, a clean march, lane 5's macro 1 stuck alone, and each macro number stuck in every lane in turn; a wrong IDCODE and a four-edge reset fail | `make check-mbist` on R28's lane and R34's top, 656e97f |
-| No SRAM enabled without an access | none, in three workloads | none: workload 7,168 reads, idle 0, quarter load 1,152, in 96 macros | `make check-sram-enable` on R28's lane and R34's top, 656e97f |
-| Idle standard-cell power | at most 15% of full load | 13.22% for the whole design (21.03 of 159.09 mW); lane 9.7%, top's own cells 42.1% (estimates), on the earlier workload of 24 entries a codebook; not yet run on the new one | the six power runs on R28's lane (5bee359) and R30's top (fc61172), `make check-power-ratios` and `make power-table` |
-| Quarter-load standard-cell power | at most 40% of full load | 40.23% for the whole design (64.00 of 159.09 mW), missed; lane 38.7%, top's own cells 52.7%, whose 551 latency buffers draw 2.77 mW in every cycle (estimates), on the earlier workload | the same |
-| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD and 0.75% on VSS (R28); top 0.72% on VDD and 0.59% on VSS on R30's routed top with the lanes' straps cut into 2.7 um pieces, since `signoff` attaches each lane's current at one node, where its check on R34 reads 5.016% (a `tool:` row); 1.50% and 1.33% summed (estimates); not yet run on the shared 50 um bump array, which gives each rail about half the bumps of R30's, or on the new full-load workload | R28's lane sign-off run, 5bee359; `make top-ir-split` on R30, 77e3cde |
-| Static IR drop in the march | at most 0.8% in a lane, 1.6% in the top, without the 1.25 factor | lane 2.29% on VDD and 2.25% on VSS with one SH macro at 128 mW (missed); top 10.69% on VDD with each lane at 203.42 mW drawn at one node, which is how `signoff` attaches a block's current, so not a figure of the grid (estimates) | `make march-ir` on R28's lane and R30's top, 1606f96 |
-| Lane and top full-load power | for the ratios and IR | lane 95.5 mW on R28, of which the SRAMs draw 77.7 mW: 41.7 mW from the kit's Liberty views and 36.0 mW of per-macro estimate added on top, so the IR figures are conservative; the SRAM figure does not fall at idle (77.7 mW), since both parts are counted every cycle; the whole design 781.0 mW, the top's own cells 17.24 mW (R30) (estimates) | the same |
+| Placed top setup slack, SS, func | no worse than -47 ps | -376.8 ps in R30 on early lane views with the lanes' insertion delay not yet modelled (the lanes' record inputs), -436.9 ps in R29 with the stations under their columns | R30 at 8d1dc20, R29 at 5f5feeb |
+| Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +7.1 ps at SS; hold -6.3 ps at SS, -1.9 ps at TT and -3.5 ps at FF at 3 endpoints, missed (see below) | R40's lane sign-off run |
+| Routed lane DRC and LVS | clean | no router fault after 13 passes, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | the same |
+| Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | no pin over the limit (`electrical`, 19 of 19); clock slew 48.6 ps | the same |
+| Top clock tree balanced to the lanes | lanes' registers at the top's mean; port skew at most 46.9 ps, clock slew at most 60 ps at TT | mean clock arrival 936 ps at SS; port skew 189.8 ps at `u_dealer.ready_sync_n` with 81 of 754 port registers over at SS (2 at TT and FF), and clock slew 68.8 ps at 20 of 13,380 clock pins at TT, missed | R41's `clocks` check (`--only`, e9473cc) |
+| Routed top | routed GDS, sign-off run | R41 routed with no router fault after eight passes (1 h 55 min at seven threads) and no antenna violation; setup -143.3 ps at SS in `func` (TNS -20.4 ns), hold -89.7 ps at SS (TNS -11.8 ns) and -41.8 ps at FF in the final stage's reports; in its sign-off checks setup -143.4 ps at SS and hold -89.7 ps at SS and -41.4 ps at FF (`slack` open), lvs, ir, parasitics and corners pass, and electrical (6 pins up to 333.7 ps of slew at SS), macros and gatesim fail (see below) | R41; its sign-off run and the `--only` runs that followed it, e9473cc |
+| Flat timing across the hierarchy | no negative slack | setup -160.1 ps at SS in `func` and `bist` at the `scan_out[0]` port, which `func` times although only `shift` uses it, then -143.3 ps inside the top; hold -156.6 ps at SS from the `lk_credit` input into the merge, -117.9 ps from the lanes' outputs into the merge, and -62.9 ps at FF in every mode; missed | `make check-flat-timing` on R40 and R41 |
+| Partition utilization | 53% | lane 53.7% on `6_1_eco`, and the top's outline and channel part passes | `make check-partitions` on R40 and R41 |
+| Plain channel width | at most 12 um | 10.692 um, and no logic cell in the channels of the routed top | the same |
+| SLVT share of cells | at most 32% | lane 4.83%, top 5.61%, 4.95% in all | `make check-final-netlists` on R40 and R41 |
+| Flops behind clock gates | at least 92% | lane 99.31%, top 94.84% | the same |
+| No control output unknown after reset | none unknown | none on RTL and on the final netlists, with either reset order of the TAP | `make check-reset4` and `make check-final-netlists` |
+| Scan shift through every chain | every bit returns | lane 2 chains of 7,424 flops; top 17 chains of 72,611 flops | `make check-scan` on R40 and R41 |
+| MBIST march through the TAP on netlists | passes, and fails on a fault | 5 of 5 runs pass: the TAP reset by five TMS-high edges from power-up and every state with IDCODE and BYPASS, a march with the bench's stuck bit, a clean march, lane 5's macro 1 stuck alone, and each macro number stuck in every lane in turn; a wrong IDCODE and a four-edge reset fail | `make check-mbist` on R40 and R41, and `make check-bad-inputs` |
+| No SRAM enabled without an access | none, in three workloads | none: workload 7,168 reads, idle 0, quarter load 1,152, in 96 macros | `make check-sram-enable` on R40 and R41 |
+| Idle standard-cell power | at most 15% of full load | 11.66% for the whole design (20.34 of 174.55 mW); lane 8.7%, top's own cells 38.8% (estimates) | the six power runs on R40 and R41, `make check-power-ratios` and `make power-table` |
+| Quarter-load standard-cell power | at most 40% of full load | 39.21% for the whole design (68.45 of 174.55 mW); lane 38.2%, top's own cells 48.8% (estimates) | the same |
+| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD (5.50 mV) and 0.75% on VSS; top, on the shared 50 um bump array, 0.48% on VDD (3.39 mV) and 0.45% on VSS in the sign-off `ir` check, and 1.08% on VDD (7.59 mV, at a repeater in the channel between lanes 1 and 2) and 0.74% on VSS in the project's run with the lanes' straps cut into 2.7 um pieces; 1.87% and 1.49% summed with the latter (estimates) | R40's lane sign-off run; R41's sign-off `ir` check (`--only`, e9473cc); `make top-ir-split` on R41 at e9473cc |
+| Static IR drop in the march | at most 0.8% in a lane, 1.6% in the top, without the 1.25 factor | lane 2.29% on VDD and 2.25% on VSS with one SH macro at 128 mW, missed; top 1.74% on VDD, missed, and 1.24% on VSS with each lane at 203.41 mW and the lanes' straps cut into pieces (the top's own cells at full load); 13.42% on VDD in the top's own run, which draws each lane at one node (estimates) | `make march-ir` and `make top-ir-split LANE_MW=203.41` on R40 and R41 at e9473cc |
+| Lane and top full-load power | for the ratios and IR | lane 97.46 mW, of which the SRAMs draw 77.76 mW: the kit's Liberty views and a per-macro estimate added on top, both counted in every cycle, so the SRAM figure does not fall at idle (77.70 mW); the whole design 796.64 mW, the top's own cells 16.98 mW (estimates) | the power runs on R40 and R41 |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
-| Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | R38 on the RTL of this commit: M4 52.7%, M6 60.5% at x = 495 um (2,674 nets), so the spine check stopped it before detailed routing; R34: M4 51.0%, M6 59.5%, M2 34.9% at x = 490 um (2,595 nets); R36: M4 49.7%, M6 57.0% at x = 480 um; no overflow in any | `make top-cut` in R38 (5bbd3d0), R34 (656e97f) and R36 (b825f3f) |
-| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks passed (R28, on the RTL before the repairs); R37, the lane on this RTL, stopped in detailed routing with 7 faults; top not signed off: no routed top of this RTL yet (R38 stopped at global route), and on R34 (earlier RTL) routing, drc, lvs, macros, placement, grid, structure, equiv, crossings, power, electrical, parasitics and corners passed, slack failed (setup -107.0 ps at SS, hold -62.4, -37.0 and -30.5 ps at SS, TT and FF) and ir failed at the lanes' single nodes (a `tool:` row) | R28's lane sign-off run at 5bee359; R37 and R38 from `make signoff` at 5bbd3d0; R34's sign-off runs at 656e97f |
+| Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 54.4%, M6 58.8% at x = 495 um (2,673 nets), no overflow | `make top-cut` on R41's global route, which is R39's database at the M4 adjustment of ddb0c94 |
+| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF OPEN, 26 checks passed and `slack` open on R40's three hold misses (its run with `--record`; the run inside `make signoff` gave SIGNOFF FAIL on a pending row that no longer failed and on R28's recorded figures); top not signed off and with no whole run: the run inside `make signoff` was killed for lack of memory after its lvs check, and with the `--only` runs that followed, 20 checks pass, `gatesim`, `macros` and `electrical` fail, `slack` and `clocks` are open, and `drc`, `routing` and `levels` have no verdict, since their run was stopped at the landing | R40's sign-off runs; R41's sign-off run and its `--only` runs, all at e9473cc |
 
 ## Power
 
-The table gives the sign-off power check of each workload on R28's routed
-lane (at 5bee359) and R30's routed top (at fc61172), from `make
-power-table`. The design counts eight lanes and the top, and standard-cell
-power (cells) includes the clock network. Every figure is an estimate,
-since the SRAM views are typical only, and the SRAM figure is counted in
-every cycle whatever the load.
+The table gives the sign-off power check of each workload on R40's routed
+lane and R41's routed top (`make power-runs` in `make signoff` at e9473cc,
+tabled by `make power-table`). The full-load workload draws both indices at
+random over all 4,096 entries of each codebook, with the 914 covariance and
+917 SH entries that it reads loaded first. The design counts eight lanes
+and the top, and standard-cell power (cells) includes the clock network.
+Every figure is an estimate, since the SRAM views are typical only, and
+the SRAM figure is counted in every cycle whatever the load.
 
 | Workload | Level | Cells (mW) | Clock (mW) | SRAM (mW) | Total (mW) | Cells / full load |
 |---|---|---|---|---|---|---|
-| Full load | Lane | 17.73 | 6.14 | 77.74 | 95.47 |  |
-| Full load | Top | 17.24 | 7.52 | 0.00 | 17.24 |  |
-| Full load | Design | 159.09 | 56.61 | 621.88 | 780.97 |  |
-| Idle | Lane | 1.72 | 1.59 | 77.70 | 79.42 | 9.7% |
-| Idle | Top | 7.26 | 5.93 | 0.00 | 7.26 | 42.1% |
-| Idle | Design | 21.03 | 18.62 | 621.57 | 642.60 | 13.2% |
-| Quarter load | Lane | 6.87 | 3.49 | 77.70 | 84.57 | 38.7% |
-| Quarter load | Top | 9.08 | 6.15 | 0.00 | 9.08 | 52.7% |
-| Quarter load | Design | 64.00 | 34.07 | 621.60 | 685.61 | 40.2% |
+| Full load | Lane | 19.70 | 6.72 | 77.76 | 97.46 |  |
+| Full load | Top | 16.98 | 6.79 | 0.00 | 16.98 |  |
+| Full load | Design | 174.55 | 60.54 | 622.09 | 796.64 |  |
+| Idle | Lane | 1.72 | 1.58 | 77.70 | 79.41 | 8.7% |
+| Idle | Top | 6.60 | 5.12 | 0.00 | 6.60 | 38.8% |
+| Idle | Design | 20.34 | 17.77 | 621.57 | 641.91 | 11.7% |
+| Quarter load | Lane | 7.52 | 3.76 | 77.71 | 85.23 | 38.2% |
+| Quarter load | Top | 8.28 | 5.36 | 0.00 | 8.28 | 48.8% |
+| Quarter load | Design | 68.45 | 35.43 | 621.65 | 690.10 | 39.2% |
 
 ## IR drop
 
 The pictures show the static drop on VDD of the lane in its sign-off run
-on R28 and of the top on R30 with the lanes' straps cut into 2.7 um
-pieces, each at full load, and the top's bump map. Each bin shows its
-worst node, grey areas hold no standard cell, and the worst node is ringed.
-They are drawn by `make ir-maps` (`scripts/ir_map.py`) from the runs'
-voltage files, and every figure is an estimate.
+on R40 and of the top in `make top-ir-split` on R41, each at 1.25 times
+full-load power, and the top's bump map. Each bin shows its worst node,
+grey areas hold no standard cell, and the worst node is ringed. They are
+drawn by `make ir-maps` (`scripts/ir_map.py`) from the runs' voltage files,
+and every figure is an estimate.
 
 ![pcu_lane VDD drop](runs/img/pcu_lane_ir_VDD.png)
 
-The lane's worst drop is 5.50 mV (0.79%) at the record FIFO macro's node,
-and no standard cell drops more than 1.80 mV.
+The lane's worst drop is 5.50 mV (0.79%) at the record FIFO macro's node.
 
 ![bosham_pcu VDD drop](runs/img/bosham_pcu_ir_VDD.png)
 
-The top's worst drop is 5.03 mV (0.72%) at a repeater in the channel
-between lanes 1 and 2. Each lane is drawn as the one node at which its
-current enters in this run. That run was fed from the earlier bump map of
-153 VDD and 136 VSS bumps, each rail on its own 50 um grid, which gave each
-rail about twice the bumps of one 50 um array, so the top's figure is
-optimistic until it is run again on the array below.
+The top's worst drop is 7.59 mV (1.08%) at a repeater in the channel
+between lanes 1 and 2, and at the lanes' supply pins it is at most
+5.57 mV (0.80%). A disc marks the node that the ir check gives each
+lane at its centre, while the lane's current enters the grid along its cut
+straps.
 
 ![bosham_pcu bumps](runs/img/bosham_pcu_bumps.png)
 
 One array of 153 bumps at a 50 um pitch, 77 on VDD (red) and 76 on VSS
-(blue) in a checkerboard, over the eight lanes and the spine (the
-floorplan of this commit, drawn from its `2_floorplan` database).
+(blue) in a checkerboard, over the eight lanes and the spine (drawn from
+the top's `2_floorplan` database).
 
 ## What is closed and what is open
 
-The RTL of this commit takes seven repairs against the version laid out in
-R28 and R34, each with a test that fails on the earlier RTL and passes now:
+The RTL of badfbf2 takes seven repairs against the version laid out in R28
+and R34, each with a test that fails on the earlier RTL and passes now, and
+R40 and R41 are the first layouts of it:
 
 | Repair | Test |
 |---|---|
@@ -133,48 +132,62 @@ R28 and R34, each with a test that fails on the earlier RTL and passes now:
 | The dealer stops for a march only with its west entries empty, so beats taken before an MBIST start are projected first (DR-34) | `test=mbistload` |
 | `rst_n` clears the TAP's MBIST start bit and a Capture-DR flag through a `tck` reset synchronizer, so no power-up state of the TAP starts a march (DR-33) | `tap_power_up` and `mbist_tap-power_up` unit runs, `test=mbistload`, `make check-reset4` with the TAP reset last |
 | The core's snapshot set and the fail bits have no reset, so a copy across `rst_n` is whole (DR-35) | `snap_reset` and `mbist_tap-results` unit runs, `test=mbistload` |
-| VDD and VSS share one 50 um bump array (DR-32) | the top's IR run, not yet made on it |
+| VDD and VSS share one 50 um bump array (DR-32) | the top's IR runs on R41: the sign-off `ir` check, 0.48% on VDD, and `make top-ir-split`, 1.08% on VDD, against 1.6% |
 
-The full-load workload now draws both indices over all 4,096 entries of
-each codebook, with the 914 covariance and 917 SH entries that it reads
-loaded first, and still runs at 100.5% of the lanes' rate.
+`make signoff` at e9473cc ran end to end in one invocation in
+262 minutes, with 17 steps passed and 3 failed: the lane's sign-off run,
+flat timing, and the top's sign-off run, which was killed for lack of
+memory after its lvs check while IR runs of the march ran beside it, so
+the top's remaining checks ran again in two groups with `--only`. It kept the stages whose inputs had not
+changed: the lane up to global route from R37, the top up to its tree from
+R38 and, as the top's global route, R39's database, which is that of the
+flow's M4 setting of ddb0c94. The lane's detailed route (R40) repeated R37's
+passes exactly and ended with no fault in its thirteenth pass, after 2 h 42
+min on eight threads, and the top's (R41) converged in eight passes in
+1 h 55 min on seven threads beside it. Their records are
+`runs/r40_lane_route.rst` and `runs/r41_top_route.rst`.
 
-R37 takes the lane on this RTL from synthesis: 36,027 cells, and at global
-route setup +14.7 ps at SS and hold +10.8 ps at FF with no overflow. Its
-detailed route went from 18,614 faults to 4,087, 3,477, 222, 33, 19, 10, 9,
-8, 8, 7 and 7 in twelve passes, 3 h 48 min at eight threads on a machine
-that ran other jobs beside it, and was stopped at the landing with 7 faults
-left, so its final database, hand-off views and sign-off run are not made
-yet. R28 reached no fault in five passes.
+What R40 and R41 leave open, each in `signoff/pending` with its figure:
 
-R38 takes the top to global route on this RTL and the new bump array:
--124.6 ps at SS (TNS -59.2 ns) and hold -58.3 ps at SS and -30.5 ps at FF,
-with no overflow. Its spine check then stopped the run before detailed
-routing, because M6 carried 60.5% of its tracks at the busiest cut against
-the plan's 60%. M4, which held back 30% of its tracks, carried 52.7%. R39,
-a global route of R38's tree database with M4 holding back 25%, gives M4
-54.4% and M6 58.8% at that cut, setup -139.6 ps (TNS -28.9 ns) and hold
--54.0 and -26.2 ps, with no overflow, and the flow uses 25% from ddb0c94
-on.
-
-So no routed top of this RTL exists yet, and every top figure of the table
-above that rests on R34 or R30 is of the earlier RTL, workload and bump
-map. The top's sign-off run, its IR runs on the new bump array, the power
-runs of both levels on the new workload and the own checks on the final
-netlists wait for a routed top. `make signoff` ran from an empty build
-folder up to the top's global route (R37 and R38, from a worktree at
-5bbd3d0), so it has still not run end to end in one invocation. Every open
-item stands in `signoff/pending` with its figure.
-
+- The lane's hold: -6.3 ps at SS, -1.9 ps at TT and -3.5 ps at FF at three
+  endpoints after the threshold-swap ECO. One is a scan input fed straight
+  from a flop that the ECO's setup repair made SLVT, the other an SRAM
+  enable through buffers already at the slowest flavour in use. Both want
+  a delay cell on a routed net, which the swap-only ECO does not make. So
+  the lane's sign-off run is open, not PASS (SIGNOFF OPEN, 26 checks
+  passed, in its run with `--record`), and the top's `levels` check cannot
+  pass.
+- The top's timing: setup -143.4 ps at SS (587 endpoints) from the
+  response switch's stations into its requester port gates and the
+  dealer's record registers, -55.6 ps at the `scan_out` ports, which
+  `func` times although only `shift` uses them; hold -89.7 ps at SS from
+  the lanes' outputs into the merge, -54.3 ps at TT into the fail register
+  and -41.4 ps at FF at the `lk_credit` input; and flat timing (-160.1 ps
+  setup at `scan_out[0]`, -156.6 ps hold at `lk_credit`).
+- The top's slew: 6 pins over the 320 ps limit at SS, worst 333.7 ps.
+- The top's `gatesim`: every test fails at 2 ns of the gate-level run with
+  random initial state (seeds 2 and 3 on the synthesized netlist, seed 1 on
+  the final one) on a lane assertion, while the RTL bench passes with the
+  same seeds. The probable cause, not yet confirmed by a trace, is the
+  lanes' reset pipelines of two flops without reset, which can show a lane
+  a one-cycle reset from random state before the bench's reset arrives and
+  so arm the lane's assertions early.
+- The top's `macros` check: the top was routed on the lane's early
+  abstract, whose obstructions differ from those of the hand-off abstract.
+- The march's IR drop: 2.29% in the lane against 0.8%, and 1.74% on VDD
+  at the top against 1.6%.
+- The top's clocks: port skew 189.8 ps at SS at `u_dealer.ready_sync_n`
+  against 46.9 ps, and clock slew 68.8 ps at TT at 20 clock pins.
+- The top's `drc`, `routing` and `levels` checks have no verdict on R41,
+  and the top has no row in `runs/signoff.csv`.
 Earlier runs and their causes are recorded under `runs/`. The lane was
-first signed off in R28 (SIGNOFF PASS, 27 checks), and the top was last
-routed in R34 with no router fault, passing routing, drc, lvs and
-electrical at sign-off but missing setup by 130.4 ps at SS.
+first signed off in R28 (SIGNOFF PASS, 27 checks) on the RTL before the
+repairs.
 
 Five mutants survive the bench at the two levels, and for each the reason is
 given below. The lane catches 29 of 30 mutants and 19 of 20 in control
-logic, and the top 28 of 30 and 19 of 20 (`make ci` on a fresh clone of
-5e95182). A sixth, which held the second stage of the TAP's new start reset
+logic, and the top 28 of 30 and 19 of 20 (the sign-off runs of R40 and
+R41, and `make ci` at e9473cc). A sixth, which held the second stage of the TAP's new start reset
 synchronizer at 1, survived until `test=mbistload` scanned a start bit across
 `rst_n`, and is now caught.
 
