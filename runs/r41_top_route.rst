@@ -112,9 +112,10 @@ clocks             open, 24 of 33 items: port skew 189.8 ps at SS
                    TT at 20 clock pins
 sdc, constrained   pass
 exceptions         pass
-drc, routing,      no verdict: the run with ``-j 11`` was stopped at
-levels             the landing, its drc after about 200 of the die's
-                   windows and its routing check in its tiles
+routing            pass, 6 of 6 items
+drc, levels        no verdict: the run with ``-j 11`` was stopped at
+                   the landing, with its drc part way through the
+                   die's 766 sampled windows
 record             not run; the top has no row in ``runs/signoff.csv``
 =================  ================================================
 

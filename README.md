@@ -66,7 +66,7 @@ kit's typical-only SRAM views and are estimates.
 | Lane and top full-load power | for the ratios and IR | lane 97.46 mW, of which the SRAMs draw 77.76 mW: the kit's Liberty views and a per-macro estimate added on top, both counted in every cycle, so the SRAM figure does not fall at idle (77.70 mW); the whole design 796.64 mW, the top's own cells 16.98 mW (estimates) | the power runs on R40 and R41 |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
 | Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 54.4%, M6 58.8% at x = 495 um (2,673 nets), no overflow | `make top-cut` on R41's global route, which is R39's database at the M4 adjustment of ddb0c94 |
-| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF OPEN, 26 checks passed and `slack` open on R40's three hold misses (its run with `--record`; the run inside `make signoff` gave SIGNOFF FAIL on a pending row that no longer failed and on R28's recorded figures); top not signed off and with no whole run: the run inside `make signoff` was killed for lack of memory after its lvs check, and with the `--only` runs that followed, 20 checks pass, `gatesim`, `macros` and `electrical` fail, `slack` and `clocks` are open, and `drc`, `routing` and `levels` have no verdict, since their run was stopped at the landing | R40's sign-off runs; R41's sign-off run and its `--only` runs, all at e9473cc |
+| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF OPEN, 26 checks passed and `slack` open on R40's three hold misses (its run with `--record`; the run inside `make signoff` gave SIGNOFF FAIL on a pending row that no longer failed and on R28's recorded figures); top not signed off and with no whole run: the run inside `make signoff` was killed for lack of memory after its lvs check, and with the `--only` runs that followed, 21 checks pass, `gatesim`, `macros` and `electrical` fail, `slack` and `clocks` are open, `routing` passes (6 of 6 items), and `drc` and `levels` have no verdict, since their run was stopped at the landing | R40's sign-off runs; R41's sign-off run and its `--only` runs, all at e9473cc |
 
 ## Power
 
@@ -178,8 +178,8 @@ What R40 and R41 leave open, each in `signoff/pending` with its figure:
   at the top against 1.6%.
 - The top's clocks: port skew 189.8 ps at SS at `u_dealer.ready_sync_n`
   against 46.9 ps, and clock slew 68.8 ps at TT at 20 clock pins.
-- The top's `drc`, `routing` and `levels` checks have no verdict on R41,
-  and the top has no row in `runs/signoff.csv`.
+- The top's `drc` and `levels` checks have no verdict on R41, and the top
+  has no row in `runs/signoff.csv`.
 Earlier runs and their causes are recorded under `runs/`. The lane was
 first signed off in R28 (SIGNOFF PASS, 27 checks) on the RTL before the
 repairs.
