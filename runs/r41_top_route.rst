@@ -113,9 +113,11 @@ clocks             open, 24 of 33 items: port skew 189.8 ps at SS
 sdc, constrained   pass
 exceptions         pass
 routing            pass, 6 of 6 items
-drc, levels        no verdict: the run with ``-j 11`` was stopped at
-                   the landing, with its drc part way through the
-                   die's 766 sampled windows
+drc                pass, 3 of 3 items: 766 of the die's 3,828
+                   windows sampled, no marker in a judged rule
+                   (488,789 markers in the 18 rules that stock blocks
+                   break too)
+levels             open: the lane's run says OPEN
 record             not run; the top has no row in ``runs/signoff.csv``
 =================  ================================================
 

@@ -49,7 +49,7 @@ kit's typical-only SRAM views and are estimates.
 | Routed lane DRC and LVS | clean | no router fault after 13 passes, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | the same |
 | Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | no pin over the limit (`electrical`, 19 of 19); clock slew 48.6 ps | the same |
 | Top clock tree balanced to the lanes | lanes' registers at the top's mean; port skew at most 46.9 ps, clock slew at most 60 ps at TT | mean clock arrival 936 ps at SS; port skew 189.8 ps at `u_dealer.ready_sync_n` with 81 of 754 port registers over at SS (2 at TT and FF), and clock slew 68.8 ps at 20 of 13,380 clock pins at TT, missed | R41's `clocks` check (`--only`, e9473cc) |
-| Routed top | routed GDS, sign-off run | R41 routed with no router fault after eight passes (1 h 55 min at seven threads) and no antenna violation; setup -143.3 ps at SS in `func` (TNS -20.4 ns), hold -89.7 ps at SS (TNS -11.8 ns) and -41.8 ps at FF in the final stage's reports; in its sign-off checks setup -143.4 ps at SS and hold -89.7 ps at SS and -41.4 ps at FF (`slack` open), lvs, ir, parasitics and corners pass, and electrical (6 pins up to 333.7 ps of slew at SS), macros and gatesim fail (see below) | R41; its sign-off run and the `--only` runs that followed it, e9473cc |
+| Routed top | routed GDS, sign-off run | R41 routed with no router fault after eight passes (1 h 55 min at seven threads) and no antenna violation; setup -143.3 ps at SS in `func` (TNS -20.4 ns), hold -89.7 ps at SS (TNS -11.8 ns) and -41.8 ps at FF in the final stage's reports; in its sign-off checks setup -143.4 ps at SS and hold -89.7 ps at SS and -41.4 ps at FF (`slack` open), routing, drc, lvs, ir, parasitics and corners pass, and electrical (6 pins up to 333.7 ps of slew at SS), macros and gatesim fail (see below) | R41; its sign-off run and the `--only` runs that followed it, e9473cc |
 | Flat timing across the hierarchy | no negative slack | setup -160.1 ps at SS in `func` and `bist` at the `scan_out[0]` port, which `func` times although only `shift` uses it, then -143.3 ps inside the top; hold -156.6 ps at SS from the `lk_credit` input into the merge, -117.9 ps from the lanes' outputs into the merge, and -62.9 ps at FF in every mode; missed | `make check-flat-timing` on R40 and R41 |
 | Partition utilization | 53% | lane 53.7% on `6_1_eco`, and the top's outline and channel part passes | `make check-partitions` on R40 and R41 |
 | Plain channel width | at most 12 um | 10.692 um, and no logic cell in the channels of the routed top | the same |
@@ -66,7 +66,7 @@ kit's typical-only SRAM views and are estimates.
 | Lane and top full-load power | for the ratios and IR | lane 97.46 mW, of which the SRAMs draw 77.76 mW: the kit's Liberty views and a per-macro estimate added on top, both counted in every cycle, so the SRAM figure does not fall at idle (77.70 mW); the whole design 796.64 mW, the top's own cells 16.98 mW (estimates) | the power runs on R40 and R41 |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
 | Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 54.4%, M6 58.8% at x = 495 um (2,673 nets), no overflow | `make top-cut` on R41's global route, which is R39's database at the M4 adjustment of ddb0c94 |
-| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF OPEN, 26 checks passed and `slack` open on R40's three hold misses (its run with `--record`; the run inside `make signoff` gave SIGNOFF FAIL on a pending row that no longer failed and on R28's recorded figures); top not signed off and with no whole run: the run inside `make signoff` was killed for lack of memory after its lvs check, and with the `--only` runs that followed, 21 checks pass, `gatesim`, `macros` and `electrical` fail, `slack` and `clocks` are open, `routing` passes (6 of 6 items), and `drc` and `levels` have no verdict, since their run was stopped at the landing | R40's sign-off runs; R41's sign-off run and its `--only` runs, all at e9473cc |
+| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF OPEN, 26 checks passed and `slack` open on R40's three hold misses (its run with `--record`; the run inside `make signoff` gave SIGNOFF FAIL on a pending row that no longer failed and on R28's recorded figures); top not signed off and with no whole run: the run inside `make signoff` was killed for lack of memory after its lvs check, and with the `--only` runs that followed, 22 checks pass, among them `routing`, `lvs`, `ir` and `drc` (766 of the die's 3,828 windows sampled, no marker in a judged rule), `gatesim`, `macros` and `electrical` fail, and `slack`, `clocks` and `levels` are open | R40's sign-off runs; R41's sign-off run and its `--only` runs, all at e9473cc |
 
 ## Power
 
@@ -178,8 +178,8 @@ What R40 and R41 leave open, each in `signoff/pending` with its figure:
   at the top against 1.6%.
 - The top's clocks: port skew 189.8 ps at SS at `u_dealer.ready_sync_n`
   against 46.9 ps, and clock slew 68.8 ps at TT at 20 clock pins.
-- The top's `drc` and `levels` checks have no verdict on R41, and the top
-  has no row in `runs/signoff.csv`.
+- The top's `levels` check, open while the lane's run is open, and the
+  top's row in `runs/signoff.csv`, which waits for a whole run.
 Earlier runs and their causes are recorded under `runs/`. The lane was
 first signed off in R28 (SIGNOFF PASS, 27 checks) on the RTL before the
 repairs.
