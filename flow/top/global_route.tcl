@@ -100,6 +100,62 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Slew and wire length are repaired again last, because the setup and hold
 # repairs load nets that the first repair had left within its margin.
 repair_design -max_wire_length $::env(MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+
+# That last repair cuts the wires that the setup repair's new buffers drive,
+# so setup is repaired once more after it, and hold after that. On R43's
+# placement, with the tree of 91a3e86 on R42's hand-off views, the setup
+# repair took the worst slack at SS from -133.2 to -66.6 ps, and the stage
+# ended at -140.8 ps: the worst path, from the dealer's read pointer into
+# its dealt record, carried four buffers of the last repair with 150.7 ps
+# of cell delay among them. The hold repair leaves setup as it is.
+repair_timing -setup -repair_tns $::env(REPAIR_TNS_PCT) -max_iterations $::env(REPAIR_ITERATIONS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_BUFFER_PCT)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Scan-in hold
+# On R45's first global route, the hold repair stopped after 96 buffers
+# with u_dealer.deal_data[57]/SI at -53.3 ps at FF: the scan path from
+# u_dealer.g_west[0].value[257] shares its last buffer with a load in the
+# dealer's control, whose setup misses. Each SI pin still under the hold
+# margin at a corner gets delay cells on its own net, enough for the worst
+# corner at the cell's least delay (HB4xp67 at its smallest load: 50.3 ps
+# at SS, 28.6 ps at FF). Only the scan path passes through them, and shift
+# had 449.7 ps of setup slack at SS in R41. The cells are inserted on a
+# legal placement, since the resizer places each one through the detailed
+# placer (without one it stopped with a floating-point fault).
+proc repair_scan_in_hold {margin cell steps} {
+  set need {}
+  foreach corner $::env(CORNERS) {
+    set step [dict get $steps $corner]
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {![string match */SI $name]} continue
+      set count [expr {int(ceil(($margin - [get_property $path slack]) / $step))}]
+      if {![dict exists $need $name] || [dict get $need $name] < $count} {
+        dict set need $name $count
+      }
+    }
+  }
+  set total 0
+  set serial 0
+  dict for {name count} $need {
+    set pin [get_pins $name]
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+        -buffer_name hold_scan_in_[incr serial] -net_name hold_scan_in_net
+    }
+    incr total $count
+    puts "scan_in_hold: $name $count delay cells"
+  }
+  puts "scan_in_hold: [dict size $need] SI pins, $total delay cells"
+}
+detailed_placement
+repair_scan_in_hold $::env(HOLD_MARGIN_PS) HB4xp67_ASAP7_75t_L {slow 50.3 fast 28.6}
 detailed_placement
 global_connect
 route_or_stop 5_1_congestion_repair
