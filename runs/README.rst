@@ -57,6 +57,7 @@ R41  top    routed, GDS    badfbf2  -143.3    -20,403   -41.8 (FF)   0         0
 R42  lane   ECO, GDS       4f87566  +12.7     0         +5.6 (FF)    0         0          17,925 (53%)
 R43  top    global route   4f87566  -96.4     -16,597   -4.8 (FF)    0         n/a        374,555 (die)
 R44  lane   ECO, GDS       4f87566  +12.7     0         +6.4 (FF)    0         0          17,907 (53%)
+R45  top    routed, GDS    4f87566  -59.0     -1,923    -33.1 (SS)   0         0          374,555 (die)
 ===  =====  =============  =======  ========  ========  ===========  ========  =========  ====================
 
 R14 stopped in its global route: its timing is that after the tree, and its
@@ -105,7 +106,10 @@ of 66235b7, and its figures are its sign-off run's, with hold at FF. R43
 is the top of 4f87566 to global route, and its figures are those of its
 first global route, on R42's early views. R44 is R42's placed lane with a
 new tree and route, at 0be42ec, and its figures are its sign-off run's,
-with hold at FF.
+with hold at FF. R45 is the top of 4f87566 from R43's placement on R44's
+views, with the flow of 81cf980 from its global route on, and its figures
+are its sign-off run's, with the worst hold at SS; its DRC count is the
+router's after seven passes.
 R23 is the top on R22's views in the same build folder, at 6802015. R24
 routes R23's global route at a121aa6; its timing is the sign-off run's, and
 its DRC count the router's after three passes.
