@@ -137,16 +137,19 @@ def build():
     p.fma("c01b", "T11", "w1", "c01a")
     p.fma("c01", "T12", "w2", "c01b")
 
-    # c11 = T1 S T1 + 0.3 by Horner
-    p.fma("i2", "cov.s22", "T12")
-    p.fma("i1a", "cov.s11", "T11")
-    p.fma("i1", "cov.s12", "T12", "i1a", k=1)
-    p.fma("i0a", "cov.s00", "T10")
-    p.fma("i0b", "cov.s01", "T11", "i0a", k=1)
-    p.fma("i0", "cov.s02", "T12", "i0b", k=1)
-    p.fma("c11a", "i2", "T12", "k.dilate")
-    p.fma("c11b", "i1", "T11", "c11a")
-    p.fma("c11", "i0", "T10", "c11b")
+    # c11 = T1 S T1 + 0.3 by Horner. The factor 2 of the cross terms is taken
+    # in the c11 chain, so that the inner sums carry half of each square term
+    # and whole cross terms: i0 = (S T1)_0 - s00 T10 / 2, i1 = (S T1)_1 -
+    # s01 T10 - s11 T11 / 2 and i2 = s22 T12 / 2.
+    p.fma("i2", "cov.s22", "T12", k=-1)
+    p.fma("i1a", "cov.s11", "T11", k=-1)
+    p.fma("i1", "cov.s12", "T12", "i1a")
+    p.fma("i0a", "cov.s00", "T10", k=-1)
+    p.fma("i0b", "cov.s01", "T11", "i0a")
+    p.fma("i0", "cov.s02", "T12", "i0b")
+    p.fma("c11a", "i2", "T12", "k.dilate", k=1)
+    p.fma("c11b", "i1", "T11", "c11a", k=1)
+    p.fma("c11", "i0", "T10", "c11b", k=1)
 
     # Determinant and conic, with h = c11 - c01^2 / c00 = det / c00
     # The reciprocal is taken of c00 2^-10, because 1 / c00 flushes to zero
