@@ -38,6 +38,11 @@ DET_SHIFT = -10
 UPPER_SHIFT = -14
 # The squared distance carries 2^-4, for distances from 2^-5 to 2^10.
 DISTANCE_SHIFT = -4
+# w = S T0' carries 2^-1, and the inner sums of c11 carry 2^-2, so that while
+# the products T_ai s_jk and the entries of T S stay below 65504, no partial
+# sum of w, of the inner sums or of the entries of T S passes it.
+W_SHIFT = -1
+I_SHIFT = -1
 
 CONSTANTS = {
     "zero":   0x0000,
@@ -122,34 +127,33 @@ def build():
         p.fma(f"T0{k}", "j00", f"p0{k}")
         p.fma(f"T1{k}", "j11", f"p1{k}")
 
-    # w = S T0
+    # w = S T0 2^-1, so that a sum of two products stays below 65504
     rows = [["s00", "s01", "s02"], ["s01", "s11", "s12"], ["s02", "s12", "s22"]]
     for i, row in enumerate(rows):
-        p.fma(f"w{i}a", f"cov.{row[0]}", "T00")
-        p.fma(f"w{i}b", f"cov.{row[1]}", "T01", f"w{i}a")
-        p.fma(f"w{i}", f"cov.{row[2]}", "T02", f"w{i}b")
+        p.fma(f"w{i}a", f"cov.{row[0]}", "T00", k=W_SHIFT)
+        p.fma(f"w{i}b", f"cov.{row[1]}", "T01", f"w{i}a", k=W_SHIFT)
+        p.fma(f"w{i}", f"cov.{row[2]}", "T02", f"w{i}b", k=W_SHIFT)
 
     # c00 = T0 w + 0.3, c01 = T1 w
-    p.fma("c00a", "T00", "w0", "k.dilate")
-    p.fma("c00b", "T01", "w1", "c00a")
-    p.fma("c00", "T02", "w2", "c00b")
-    p.fma("c01a", "T10", "w0")
-    p.fma("c01b", "T11", "w1", "c01a")
-    p.fma("c01", "T12", "w2", "c01b")
+    p.fma("c00a", "T00", "w0", "k.dilate", k=-W_SHIFT)
+    p.fma("c00b", "T01", "w1", "c00a", k=-W_SHIFT)
+    p.fma("c00", "T02", "w2", "c00b", k=-W_SHIFT)
+    p.fma("c01a", "T10", "w0", k=-W_SHIFT)
+    p.fma("c01b", "T11", "w1", "c01a", k=-W_SHIFT)
+    p.fma("c01", "T12", "w2", "c01b", k=-W_SHIFT)
 
-    # c11 = T1 S T1 + 0.3 by Horner. The factor 2 of the cross terms is taken
-    # in the c11 chain, so that the inner sums carry half of each square term
-    # and whole cross terms: i0 = (S T1)_0 - s00 T10 / 2, i1 = (S T1)_1 -
-    # s01 T10 - s11 T11 / 2 and i2 = s22 T12 / 2.
-    p.fma("i2", "cov.s22", "T12", k=-1)
-    p.fma("i1a", "cov.s11", "T11", k=-1)
-    p.fma("i1", "cov.s12", "T12", "i1a")
-    p.fma("i0a", "cov.s00", "T10", k=-1)
-    p.fma("i0b", "cov.s01", "T11", "i0a")
-    p.fma("i0", "cov.s02", "T12", "i0b")
-    p.fma("c11a", "i2", "T12", "k.dilate", k=1)
-    p.fma("c11b", "i1", "T11", "c11a", k=1)
-    p.fma("c11", "i0", "T10", "c11b", k=1)
+    # c11 = T1 S T1 + 0.3 by Horner, with the inner sums times 2^-2:
+    # i0 = ((S T1)_0 - s00 T10 / 2) / 2, i1 = (s11 T11 / 2 + s12 T12) / 2 and
+    # i2 = s22 T12 / 4, and the factor 4 taken in the c11 chain.
+    p.fma("i2", "cov.s22", "T12", k=2 * I_SHIFT)
+    p.fma("i1a", "cov.s11", "T11", k=2 * I_SHIFT)
+    p.fma("i1", "cov.s12", "T12", "i1a", k=I_SHIFT)
+    p.fma("i0a", "cov.s00", "T10", k=2 * I_SHIFT)
+    p.fma("i0b", "cov.s01", "T11", "i0a", k=I_SHIFT)
+    p.fma("i0", "cov.s02", "T12", "i0b", k=I_SHIFT)
+    p.fma("c11a", "i2", "T12", "k.dilate", k=-2 * I_SHIFT)
+    p.fma("c11b", "i1", "T11", "c11a", k=-2 * I_SHIFT)
+    p.fma("c11", "i0", "T10", "c11b", k=-2 * I_SHIFT)
 
     # Determinant and conic, with h = c11 - c01^2 / c00 = det / c00
     # The reciprocal is taken of c00 2^-10, because 1 / c00 flushes to zero
