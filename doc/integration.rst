@@ -187,11 +187,9 @@ from its database after the threshold-swap ECO (``6_1_eco``), each Liberty
 view in a session with its corner alone. The lane's abstract blocks M1 to
 M5 over the whole lane and M6 between its supply straps. The top's views
 are written the same way into ``build/bosham_pcu/views/`` from its final
-database. The lane of the current RTL (run R44) is signed off. The top of
-the current RTL has reached global route (run R43), and the routed top of
-the previous RTL, whose logic the current RTL keeps (run R41), misses
-setup by 143.3 ps and hold by 89.7 ps at SS, so the top's views are not
-signed off.
+database. The lane of the current RTL (run R44) is signed off. The routed
+top of the current RTL (run R45) misses setup by 59.0 ps and hold by
+33.1 ps at SS, so the top's views are not signed off.
 
 ==================  ==========================================================
 View                Contents

@@ -112,17 +112,30 @@ cores 0 to 11, with the lane's run of R44 in ``build/signoff/pcu_lane``.
 
 .. code-block:: text
 
-   PASS  design       14 of 14     PASS  gatesim      22 of 22
-   PASS  structure     7 of 7      PASS  mutants       2 of 2
-   PASS  equiv         6 of 6      PASS  rtl           6 of 6
-   PASS  bench        16 of 16     PASS  crossings    10 of 10
-   PASS  coverage      3 of 3      PASS  power         4 of 4
-   PASS  lvs           7 of 7      PASS  corners      14 of 14
+   PASS  lock          2 of 2      PASS  size          2 of 2
+   PASS  design       14 of 14     PASS  structure     7 of 7
+   PASS  equiv         6 of 6      PASS  bench        16 of 16
+   PASS  coverage      3 of 3      PASS  gatesim      22 of 22
+   PASS  mutants       2 of 2      PASS  rtl           6 of 6
+   PASS  crossings    10 of 10     PASS  drc           3 of 3
+   PASS  power         4 of 4      PASS  lvs           7 of 7
+   PASS  grid          7 of 7      PASS  placement     4 of 4
    FAIL  ir            0 of 2      FAIL  macros        7 of 8
-   FAIL  electrical   19 of 20     OPEN  slack        50 of 63
+   PASS  parasitics    3 of 3      FAIL  electrical   19 of 20
+   OPEN  slack        50 of 63     PASS  corners      14 of 14
+   PASS  constrained  26 of 26     OPEN  clocks       24 of 33
+   PASS  exceptions    3 of 3      PASS  sdc          34 of 34
+   PASS  routing       6 of 6      FAIL  levels        1 of 2
+   PASS  goals         3 of 3      FAIL  record        0 of 1
+   SIGNOFF FAIL bosham_pcu (not signed off): 23 passed; failed: macros, ir,
+   electrical, levels, record; open: slack, clocks
 
-``macros`` and ``electrical`` fail only on their pending rows, under which
-nothing fails any more, and the rows were removed: the lane in the top's
+The run took 6,960 s. ``macros``, ``electrical``, ``levels`` and ``record``
+fail only on their pending rows, under which nothing fails any more, and
+the rows were removed. The run wrote the top's row of
+``runs/signoff.csv``.
+
+In ``macros`` the lane in the top's
 database matches the hand-off abstract, and the worst slew is 285.1 ps at
 ``u_lane5/rr_data[127]`` at SS. The slack check, at SS in ``func`` and
 ``bist``:
@@ -135,13 +148,12 @@ database matches the hand-off abstract, and the worst slew is 285.1 ps at
    hold, TT       -4.7 ps  u_lane1/rp_data[0] to u_xbar_rsp.st_data[128], 14
    hold, FF      -10.0 ps  u_merge.g_station[2].slot_data[106] to rx_data[494]/SI, 50
 
-The ``ir`` check reads 6.40% on VDD (44.8 mV at ``u_lane0``, at the lane's
-centre) and 6.04% on VSS at ``u_lane4``. Its script gives each lane the
-96.95 mW of the lane's own run as one instance's power, and the drop is
-greatest at the lane's centre, where the check's one node of each lane
-lies. R41's ``ir`` check, which passed at 0.48%, had given each lane 0 W.
-The project's split-strap run (``make top-ir-split``) stands in for it and
-was not run on R45.
+The ``ir`` check reads 6.40% on VDD (44.8 mV at ``u_lane0``, near the
+lane's centre) and 6.04% on VSS at ``u_lane4``. Its script gives each lane
+the 96.95 mW of the lane's own run as one instance's power, drawn at the
+lane's supply pin shapes. R41's ``ir`` check, which passed at 0.48%, had
+given each lane 0 W. The project's split-strap run (``make top-ir-split``)
+stands in for it and was not run on R45.
 
 6 Own checks
 ------------
@@ -180,3 +192,14 @@ The six power runs (``make power-runs``) and ``make check-power-ratios``
 were not run on R44 and R45; the power figures of the README stay those of
 R40 and R41. ``make check-bad-inputs`` was not run again, since no check's
 script changed since its last run at e9473cc.
+
+The ``clocks`` check: port skew 185.7 ps at SS against 46.9 ps, worst at
+``u_dealer.rs_ready_q`` (1,048 ps against the mean of 862 ps), with 5 of
+754 port registers over at SS and 2 at TT and FF; clock slew 64.5 ps at TT
+against 60 ps at 7 of 13,380 clock pins.
+
+7 Not done
+----------
+
+No ECO stage runs on the routed top. ``make top-ir-split`` and the power
+runs were not run on R45, and ``make check-bad-inputs`` was not run again.

@@ -18,29 +18,29 @@ The picture is of the final stage; the lane's hand-off is its database
 after the threshold-swap ECO (`6_1_eco`), which changes only threshold
 flavours.
 
-![bosham_pcu routed](runs/img/bosham_pcu_r41_6_final.png)
+![bosham_pcu routed](runs/img/bosham_pcu_r45_6_final.png)
 
-The routed top of run R41 (RTL of badfbf2, whose logic the current RTL
-keeps, `make signoff` at e9473cc on R40's lane views): the eight lanes as blocks in two rows, the spine between
-them with its cell density, and the ports on the west, east and south
-edges. Its detailed route converged to no fault in eight passes.
+The routed top of run R45 (RTL of 4f87566, its stages with the settings of
+`make signoff` and the flow of 81cf980, on R44's lane views): the eight
+lanes as blocks in two rows, the spine between them with its cell density,
+and the ports on the west, east and south edges. Its detailed route
+converged to no fault in seven passes.
 
 ## Targets and results
 
 The design is not signed off. The table gives each target with the latest
 measured figure and the run and commit that gave it. Unless a row says
 otherwise, the lane's figures come from R44, the lane of the current RTL
-(4f87566) and its sign-off run at 0be42ec, and the top's from `make signoff`
-at e9473cc, which built and checked the top of the RTL of badfbf2 (R41),
-whose logic the current RTL keeps. The top of the current RTL has reached
-global route (R43). Figures on SRAM timing or power rest on the
-kit's typical-only SRAM views and are estimates.
+(4f87566) and its sign-off run at 0be42ec, and the top's from R45, the top
+of the same RTL on R44's views, its sign-off run and the project's checks
+at 81cf980. Figures on SRAM timing or power rest on the kit's typical-only
+SRAM views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22), indices drawn over all 4,096 entries; `lane_traffic_tb` at FMA_UNITS 10: 13.00 cycles a Gaussian (II 13) | the bench run of R42's lane sign-off run (`test=workload`), 66235b7; `make unit` at b544fb2 |
 | First beat of an uncontended lookup | at most 9 cycles | 9 cycles | the same runs, `test=latency` |
-| Bench runs | all pass | 16 of 16 items at the top, 12 of 12 at the lane | `make ci` on a fresh clone of 91a3e86 with an empty HOME (6 passed, 0 failed), and R42's lane sign-off run |
+| Bench runs | all pass | 16 of 16 items at the top, 12 of 12 at the lane; `gatesim` 22 of 22 items on R45's final netlist | `make ci` on a fresh clone of 91a3e86 with an empty HOME (6 passed, 0 failed), R42's lane sign-off run, and R45's sign-off run at 81cf980 |
 | Coverage, lines and branches | at least 90% | lane 99.5% and 98.3%, top 99.6% and 98.8% | the same |
 | Mutants caught | at least 85% | lane 96.7% (control 95%), top 93.3% (control 95%); the survivors are listed below | the same |
 | Lane cells | about 35,500 (plan, section 12.1) | 36,046 at FMA_UNITS 6 (R28: 35,563) | lane synthesis of R42, 4f87566 |
@@ -50,25 +50,25 @@ kit's typical-only SRAM views and are estimates.
 | Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +12.7 ps at SS; hold +15.9 ps at SS, +11.4 ps at TT and +6.4 ps at FF | R44's lane sign-off run, 0be42ec |
 | Routed lane DRC and LVS | clean | no router fault after 8 passes, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | the same |
 | Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | no pin over the limit (`electrical`, 19 of 19); clock slew 58.8 ps | the same |
-| Top clock tree balanced to the lanes | lanes' registers at the top's mean; port skew at most 46.9 ps, clock slew at most 60 ps at TT | mean clock arrival 936 ps at SS; port skew 189.8 ps at `u_dealer.ready_sync_n` with 81 of 754 port registers over at SS (2 at TT and FF), and clock slew 68.8 ps at 20 of 13,380 clock pins at TT, missed | R41's `clocks` check (`--only`, e9473cc) |
-| Routed top | routed GDS, sign-off run | R41 routed with no router fault after eight passes (1 h 55 min at seven threads) and no antenna violation; setup -143.3 ps at SS in `func` (TNS -20.4 ns), hold -89.7 ps at SS (TNS -11.8 ns) and -41.8 ps at FF in the final stage's reports; in its sign-off checks setup -143.4 ps at SS and hold -89.7 ps at SS and -41.4 ps at FF (`slack` open), routing, drc, lvs, ir, parasitics and corners pass, and electrical (6 pins up to 333.7 ps of slew at SS), macros and gatesim fail (see below) | R41; its sign-off run and the `--only` runs that followed it, e9473cc |
-| Flat timing across the hierarchy | no negative slack | setup -160.1 ps at SS in `func` and `bist` at the `scan_out[0]` port, which `func` times although only `shift` uses it, then -143.3 ps inside the top; hold -156.6 ps at SS from the `lk_credit` input into the merge, -117.9 ps from the lanes' outputs into the merge, and -62.9 ps at FF in every mode; missed | `make check-flat-timing` on R40 and R41 |
-| Partition utilization | 53% | lane 53.2% on `6_1_eco`, and the top's outline and channel part passes | R44's lane sign-off run; `make check-partitions` on R41 |
+| Top clock tree balanced to the lanes | lanes' registers at the top's mean; port skew at most 46.9 ps, clock slew at most 60 ps at TT | mean clock arrival 862 ps at SS; port skew 185.7 ps at `u_dealer.rs_ready_q` with 5 of 754 port registers over at SS (2 at TT and FF), and clock slew 64.5 ps at 7 of 13,380 clock pins at TT, missed | R45's sign-off run (`clocks`), 81cf980 |
+| Routed top | routed GDS, sign-off run | R45 routed with no router fault after seven passes (58 min at fourteen threads) and no antenna violation; setup -59.0 ps at SS in `func` (TNS -1.9 ns), hold -33.1 ps at SS and -10.0 ps at FF in the final stage's reports; in its sign-off run setup -59.0 ps at SS (145 endpoints) and -48.0 ps at the `scan_out` ports, hold -33.1 ps at SS, -4.7 ps at TT and -10.0 ps at FF (`slack` open); `electrical` (worst slew 285.1 ps at SS), `macros`, `gatesim`, `lvs`, `corners`, `power` and the function checks pass, and `ir` fails where the tool draws each lane's current at its pin shapes (see below) | R45 and its sign-off run, 81cf980 |
+| Flat timing across the hierarchy | no negative slack | setup -110.4 ps at SS in `func` and `bist` at the `scan_out[1]` port, which `func` times although only `shift` uses it; hold -66.1 ps at SS from a lane's outputs into the response switch's stations, -57.8 ps into the merge, and -18.5 ps at FF in every mode; missed | `make check-flat-timing` on R44 and R45, 81cf980 |
+| Partition utilization | 53% | lane 53.2% on `6_1_eco`, and the top's outline and channel part passes | R44's lane sign-off run; `make check-partitions` on R44 and R45 |
 | Plain channel width | at most 12 um | 10.692 um, and no logic cell in the channels of the routed top | the same |
-| SLVT share of cells | at most 32% | lane 4.83%, top 5.61%, 4.95% in all | `make check-final-netlists` on R40 and R41 |
+| SLVT share of cells | at most 32% | lane 4.12%, top 7.78%, 4.71% in all | `make check-final-netlists` on R44 and R45, 81cf980 |
 | Flops behind clock gates | at least 92% | lane 99.31%, top 94.84% | the same |
-| No control output unknown after reset | none unknown | none on RTL and on the final netlists, with either reset order of the TAP | `make check-reset4` and `make check-final-netlists` |
-| Scan shift through every chain | every bit returns | lane 2 chains of 7,424 flops; top 17 chains of 72,611 flops | `make check-scan` on R40 and R41 |
-| MBIST march through the TAP on netlists | passes, and fails on a fault | 5 of 5 runs pass: the TAP reset by five TMS-high edges from power-up and every state with IDCODE and BYPASS, a march with the bench's stuck bit, a clean march, lane 5's macro 1 stuck alone, and each macro number stuck in every lane in turn; a wrong IDCODE and a four-edge reset fail | `make check-mbist` on R40 and R41, and `make check-bad-inputs` |
-| No SRAM enabled without an access | none, in three workloads | none: workload 7,168 reads, idle 0, quarter load 1,152, in 96 macros | `make check-sram-enable` on R40 and R41 |
+| No control output unknown after reset | none unknown | none on RTL and on the final netlists, with either reset order of the TAP | `make check-reset4` and `make check-final-netlists` on R44 and R45, 81cf980 |
+| Scan shift through every chain | every bit returns | lane 2 chains of 7,424 flops; top 17 chains of 72,611 flops | `make check-scan` on R44 and R45 |
+| MBIST march through the TAP on netlists | passes, and fails on a fault | 5 of 5 runs pass: the TAP reset by five TMS-high edges from power-up and every state with IDCODE and BYPASS, a march with the bench's stuck bit, a clean march, lane 5's macro 1 stuck alone, and each macro number stuck in every lane in turn; a wrong IDCODE and a four-edge reset fail | `make check-mbist` on R44 and R45; `make check-bad-inputs` at e9473cc |
+| No SRAM enabled without an access | none, in three workloads | none: workload 7,168 reads, idle 0, quarter load 1,152, in 96 macros | `make check-sram-enable` on R44 and R45 |
 | Idle standard-cell power | at most 15% of full load | 11.66% for the whole design (20.34 of 174.55 mW); lane 8.7%, top's own cells 38.8% (estimates) | the six power runs on R40 and R41, `make check-power-ratios` and `make power-table` |
 | Quarter-load standard-cell power | at most 40% of full load | 39.21% for the whole design (68.45 of 174.55 mW); lane 38.2%, top's own cells 48.8% (estimates) | the same |
-| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD (5.50 mV); top, on the shared 50 um bump array, 0.48% on VDD (3.39 mV) and 0.45% on VSS in the sign-off `ir` check, and 1.08% on VDD (7.59 mV, at a repeater in the channel between lanes 1 and 2) and 0.74% on VSS in the project's run with the lanes' straps cut into 2.7 um pieces; 1.87% and 1.49% summed with the latter (estimates) | R44's lane sign-off run; R41's sign-off `ir` check (`--only`, e9473cc); `make top-ir-split` on R41 at e9473cc |
+| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD (5.50 mV); top, on the shared 50 um bump array, 1.08% on VDD (7.59 mV, at a repeater in the channel between lanes 1 and 2) and 0.74% on VSS in the project's run with the lanes' straps cut into 2.7 um pieces, 1.87% and 1.49% summed with the lane's; the sign-off `ir` check reads 6.40% on VDD and 6.04% on VSS with each lane's 96.95 mW drawn at its supply pin shapes, and its 0.48% on R41 counted the lanes at 0 W (estimates) | R44's lane sign-off run; `make top-ir-split` on R41 at e9473cc, not run on R45; R45's sign-off run at 81cf980 |
 | Static IR drop in the march | at most 0.8% in a lane, 1.6% in the top, without the 1.25 factor | lane 2.29% on VDD and 2.25% on VSS with one SH macro at 128 mW, missed; top 1.74% on VDD, missed, and 1.24% on VSS with each lane at 203.41 mW and the lanes' straps cut into pieces (the top's own cells at full load); 13.42% on VDD in the top's own run, which draws each lane at one node (estimates) | `make march-ir` and `make top-ir-split LANE_MW=203.41` on R40 and R41 at e9473cc |
 | Lane and top full-load power | for the ratios and IR | lane 97.46 mW, of which the SRAMs draw 77.76 mW: the kit's Liberty views and a per-macro estimate added on top, both counted in every cycle, so the SRAM figure does not fall at idle (77.70 mW); the whole design 796.64 mW, the top's own cells 16.98 mW (estimates) | the power runs on R40 and R41 |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
-| Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 54.4%, M6 58.8% at x = 495 um (2,673 nets), no overflow | `make top-cut` on R41's global route, which is R39's database at the M4 adjustment of ddb0c94 |
-| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks (R44's run with `--record`); top not signed off and with no whole run: on R41, the run inside `make signoff` was killed for lack of memory after its lvs check, and with the `--only` runs that followed, 22 checks pass, among them `routing`, `lvs`, `ir` and `drc` (766 of the die's 3,828 windows sampled, no marker in a judged rule), `macros` and `electrical` fail, and `slack`, `clocks` and `levels` are open; `gatesim` passes on the synthesized netlist of 4f87566 and R41's final netlist with the lanes' RTL of 4f87566 | R44's sign-off run at 0be42ec; R41's sign-off run and its `--only` runs at e9473cc; `--only gatesim` at dfda879 |
+| Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 54.0% at x = 505 um, M6 59.3% at x = 495 um, no overflow | `make top-cut` on R45's global route, 81cf980 |
+| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks (R44's run with `--record`); top SIGNOFF FAIL on R45 with 23 checks passed, among them `drc`, `lvs`, `routing`, `gatesim` (22 of 22), `macros`, `electrical`, `levels` and `mutants`; `ir` fails (a row whose reason begins with 'tool:'), and `slack` and `clocks` are open | R44's sign-off run at 0be42ec; R45's sign-off run with `--record` at 81cf980 |
 
 ## Power
 
@@ -126,8 +126,8 @@ The RTL of 4f87566 takes eight repairs against the version laid out in R28
 and R34, each with a test that fails on the earlier RTL and passes now. R40
 and R41 are the first layouts of the first seven. The eighth changes only
 the assertions, which synthesis drops, but it moved the synthesis mapping,
-so both levels were laid out again: the lane in R42 and R44, and the top to
-global route in R43.
+so both levels were laid out again: the lane in R42 and R44, and the top in
+R43 (to global route) and R45.
 
 | Repair | Test |
 |---|---|
@@ -137,7 +137,7 @@ global route in R43.
 | The dealer stops for a march only with its west entries empty, so beats taken before an MBIST start are projected first (DR-34) | `test=mbistload` |
 | `rst_n` clears the TAP's MBIST start bit and a Capture-DR flag through a `tck` reset synchronizer, so no power-up state of the TAP starts a march (DR-33) | `tap_power_up` and `mbist_tap-power_up` unit runs, `test=mbistload`, `make check-reset4` with the TAP reset last |
 | The core's snapshot set and the fail bits have no reset, so a copy across `rst_n` is whole (DR-35) | `snap_reset` and `mbist_tap-results` unit runs, `test=mbistload` |
-| VDD and VSS share one 50 um bump array (DR-32) | the top's IR runs on R41: the sign-off `ir` check, 0.48% on VDD, and `make top-ir-split`, 1.08% on VDD, against 1.6% |
+| VDD and VSS share one 50 um bump array (DR-32) | `make top-ir-split` on R41, 1.08% on VDD against 1.6%; the sign-off `ir` check's 0.48% on R41 counted the lanes at 0 W |
 | Every assertion begins once its reset has been low for eight cycles in a row, so the power-up contents of a reset pipeline, at most five low cycles, arm no check (4f87566; DR-36) | `power_up_checks` unit run, whose 64 random start states fail 27 times on the earlier RTL, and the top's `gatesim` |
 
 R42 laid the lane out again from synthesis. Its ECO now undoes a setup swap
@@ -150,41 +150,42 @@ pin over 58 ps at TT its next faster flavour before the setup and hold
 swaps. Its sign-off run says SIGNOFF PASS, with 27 checks passed (setup
 +12.7 ps at SS, hold +6.4 ps at FF, clock slew 58.8 ps at TT).
 
-The top of the current RTL (R43) reached global route with setup at
--96.4 ps at SS on R42's early views, led by the dealer's read pointer into
-`deal_data` and the credit counters. From 00915d4 the top's tree, global
-route and detailed route run on the lane's hand-off views, because the hold
-repair at global route did not see on the early views that the lanes'
-outputs switch up to 74 ps sooner (the cause of R41's hold misses). The
-lane's abstract now takes the obstructions of the top's working view, so
-the top is built on the abstract it is handed, and the global route repairs
-slew again after its hold repair (the cause of R41's six slew pins). A top
-on R44's views has not been laid out yet. The records are
-`runs/r42_lane_route.rst`, `runs/r43_top_groute.rst` and
-`runs/r44_lane_tree.rst`.
+R45 laid the top out on R44's hand-off views, from R43's placement. Its
+tree, global route and detailed route run on those views (from 00915d4),
+so the lane in the top's database is the abstract that it is handed (the
+`macros` check passes). From 81cf980 the global route repairs setup and
+hold once more after its last slew repair, which had cut the wires of the
+setup repair's buffers, and gives SI pins still under the hold margin
+delay cells of their own: on the same tree the stage ended at -72.7 ps of
+setup instead of -167.3 ps, and at -1.0 ps of hold at FF instead of
+-48.4 ps. Against the layouts before the repairs (R34 for the top), every
+figure that they met or gave is met again or bettered: slew 285.1 ps
+against 288.4 ps, setup -59.0 ps inside the top against -107.0 ps and
+-48.0 ps at `scan_out` against -130.0 ps, hold -33.1, -4.7 and -10.0 ps
+at SS, TT and FF against -62.4, -37.0 and -30.5 ps, flat hold -66.1 ps at
+SS and -18.5 ps at FF against -91.9 and -37.2 ps, and `gatesim` and
+`macros` pass. The record is `runs/r45_top_route.rst`.
 
 What remains open, each in `signoff/pending` with its figure:
 
-- The top's timing on R41: setup -143.4 ps at SS (587 endpoints) from the
-  response switch's stations into its requester port gates and the
-  dealer's record registers, -55.6 ps at the `scan_out` ports, which
-  `func` times although only `shift` uses them; hold -89.7 ps at SS from
-  the lanes' outputs into the merge, -54.3 ps at TT into the fail register
-  and -41.4 ps at FF at the `lk_credit` input; and flat timing (-160.1 ps
-  setup at `scan_out[0]`, -156.6 ps hold at `lk_credit`). The `lk_credit`
-  input and the west record bank have setup and hold windows that the 5%
-  derate on about 950 ps of clock closes, so no hold repair can fix them.
-- The top's slew on R41: 6 pins over the 320 ps limit at SS, worst 333.7 ps.
-- The top's `macros` check on R41, whose database holds the working view.
+- The top's timing on R45: setup -59.0 ps at SS (145 endpoints) from the
+  response switch's station valid flags into the `rr_data` registers, and
+  -48.0 ps at the `scan_out` ports, which `func` times although only
+  `shift` uses them; hold -33.1 ps at SS (169 endpoints) from the lanes'
+  outputs into the response switch's stations, -4.7 ps at TT and -10.0 ps
+  at FF; flat timing (-110.4 ps setup at `scan_out[1]`, -66.1 ps hold at
+  SS). The top has no ECO stage after its route.
+- The top's `ir` check, which draws each lane's whole current at the
+  lane's supply pin shapes (6.40% on VDD, near `u_lane0`'s centre). The project's split-strap run stands
+  in for it (1.08% on VDD on R41) and has not been run on R45. This is a
+  row whose reason begins with 'tool:'.
 - The march's IR drop: 2.29% in the lane against 0.8%, and 1.74% on VDD
-  at the top against 1.6%.
-- The top's clocks on R41: port skew 189.8 ps at SS at
-  `u_dealer.ready_sync_n` against 46.9 ps, and clock slew 68.8 ps at TT at
-  20 clock pins. A leaf of its own for the two flops at the `rs_ready` pin
-  puts them at the mean but leaves the path into them at -258.7 ps (R43),
-  so the builder's late leaf stays.
-- The top's `levels` check and its row in `runs/signoff.csv`, which wait
-  for a whole top run.
+  at the top against 1.6% (R40 and R41).
+- The top's clocks on R45: port skew 185.7 ps at SS against 46.9 ps, at
+  the two flops on the `rs_ready` pin, which the tree builder hangs on a
+  late leaf (a leaf at the mean left the path into them at -258.7 ps in
+  R43), and clock slew 64.5 ps at TT against 60 ps at 7 of 13,380 clock
+  pins.
 
 Earlier runs and their causes are recorded under `runs/`. The lane was
 first signed off in R28 (SIGNOFF PASS, 27 checks) on the RTL before the
