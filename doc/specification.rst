@@ -213,11 +213,13 @@ Step   Computation
 =====  ========================================================================
 
 The determinant carries a factor of 2^-10, the reciprocal of c00 a factor of
-2^10 and the squared distance a factor of 2^-4. The eigenvalue term q is used
-as it is for roots up to 256 and with a factor of 2^-14 for roots from 1 up.
-Outside its own range each root can only come out low, because a saturated
-or flushed q gives a smaller root, so the larger of the two is right over the
-whole range. The survivor fields hold in the ranges below. Outside them the
+2^10 and the squared distance a factor of 2^-4. w = S T0', from which c00
+and c01 are formed, carries a factor of 2^-1, and the inner sums of c11,
+which is formed by Horner's rule, a factor of 2^-2. The eigenvalue term q
+is used as it is for roots up to 256 and with a factor of 2^-14 for roots
+from 1 up. Outside its own range each root can only come out low, because a
+saturated or flushed q gives a smaller root, so the larger of the two is
+right over the whole range. The survivor fields hold in the ranges below. Outside them the
 fields are not defined.
 
 ==========  ==================================================================
@@ -230,7 +232,10 @@ colour      Distance from the camera from 2^-5 to 2^10
 ==========  ==================================================================
 
 The rows hold while the Jacobian terms, their products with the covariance
-entry and c00, c01 and c11 stay below 65504.
+entry (each T_ai s_jk and each entry of T S), c00, c01 and c11, and the
+partial sums of c00, c01 and c11 stay below 65504. The partial sums are
+T_a0 w_0 and T_a0 w_0 + T_a1 w_1 with w = S T0', and s22 T12^2 and
+s11 T11^2 + 2 s12 T11 T12 + s22 T12^2.
 
 Within its range the conic's relative error grows with c00 c11 / det, as it
 does from rounding c00, c01 and c11 to FP16 alone. It stays within 1.5% while

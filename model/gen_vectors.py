@@ -16,6 +16,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fp16  # noqa: E402
 import lane_math  # noqa: E402
+
+# The large splats under a rotated camera of the lane traffic bench
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "unit", "lane"))
+import gen_cases  # noqa: E402
 import pcu_model  # noqa: E402
 from pcu_model import (KIND_CODEBOOK, KIND_FRAME_END, KIND_ONE_RECORD,  # noqa: E402
                        KIND_TWO_RECORDS, PcuModel)
@@ -762,6 +766,34 @@ def run_frames(s):
     s.stage(thresh_camera, through_thresh=True)
     s.commit()
     s.records(32, ("survive", "opacity"))
+    s.frame_end()
+
+    # Large splats under a rotated camera, whose c11 chain and partial sums
+    # reach the top of the FP16 range. Each radius is checked here against
+    # ceil(3 sqrt(lambda)) of the exact lambda.
+    s.stage([word | s.rng.getrandbits(16) << 16 for word in gen_cases.ROTATED_CAMERA]
+            + [s.rng.getrandbits(32) for _ in range(7)])
+    s.commit()
+    s.quiet()
+    rotated_cov = spread_indices(s.rng, len(gen_cases.ROTATED_SPLATS),
+                                 exclude=s.cov_set + special_cov + dyadic_cov + floor_cov)
+    records = []
+    beats = []
+    for index, (position, terms) in zip(rotated_cov, gen_cases.ROTATED_SPLATS):
+        cov_word = sum(term << (16 * k) for k, term in enumerate(terms))
+        beats += s.codebook_beats(index, cov=cov_word)
+        words = pcu_model.record_word(*position, f16(0.75), [s.rng.randrange(256) for _ in range(3)],
+                                      index, s.rng.choice(s.sh_set), s.tag())
+        result = lane_math.project(words, cov_word, [0, 0, 0], s.model.camera)
+        radius = gen_cases.rotated_figures(position, terms)[0]
+        if result["cull"] is not None or abs(result["values"]["radius"] - radius) > 1:
+            raise pcu_model.ModelError(f"rotated splat {len(records)}: radius "
+                                       f"{result['values'].get('radius')}, exact {radius}")
+        records.append(words)
+    s.send(beats)
+    records.append(s.record("survive"))
+    s.send([(KIND_TWO_RECORDS, records[i] | records[i + 1] << 128)
+            for i in range(0, len(records), 2)])
     s.frame_end()
     s.quiet()
     s.op(OP_SNAP_CHECK)

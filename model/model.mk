@@ -16,7 +16,7 @@ LANE_CORE_RTL = rtl/pcu_pkg.sv rtl/lane_sched_pkg.sv rtl/pcu_icg.sv rtl/fma_unit
 
 ARITH_UNITS ?= 6 7 8 9 10
 
-.PHONY: schedule arith-vectors arith-unit arith-fma arith-lane
+.PHONY: schedule arith-vectors arith-unit arith-fma arith-lane arith-ranges
 
 # ------------------------------------------------------------------------------
 # Generated package
@@ -48,4 +48,11 @@ arith-lane:
 	  grep -q "UNIT PASS" $(ARITH_BUILD)/lane_core_tb_$$units.log || exit 1; \
 	done
 
-arith-unit: arith-fma arith-lane
+# Saturation of the program's intermediates over splats inside the rows of
+# Specification 3.3, on the reference model
+arith-ranges:
+	mkdir -p $(ARITH_BUILD)
+	$(PYTHON) tests/unit/arith/check_ranges.py --count 20000 | tee $(ARITH_BUILD)/check_ranges.log
+	grep -q "^RANGES PASS" $(ARITH_BUILD)/check_ranges.log
+
+arith-unit: arith-fma arith-lane arith-ranges

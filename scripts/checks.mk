@@ -116,9 +116,15 @@ FLAT_CASE = python3 scripts/check_flat_timing.py --top $(CHECK_CASES)/flat_top.v
             --partition $(CHECK_CASES)/flat_part.v --modes func
 CASES     = $(CHECK_BUILD)/cases
 
+# The program with c11's doubled inner sums, as it was before its scales
+# were moved into the c11 chain, saturates i0 inside the rows.
+RANGES_DOUBLED = --count 4000 --scale i2=0 --scale i1a=0 --scale i0a=0 --scale i1=1 --scale i0b=1 \
+                 --scale i0=1 --scale c11a=0 --scale c11b=0 --scale c11=0
+
 # The cases below the hand-written ones edit copies of the final netlists and
 # the top's floorplan database, and take about half an hour in all.
 check-bad-inputs:
+	@$(call expect_failure,ranges_doubled,python3 tests/unit/arith/check_ranges.py $(RANGES_DOUBLED),i0 .*saturated [1-9])
 	@$(call expect_failure,gating_low,python3 scripts/check_gating.py $(CHECK_CASES)/gating_low.v,FAIL  gating_low clock gating 90.91 %)
 	@$(call expect_failure,gating_missing,python3 scripts/check_gating.py $(CASES)/absent.v,FAIL  .*netlist missing)
 	@$(call expect_failure,vt_lane,python3 scripts/check_vt.py $(CHECK_CASES)/vt_lane.v $(CHECK_CASES)/vt_top.v,FAIL  vt_lane .* 40.00 %)

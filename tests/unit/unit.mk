@@ -7,7 +7,7 @@ UNIT_BUILD       ?= build/unit
 UNIT_JOBS        ?= 3
 UNIT_FLOW_HOME   := $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
 UNIT_ARITH_UNITS := 6 7 8 9 10
-UNIT_ARITH_RUNS  := fma_unit_tb $(addprefix lane_core_tb-,$(UNIT_ARITH_UNITS))
+UNIT_ARITH_RUNS  := fma_unit_tb $(addprefix lane_core_tb-,$(UNIT_ARITH_UNITS)) check_ranges
 
 # The lane list comes from lane.mk and is handed down by the unit recipe
 UNIT_LANE_RUNS   ?=
@@ -72,6 +72,7 @@ endef
 $(eval $(call UNIT_RUN_RULE,arith,fma_unit_tb,$$(MAKE) -f model/model.mk arith-fma ARITH_BUILD=$(UNIT_BUILD)/arith FLOW_HOME=$(UNIT_FLOW_HOME)))
 
 $(foreach units,$(UNIT_ARITH_UNITS),$(eval $(call UNIT_RUN_RULE,arith,lane_core_tb-$(units),$$(MAKE) -f model/model.mk arith-lane ARITH_UNITS=$(units) ARITH_BUILD=$(UNIT_BUILD)/arith FLOW_HOME=$(UNIT_FLOW_HOME))))
+$(eval $(call UNIT_RUN_RULE,arith,check_ranges,$$(MAKE) -f model/model.mk arith-ranges ARITH_BUILD=$(UNIT_BUILD)/arith))
 
 $(foreach run,$(UNIT_LANE_RUNS),$(eval $(call UNIT_RUN_RULE,lane,$(run),$$(MAKE) -f tests/unit/lane/lane.mk lane-$(run) LANE_UNIT_BUILD=$(UNIT_BUILD)/lane FLOW_HOME=$(UNIT_FLOW_HOME))))
 

@@ -95,6 +95,76 @@ def conic_rows():
 
 
 # -----------------------------------------------------------------------------
+# Large splats under a rotated camera
+# -----------------------------------------------------------------------------
+
+# A rotated camera with fx = fy = 642.5 and splats at view depths where
+# fx / Z is 0.91 to 1.0, with positive definite covariance entries whose
+# terms reach 34,000 to 64,000, and lambda from 42,000 to 64,000. Position
+# and covariance words are FP16 in hex, the covariance as s00, s01, s02, s11,
+# s12, s22. Record 0 has c11 54,042, lambda 58,191 and radius 724; records 1
+# and 2 have their determinant in the conic's row.
+ROTATED_CAMERA = [0x3A45, 0x384A, 0x3504, 0x38A9, 0xB75A, 0xB95D, 0xB2E5, 0x39AB, 0xB961,
+                  0, 0, 0, 0x6105, 0x6105, 0x6380, 0x6038, 0, 0, 0,
+                  0x3800, 0x3D33, 0x3B33, 0x6780, 0x6438, 0]
+ROTATED_SPLATS = [
+    ((0xD947, 0x6126, 0xDBFE), (0x7881, 0xF1B4, 0xF6EA, 0x6BEB, 0x7083, 0x755C)),
+    ((0xCEDC, 0x5EAF, 0xE06D), (0x79E7, 0xF853, 0x753E, 0x7661, 0xF3B2, 0x70BC)),
+    ((0xD8C1, 0x601B, 0xDDBD), (0x7BFF, 0xF414, 0xF274, 0x6C82, 0x6A35, 0x6A47)),
+    ((0xDA0E, 0x5D27, 0xE082), (0x7B3B, 0xF801, 0x74A6, 0x7661, 0xF21C, 0x7135)),
+    ((0x49FE, 0x601E, 0xDFD5), (0x7AED, 0xF879, 0x71CE, 0x75F4, 0xEEFE, 0x69F9)),
+    ((0xDDB4, 0x5EB3, 0xDF41), (0x7B30, 0xEE6D, 0xF5F5, 0x6751, 0x68E7, 0x70F8)),
+    ((0xDC8B, 0x5C94, 0xE070), (0x7BCD, 0xF73E, 0x6E9B, 0x73F8, 0xEFAB, 0x70D0)),
+    ((0xDA25, 0x5FB7, 0xDED8), (0x7BC5, 0xF307, 0xF419, 0x790F, 0xF73F, 0x7826)),
+    ((0xDA19, 0x5D83, 0xE043), (0x7AD5, 0xF7D0, 0x6FB9, 0x74D5, 0xEA45, 0x6874)),
+]
+
+
+def value(bits):
+    return struct.unpack("<e", struct.pack("<H", bits))[0]
+
+
+def rotated_figures(position, terms):
+    """Radius and conic in double precision on the FP16 words."""
+    r = [[value(ROTATED_CAMERA[3 * i + k]) for k in range(3)] for i in range(3)]
+    p = [value(w) for w in position]
+    x, y, z = (sum(r[i][k] * p[k] for k in range(3)) for i in range(3))
+    fx, fy = value(ROTATED_CAMERA[12]), value(ROTATED_CAMERA[13])
+    t = [[fx / z * (r[0][k] - x / z * r[2][k]) for k in range(3)],
+         [fy / z * (r[1][k] - y / z * r[2][k]) for k in range(3)]]
+    e = [value(w) for w in terms]
+    m = [[e[0], e[1], e[2]], [e[1], e[3], e[4]], [e[2], e[4], e[5]]]
+    c = [[sum(t[a][i] * m[i][k] * t[b][k] for i in range(3) for k in range(3)) for b in range(2)]
+         for a in range(2)]
+    c00, c01, c11 = c[0][0] + 0.3, c[0][1], c[1][1] + 0.3
+    det = c00 * c11 - c01 * c01
+    lam = (c00 + c11) / 2 + math.sqrt(((c00 - c11) / 2) ** 2 + c01 * c01)
+    in_row = 0.0625 <= det <= 2 ** 24 - 2 ** 12 and c00 >= 0.0625
+    return math.ceil(3 * math.sqrt(lam)), (c11 / det, -c01 / det, c00 / det), in_row
+
+
+def rotated_rows():
+    rows = []
+    for tag, (position, terms) in enumerate(ROTATED_SPLATS):
+        word = (position[0] | position[1] << 16 | position[2] << 32 | half(0.75) << 48
+                | 0x804020 << 64 | (8 * tag) << 88 | (8 * tag + 1) << 100 | tag << 112)
+        cov_word = sum(t << (16 * i) for i, t in enumerate(terms))
+        rows.append((word, cov_word, [0, 0, 0], 0, [0, 0]))
+    return rows
+
+
+# One line a record: tag, ceil(3 sqrt(lambda)), the three conic terms, and 1
+# where the determinant lies in the conic's row.
+def write_rotated_figures(name):
+    lines = [f"// {name} : exact figures of rotated.hex, generated",
+             f"// Written by tests/unit/lane/gen_cases.py ({COMMAND})."]
+    for tag, (position, terms) in enumerate(ROTATED_SPLATS):
+        radius, conic, in_row = rotated_figures(position, terms)
+        lines.append(f"{tag} {radius} {conic[0]:.9e} {conic[1]:.9e} {conic[2]:.9e} {int(in_row)}")
+    (CASES / name).write_text("\n".join(lines) + "\n")
+
+
+# -----------------------------------------------------------------------------
 # Sustained rate
 # -----------------------------------------------------------------------------
 
@@ -152,6 +222,9 @@ def main():
     words = camera()
     write("conic.hex", "conic and radius cases a, b and c", words, conic_rows())
     write("rate.hex", "160 records, none culled", words, rate_rows(160))
+    write("rotated.hex", "large splats under a rotated camera", ROTATED_CAMERA + [0] * 7,
+          rotated_rows())
+    write_rotated_figures("rotated_figures.txt")
     write("late_small.hex", "small and large splats, small first", words,
           late_rows(["small", "large"] * 4, words, 61))
     write("late_large.hex", "large and small splats, large first", words,

@@ -40,7 +40,7 @@ pcu_lane_tb_SOURCES := $(LANE_MODELS) $(LANE_WRAPPERS) rtl/pcu_icg.sv \
 LANE_BENCHES := sram_tb cb_server_tb lane_rx_tb lane_mbist_tb pcu_lane_tb
 
 LANE_TRAFFIC_UNITS := 6 7 8 9 10
-LANE_TRAFFIC_TESTS := conic late_small late_large late_culled
+LANE_TRAFFIC_TESTS := conic rotated late_small late_large late_culled
 LANE_TRAFFIC_RUNS  := $(addprefix lane_traffic_tb-,$(LANE_TRAFFIC_UNITS))
 
 # ---------------------------------------------------------------------------

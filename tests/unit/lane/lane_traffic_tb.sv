@@ -105,6 +105,7 @@ module lane_traffic_tb;
   int           survivor_count = 0;
   int           lookups [$];
   bit           check_figures;
+  bit           check_rotated;
   bit           check_beats;
   bit           hold_credits;
   int           release_cycle;
@@ -118,6 +119,7 @@ module lane_traffic_tb;
     void'($value$plusargs("test=%s", test));
     path = {"tests/cases/lane/", test, ".hex"};
     check_figures = (test == "conic");
+    check_rotated = (test == "rotated");
     check_beats = (test.substr(0, 4) == "late_");
     hold_credits = check_beats;
     release_cycle = hold_credits ? 32'h7FFF_FFFF : 0;
@@ -158,6 +160,9 @@ module lane_traffic_tb;
     $fclose(file);
     if (count == 0) begin
       $fatal(1, "no records in %s", path);
+    end
+    if (check_rotated) begin
+      read_rotated_figures();
     end
   end
 
@@ -353,6 +358,84 @@ module lane_traffic_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Figures of the rotated test
+  // ---------------------------------------------------------------------------
+  // rotated_figures.txt gives, for each record, ceil(3 sqrt(lambda)) and the
+  // conic evaluated in double precision on the FP16 inputs. The radius may
+  // differ by one pixel (Specification 3.3). Where the determinant lies in
+  // the conic's row, each conic term must have the sign of its figure and lie
+  // within 25% of it: the FP16 rounding of the terms of c00, c01 and c11,
+  // which cancel in these splats, accounts for errors of up to about 15%,
+  // while an intermediate that saturates gives a wrong sign or a factor of two.
+  int  rotated_radius [MAX_RECORDS];
+  real rotated_conic [MAX_RECORDS][3];
+  bit  rotated_in_row [MAX_RECORDS];
+
+  task automatic read_rotated_figures();
+    int    file;
+    string line;
+    int    tag;
+    int    radius;
+    int    in_row;
+    real   conic [3];
+    int    lines;
+    lines = 0;
+    file = $fopen("tests/cases/lane/rotated_figures.txt", "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open tests/cases/lane/rotated_figures.txt");
+    end
+    while ($fgets(line, file) != 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if ($sscanf(line, "%d %d %f %f %f %d", tag, radius, conic[0], conic[1], conic[2],
+                  in_row) != 6 || tag != lines) begin
+        $fatal(1, "bad line in rotated_figures.txt: %s", line);
+      end
+      rotated_radius[tag] = radius;
+      for (int term = 0; term < 3; term++) rotated_conic[tag][term] = conic[term];
+      rotated_in_row[tag] = (in_row != 0);
+      lines++;
+    end
+    $fclose(file);
+    if (lines != count) begin
+      $fatal(1, "rotated_figures.txt has %0d lines for %0d records", lines, count);
+    end
+  endtask
+
+  task automatic check_rotated_beat(int tag, logic [127:0] beat);
+    real got [3];
+    int    radius;
+    bit    good;
+    string note;
+    radius = int'(beat[63:48]);
+    good = (radius >= rotated_radius[tag] - 1 && radius <= rotated_radius[tag] + 1);
+    for (int term = 0; term < 3; term++) begin
+      real expected;
+      real error;
+      got[term] = half_value(beat[64 + 16*term +: 16]);
+      expected = rotated_conic[tag][term];
+      error = got[term] - expected;
+      if (rotated_in_row[tag]) begin
+        good &= ((got[term] < 0.0) == (expected < 0.0));
+        good &= ((error < 0.0 ? -error : error) <= 0.25 * (expected < 0.0 ? -expected : expected));
+      end
+    end
+    if (rotated_in_row[tag]) begin
+      note = "within 25%";
+    end else begin
+      note = "outside the conic's row";
+    end
+    $display("%s record %0d: radius %0d, expected %0d to %0d; conic (%.4g, %.4g, %.4g), exact (%.4g, %.4g, %.4g), %s",
+             good ? "ok  " : "FAIL", tag, radius, rotated_radius[tag] - 1, rotated_radius[tag] + 1,
+             got[0], got[1], got[2], rotated_conic[tag][0], rotated_conic[tag][1],
+             rotated_conic[tag][2], note);
+    if (!good) begin
+      errors++;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Merge: survivor checks and credits
   // ---------------------------------------------------------------------------
   // In the late tests no credit comes back until HOLD_CYCLES after the fourth
@@ -404,6 +487,9 @@ module lane_traffic_tb;
         end
         if (current_tag >= 0 && check_figures) begin
           check_conic(current_tag, sv_data);
+        end
+        if (current_tag >= 0 && check_rotated) begin
+          check_rotated_beat(current_tag, sv_data);
         end
       end
       if (current_tag >= 0 && check_beats && sv_data !== beats[current_tag][beat_index]) begin

@@ -132,6 +132,7 @@ R43 (to global route) and R45.
 | Repair | Test |
 |---|---|
 | The determinant is formed as c00 h with h = c11 - c01 (c01 / c00), and the eigenvalue term as (c00 - c11)^2 / 4 + c01^2 in an unscaled and a 2^-14 range whose larger root is kept by the SFU's MAX0, so the conic and radius hold for determinants from 0.0625 to 2^24 - 2^12 (Specification, section 3.3; DR-31). The program grows to 125 multiply-adds and seven SFU operations with II unchanged | `lane_traffic_tb` `test=conic` at FMA_UNITS 6 to 10, and the lane vectors of `lane_core_tb` |
+| c00 and c01 are formed from w = S T0' carried at 2^-1, and c11 by Horner's rule from inner sums carried at 2^-2, so that no partial sum of w or of the inner sums passes 65504 while the products T_ai s_jk and the entries of T S stay below it; before, c11's inner sums held the doubled cross terms and saturated inside the rows, and the radius of large splats under a rotated camera came out up to 28 pixels low (Specification, section 3.3) | `lane_traffic_tb` `test=rotated` at FMA_UNITS 6 to 10, nine splats checked against their exact radius and conic; `test=frames` at the top, with a frame of the same splats; `make arith-ranges`, the model over 20,000 splats inside the rows, with no saturated intermediate |
 | At FMA_UNITS 10 a lookup pair counts as complete in the cycle of its fourth beat, so the lane takes a Gaussian every 13 cycles (13.94 before) | `lane_traffic_tb` `test=rate` |
 | At FMA_UNITS 10 the radius count moves only while the array advances, so a survivor held for credits keeps its own radius and extent verdict | `lane_traffic_tb` `test=late_*` |
 | The dealer stops for a march only with its west entries empty, so beats taken before an MBIST start are projected first (DR-34) | `test=mbistload` |
