@@ -231,16 +231,18 @@ radius      lambda up to 65504 (radius up to 768)
 colour      Distance from the camera from 2^-5 to 2^10
 ==========  ==================================================================
 
-The rows hold while the Jacobian terms, their products with the covariance
-entry (each T_ai s_jk and each entry of T S), c00, c01 and c11, and the
-partial sums of c00, c01 and c11 stay below 65504. The partial sums are
-T_a0 w_0 and T_a0 w_0 + T_a1 w_1 with w = S T0', and s22 T12^2 and
+The rows hold for a covariance entry that is positive semi-definite, while
+the Jacobian terms, their products with the covariance entry (each T_ai s_jk
+and each entry of T S), c00, c01 and c11, and the partial sums of c00, c01
+and c11 stay below 65504. The partial sums are T_a0 w_0 and
+T_a0 w_0 + T_a1 w_1 with w = S T0', and s22 T12^2 and
 s11 T11^2 + 2 s12 T11 T12 + s22 T12^2.
 
-Within its range the conic's relative error grows with c00 c11 / det, as it
-does from rounding c00, c01 and c11 to FP16 alone. It stays within 1.5% while
-c00 c11 / det is below 8. The radius differs from ceil(3 sqrt(lambda)) of
-the exact lambda by at most one pixel, through the rounding of lambda.
+Within its range the conic's relative error comes from the FP16 rounding of
+the program's operations, and grows with c00 c11 / det and with the
+cancellation among the terms of c00, c01 and c11. The radius differs from
+ceil(3 sqrt(lambda)) of the exact lambda by at most one pixel, through the
+rounding of lambda.
 
 The program holds 125 multiply-adds and seven SFU operations (six seed
 lookups and one MAX0). The SH sums run in integer logic in ``lane_post``
