@@ -40,7 +40,8 @@ signoff-quick:
 # as they are signed off. The top's detailed route follows on all fifteen
 # cores with fourteen threads. A failed step does not stop the others, and
 # the last line counts them. The top's sign-off runs on 0 to 11 after the
-# lane's.
+# lane's, and the project's own checks only after it, because the sign-off
+# run and the checks side by side need more memory than the machine has.
 SIGNOFF_BUILD  := lane-floorplan top-place signoff-lane-route signoff-top-tree signoff-top-route \
                   signoff-lane-build signoff-lane signoff-top-build signoff-top
 SIGNOFF_CHECKS := check-final-netlists check-flat-timing check-partitions power-runs check-power-ratios \
@@ -79,7 +80,7 @@ signoff-step-signoff-lane: signoff-step-signoff-lane-build
 signoff-step-signoff-top-route: signoff-step-signoff-top-tree signoff-step-signoff-lane
 signoff-step-signoff-top-build: signoff-step-signoff-top-route
 signoff-step-signoff-top: signoff-step-signoff-top-build signoff-step-signoff-lane
-$(addprefix signoff-step-,$(SIGNOFF_CHECKS)): signoff-step-signoff-top-build
+$(addprefix signoff-step-,$(SIGNOFF_CHECKS)): signoff-step-signoff-top
 signoff-step-check-power-ratios: signoff-step-power-runs
 
 signoff-lane-route: lane-route
