@@ -11,12 +11,13 @@ each) and a top level (`bosham_pcu`) that holds the spine.
 
 ![pcu_lane routed](runs/img/pcu_lane_6_final.png)
 
-The routed lane of run R44 (RTL of 4f87566, its stages with the settings of
-`make signoff` and the flow of 0be42ec): the SRAM wall along the far edge in facing pairs, the record FIFO pair by the
-spine edge, and the ports along the spine edge at the top of the picture.
-The picture is of the final stage; the lane's hand-off is its database
-after the threshold-swap ECO (`6_1_eco`), which changes only threshold
-flavours.
+The routed lane of run R46 (RTL of 5ab0b13, its stages with the settings
+of `make signoff` and the flow of 3651aba): the SRAM wall along the far
+edge in facing pairs, the record FIFO pair by the spine edge, and the ports
+along the spine edge at the top of the picture. The picture is of the final
+stage; the lane's hand-off is its database after the threshold-swap ECO
+(`6_1_eco`), which changes only threshold flavours. R46 misses sign-off
+(see below).
 
 ![bosham_pcu routed](runs/img/bosham_pcu_r45_6_final.png)
 
@@ -29,31 +30,33 @@ converged to no fault in seven passes.
 ## Targets and results
 
 The design is not signed off. The table gives each target with the latest
-measured figure and the run and commit that gave it. Unless a row says
-otherwise, the lane's figures come from R44, the lane of the current RTL
-(4f87566) and its sign-off run at 0be42ec, and the top's from R45, the top
-of the same RTL on R44's views, its sign-off run and the project's checks
-at 81cf980. Figures on SRAM timing or power rest on the kit's typical-only
+measured figure and the run and commit that gave it. The current RTL
+(5ab0b13) differs from that of 4f87566 only in the scale fields of the
+lane program. Its lane is R46, with its sign-off run at 3651aba, which
+misses sign-off; the lane of 4f87566, R44, was signed off at 0be42ec. The
+top of the current RTL is not laid out: unless a row says otherwise, the
+top's figures come from R45, the top of 4f87566 on R44's views, its
+sign-off run and the project's checks at 81cf980. Figures on SRAM timing or power rest on the kit's typical-only
 SRAM views and are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22), indices drawn over all 4,096 entries; `lane_traffic_tb` at FMA_UNITS 10: 13.00 cycles a Gaussian (II 13) | the bench run of R42's lane sign-off run (`test=workload`), 66235b7; `make unit` at b544fb2 |
 | First beat of an uncontended lookup | at most 9 cycles | 9 cycles | the same runs, `test=latency` |
-| Bench runs | all pass | 16 of 16 items at the top, 12 of 12 at the lane; `gatesim` 22 of 22 items on R45's final netlist | `make ci` on a fresh clone of 91a3e86 with an empty HOME (6 passed, 0 failed), R42's lane sign-off run, and R45's sign-off run at 81cf980 |
+| Bench runs | all pass | 16 of 16 items at the top, 12 of 12 at the lane; `gatesim` 18 of 18 items on R46's lane netlist, and 22 of 22 on R45's top netlist (4f87566) | `signoff run signoff/bosham_pcu.toml --only bench` at 3651aba; `make ci` on a fresh clone of 3651aba with an empty HOME (6 passed, 0 failed, 20 min on seven cores); R46's lane sign-off run at 3651aba; R45's sign-off run at 81cf980 |
 | Coverage, lines and branches | at least 90% | lane 99.5% and 98.3%, top 99.6% and 98.8% | the same |
 | Mutants caught | at least 85% | lane 96.7% (control 95%), top 93.3% (control 95%); the survivors are listed below | the same |
-| Lane cells | about 35,500 (plan, section 12.1) | 36,046 at FMA_UNITS 6 (R28: 35,563) | lane synthesis of R42, 4f87566 |
+| Lane cells | about 35,500 (plan, section 12.1) | 36,051 at FMA_UNITS 6 (R28: 35,563) | lane synthesis of R46, 5ab0b13 |
 | Top cells | about 16,000 | 42,945 (R38: 43,065; R33 and R34: 41,172) | top synthesis of R43, 4f87566 |
 | Placed lane setup slack, SS, func | no worse than -47 ps | +0.7 ps | R13, a3bb50d |
 | Placed top setup slack, SS, func | no worse than -47 ps | -376.8 ps in R30 on early lane views with the lanes' insertion delay not yet modelled (the lanes' record inputs), -436.9 ps in R29 with the stations under their columns | R30 at 8d1dc20, R29 at 5f5feeb |
-| Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +12.7 ps at SS; hold +15.9 ps at SS, +11.4 ps at TT and +6.4 ps at FF | R44's lane sign-off run, 0be42ec |
-| Routed lane DRC and LVS | clean | no router fault after 8 passes, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | the same |
-| Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | no pin over the limit (`electrical`, 19 of 19); clock slew 58.8 ps | the same |
+| Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +6.4 ps at SS; hold +23.6 ps at SS, +14.5 ps at TT and -9.2 ps at FF at the SRAMs' pins (9 endpoints), missed (R44 on 4f87566: setup +12.7 ps, hold +15.9, +11.4 and +6.4 ps) | R46's lane sign-off run, 3651aba; R44's at 0be42ec |
+| Routed lane DRC and LVS | clean | no router fault after 8 passes, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | R46's lane sign-off run, 3651aba |
+| Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | 9 pins over the limit, up to 328.9 ps, after the ECO's threshold swaps (none before them); clock slew 66.1 ps at 9 of 7,428 clock pins; port skew 53.5 ps against 46.9 ps; missed (R44: no pin over, clock slew 58.8 ps) | the same |
 | Top clock tree balanced to the lanes | lanes' registers at the top's mean; port skew at most 46.9 ps, clock slew at most 60 ps at TT | mean clock arrival 862 ps at SS; port skew 185.7 ps at `u_dealer.rs_ready_q` with 5 of 754 port registers over at SS (2 at TT and FF), and clock slew 64.5 ps at 7 of 13,380 clock pins at TT, missed | R45's sign-off run (`clocks`), 81cf980 |
 | Routed top | routed GDS, sign-off run | R45 routed with no router fault after seven passes (58 min at fourteen threads) and no antenna violation; setup -59.0 ps at SS in `func` (TNS -1.9 ns), hold -33.1 ps at SS and -10.0 ps at FF in the final stage's reports; in its sign-off run setup -59.0 ps at SS (145 endpoints) and -48.0 ps at the `scan_out` ports, hold -33.1 ps at SS, -4.7 ps at TT and -10.0 ps at FF (`slack` open); `electrical` (worst slew 285.1 ps at SS), `macros`, `gatesim`, `lvs`, `corners`, `power` and the function checks pass, and `ir` fails where the tool draws each lane's current at its pin shapes (see below) | R45 and its sign-off run, 81cf980 |
 | Flat timing across the hierarchy | no negative slack | setup -110.4 ps at SS in `func` and `bist` at the `scan_out[1]` port, which `func` times although only `shift` uses it; hold -66.1 ps at SS from a lane's outputs into the response switch's stations, -57.8 ps into the merge, and -18.5 ps at FF in every mode; missed | `make check-flat-timing` on R44 and R45, 81cf980 |
-| Partition utilization | 53% | lane 53.2% on `6_1_eco`, and the top's outline and channel part passes | R44's lane sign-off run; `make check-partitions` on R44 and R45 |
+| Partition utilization | 53% | lane 54.0% on R46's `6_1_eco` (R44: 53.2%), and the top's outline and channel part passes | R46's lane sign-off run; `make check-partitions` on R44 and R45 |
 | Plain channel width | at most 12 um | 10.692 um, and no logic cell in the channels of the routed top | the same |
 | SLVT share of cells | at most 32% | lane 4.12%, top 7.78%, 4.71% in all | `make check-final-netlists` on R44 and R45, 81cf980 |
 | Flops behind clock gates | at least 92% | lane 99.31%, top 94.84% | the same |
@@ -63,12 +66,12 @@ SRAM views and are estimates.
 | No SRAM enabled without an access | none, in three workloads | none: workload 7,168 reads, idle 0, quarter load 1,152, in 96 macros | `make check-sram-enable` on R44 and R45 |
 | Idle standard-cell power | at most 15% of full load | 11.66% for the whole design (20.34 of 174.55 mW); lane 8.7%, top's own cells 38.8% (estimates) | the six power runs on R40 and R41, `make check-power-ratios` and `make power-table` |
 | Quarter-load standard-cell power | at most 40% of full load | 39.21% for the whole design (68.45 of 174.55 mW); lane 38.2%, top's own cells 48.8% (estimates) | the same |
-| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD (5.50 mV); top, on the shared 50 um bump array, 1.08% on VDD (7.59 mV, at a repeater in the channel between lanes 1 and 2) and 0.74% on VSS in the project's run with the lanes' straps cut into 2.7 um pieces, 1.87% and 1.49% summed with the lane's; the sign-off `ir` check reads 6.40% on VDD and 6.04% on VSS with each lane's 96.95 mW drawn at its supply pin shapes, and its 0.48% on R41 counted the lanes at 0 W (estimates) | R44's lane sign-off run; `make top-ir-split` on R41 at e9473cc, not run on R45; R45's sign-off run at 81cf980 |
+| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD (5.50 mV); top, on the shared 50 um bump array, 1.08% on VDD (7.59 mV, at a repeater in the channel between lanes 1 and 2) and 0.74% on VSS in the project's run with the lanes' straps cut into 2.7 um pieces, 1.87% and 1.49% summed with the lane's; the sign-off `ir` check reads 6.40% on VDD and 6.04% on VSS with each lane's 96.95 mW drawn at its supply pin shapes, and its 0.48% on R41 counted the lanes at 0 W (estimates) | R46's lane sign-off run at 3651aba (R44 gave the same); `make top-ir-split` on R41 at e9473cc, not run on R45; R45's sign-off run at 81cf980 |
 | Static IR drop in the march | at most 0.8% in a lane, 1.6% in the top, without the 1.25 factor | lane 2.29% on VDD and 2.25% on VSS with one SH macro at 128 mW, missed; top 1.74% on VDD, missed, and 1.24% on VSS with each lane at 203.41 mW and the lanes' straps cut into pieces (the top's own cells at full load); 13.42% on VDD in the top's own run, which draws each lane at one node (estimates) | `make march-ir` and `make top-ir-split LANE_MW=203.41` on R40 and R41 at e9473cc |
 | Lane and top full-load power | for the ratios and IR | lane 97.46 mW, of which the SRAMs draw 77.76 mW: the kit's Liberty views and a per-macro estimate added on top, both counted in every cycle, so the SRAM figure does not fall at idle (77.70 mW); the whole design 796.64 mW, the top's own cells 16.98 mW (estimates) | the power runs on R40 and R41 |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
 | Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 54.0% at x = 505 um, M6 59.3% at x = 495 um, no overflow | `make top-cut` on R45's global route, 81cf980 |
-| Sign-off of both levels | SIGNOFF PASS | lane SIGNOFF PASS, 27 checks (R44's run with `--record`); top SIGNOFF FAIL on R45 with 23 checks passed, among them `drc`, `lvs`, `routing`, `gatesim` (22 of 22), `macros`, `electrical`, `levels` and `mutants`; `ir` fails (a row whose reason begins with 'tool:'), and `slack` and `clocks` are open | R44's sign-off run at 0be42ec; R45's sign-off run with `--record` at 81cf980 |
+| Sign-off of both levels | SIGNOFF PASS | lane of the current RTL SIGNOFF FAIL on R46, 24 checks passed, `slack`, `clocks` and `electrical` failed (R44, the lane of 4f87566, SIGNOFF PASS with 27); top of the current RTL not laid out; R45, the top of 4f87566, SIGNOFF FAIL with 23 checks passed, `ir` failed (a row whose reason begins with 'tool:'), and `slack` and `clocks` open | R46's sign-off run with `--record` at 3651aba; R44's at 0be42ec; R45's with `--record` at 81cf980 |
 
 ## Power
 
@@ -122,12 +125,15 @@ the top's `2_floorplan` database).
 
 ## What is closed and what is open
 
-The RTL of 4f87566 takes eight repairs against the version laid out in R28
-and R34, each with a test that fails on the earlier RTL and passes now. R40
-and R41 are the first layouts of the first seven. The eighth changes only
-the assertions, which synthesis drops, but it moved the synthesis mapping,
-so both levels were laid out again: the lane in R42 and R44, and the top in
-R43 (to global route) and R45.
+The current RTL (5ab0b13) takes nine repairs against the version laid out
+in R28 and R34, each with a test that fails on the earlier RTL and passes
+now. R40 and R41 are the first layouts of the first seven. The eighth
+changes only the assertions, which synthesis drops, but it moved the
+synthesis mapping, so both levels were laid out again: the lane in R42 and
+R44, and the top in R43 (to global route) and R45, all on the RTL of
+4f87566. The ninth, the scales of w and of c11's inner sums, changes
+constants that synthesis folds; its lane is R46, and its top is not yet
+laid out.
 
 | Repair | Test |
 |---|---|
@@ -151,6 +157,18 @@ pin over 58 ps at TT its next faster flavour before the setup and hold
 swaps. Its sign-off run says SIGNOFF PASS, with 27 checks passed (setup
 +12.7 ps at SS, hold +6.4 ps at FF, clock slew 58.8 ps at TT).
 
+R46 laid the lane of the current RTL out again from synthesis with the
+same flow. Its netlist has five cells more than R44's, but the layout
+came out with 7.7% more wire and 4% more cell area, and its sign-off run
+misses three checks: hold -9.2 ps at FF at the SRAMs' pins, where the
+global route's repair met its margin on estimated wires; clock slew
+66.1 ps at TT behind a split buffer of six registers, and port skew
+53.5 ps with 18 port registers on early branches; and 9 pins up to
+328.9 ps of slew, made by the ECO's setup swaps. A hold repair with delay
+cells on the routed lane was tried and stopped, since the detailed router
+took the whole lane as new (1.39 million faults in its first pass). The
+record is `runs/r46_lane_route.rst`.
+
 R45 laid the top out on R44's hand-off views, from R43's placement. Its
 tree, global route and detailed route run on those views (from 00915d4),
 so the lane in the top's database is the abstract that it is handed (the
@@ -168,6 +186,14 @@ SS and -18.5 ps at FF against -91.9 and -37.2 ps, and `gatesim` and
 `macros` pass. The record is `runs/r45_top_route.rst`.
 
 What remains open, each in `signoff/pending` with its figure:
+
+- The lane of the current RTL (R46): hold -9.2 ps at FF, clock slew
+  66.1 ps and port skew 53.5 ps, and 9 pins over the slew limit, as
+  above; the next run needs the split buffer sized to its cluster, the
+  port registers' branches balanced and a hold margin at the SRAM pins
+  that survives the extracted wires.
+- The top of the current RTL is not laid out; R45 is the top of 4f87566
+  on R44's lane.
 
 - The top's timing on R45: setup -59.0 ps at SS (145 endpoints) from the
   response switch's station valid flags into the `rr_data` registers, and
@@ -188,9 +214,17 @@ What remains open, each in `signoff/pending` with its figure:
   R43), and clock slew 64.5 ps at TT against 60 ps at 7 of 13,380 clock
   pins.
 
+Specification 3.3 gives the radius within one pixel of
+ceil(3 sqrt(lambda)). In `tests/unit/arith/check_ranges.py --count 30000
+--seed 7` at 4874172, 6 of 30,000 radii near the top of the radius row are
+two pixels off without any saturated intermediate, where the terms of c00,
+c01 and c11 cancel and the FP16 rounding of the Jacobian terms moves
+lambda by more than its own rounding. The check reports these and does not
+judge them; the design and the sentence are left as they are.
+
 Earlier runs and their causes are recorded under `runs/`. The lane was
 first signed off in R28 (SIGNOFF PASS, 27 checks) on the RTL before the
-repairs, and again in R44 on the current RTL.
+repairs, and again in R44 on the RTL of 4f87566.
 
 Five mutants survive the bench at the two levels, and for each the reason is
 given below. The lane catches 29 of 30 mutants and 19 of 20 in control
@@ -214,10 +248,10 @@ of two rules out in any legal run.
 | top | `rtl/sram_256x128.sv` line 33 | bit 6 of the SH macro's address select inverted | reads and writes are inverted alike, and only codebook contents after a march would show it, which the interface leaves undefined |
 | top | `rtl/cb_server.sv` line 168 | a bit of `hold_cycles` held at 0 | the count is only compared with zero, and the mutant turns 2, 1, 0 into 2, 3, 0, which is non-zero in the same cycles; a trace of every output in every cycle showed no difference |
 
-The unit benches (`make unit`, 39 runs under `tests/unit/top`,
-`tests/unit/lane` and `tests/unit/arith`) are not run by `make ci`. All 39
-passed at e1c09eb in 2,027 s with one job, and the three runs that plant a
-fault fail with their own messages. `lane_traffic_tb` holds its reset for
+The unit benches (`make unit`, 40 runs under `tests/unit/top`,
+`tests/unit/lane` and `tests/unit/arith`) are not run by `make ci`. All 40
+passed at 94c2141 in 707 s with four jobs on seven cores, and the three
+runs that plant a fault fail with their own messages. `lane_traffic_tb` holds its reset for
 exactly the eight cycles that arm the checks, so a shorter reset there would
 leave them off. The lane's `lane_traffic_tb` runs
 under Icarus, because a Verilator build of it, and of `lane_core_tb`,
