@@ -23,6 +23,7 @@ report_clock_sink_spread "tree"
 # hold repair stopped at -15 ps on the input ports, because two of them
 # overshot the setup window.
 set_dont_use $::env(DONT_USE_CELLS)
+keep_clock_network
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 40

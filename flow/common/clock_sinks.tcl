@@ -3,6 +3,37 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
+# Clock network
+# -----------------------------------------------------------------------------
+# The buffers and inverters that drive clock nets (the tree's buffers and its
+# delay cells) are kept from the resizer once the tree is balanced, since a
+# threshold swap there moves a whole branch. In R46 the setup repair after
+# the tree made the root buffer, a first-level branch buffer, a leaf, four
+# delay buffers and a clock gate SLVT, and the flops' clock spread grew from
+# 49.3 to 76.8 ps at SS. The clock gates stay free, because the resizer
+# cannot buffer a net into a kept cell's pin, such as a gate's scan enable.
+# The mark is kept in the database, so the repairs of the later stages leave
+# these cells alone too.
+proc keep_clock_network {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]
+          && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "keep_clock_network: no clock driver found"
+  }
+  puts "keep_clock_network: $count clock buffers and inverters kept from the resizer"
+}
+
+# -----------------------------------------------------------------------------
 # Sinks by kind
 # -----------------------------------------------------------------------------
 proc macro_clock_pins {} {
