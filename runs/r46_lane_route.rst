@@ -70,10 +70,10 @@ rewrote the lane's row of ``runs/signoff.csv``. Three checks fail:
    electrical  9 pins over the 320 ps slew limit at SS, worst _41679_/A1 at
                328.9 ps
 
-The slew misses come from the ECO's setup swaps: the final stage's report
-has none, and the ECO database's report has the same nine pins, since an
-SLVT cell's larger input capacitance slows the net that drives it. The
-hold misses are at the SRAMs' pins, whose clock arrives about 87 ps after
+The slew misses are nine loads of one net, driven by ``place7171``, a
+BUFx5 with 41 loads, in the final stage as in the ECO's database: the
+global route repaired slew with a 30% margin on estimated wires, and the
+routed wire came out slower. The hold misses are at the SRAMs' pins, whose clock arrives about 87 ps after
 the launching registers' at FF: the global route's hold repair met its
 12 ps margin on estimated wires, and the extracted wires left the same
 paths 9.2 ps short. The clock slew and port skew come from the tree. The
@@ -98,8 +98,18 @@ tree. The stage is not in the tree.
 ----------
 
 The top was not laid out on this lane; R45, the top of the RTL of
-``4f87566`` on R44's views, is the latest top. The next lane run needs the
-split buffer sized to its cluster and its input, the port registers'
-branches balanced, and a hold margin at the SRAM pins that survives the
-extracted wires, each judged after the tree and at global route before the
-route.
+``4f87566`` on R44's views, is the latest top.
+
+6 Cause of the port skew
+------------------------
+
+The tree stage, run again on R46's placement, shows where the branches
+part: the tree left the flops' clock arrivals within 49.3 ps at SS, and
+the setup repair that follows it (``clock_repair.tcl``) made the root
+buffer, a first-level branch buffer, a leaf buffer, four delay buffers and
+a clock gate SLVT, after which they spread over 76.8 ps and the port
+registers lay up to 49.9 ps from the mean. From ``46f5806`` the tree's
+buffers and delay cells are kept from the resizer once the tree is
+balanced: on the same placement the spread after the repair is 55.6 ps,
+the port registers lie within 30.9 ps of the mean, and setup at the tree
+is 0.0 ps (-1.4 ps before).

@@ -52,7 +52,7 @@ SRAM views and are estimates.
 | Placed top setup slack, SS, func | no worse than -47 ps | -376.8 ps in R30 on early lane views with the lanes' insertion delay not yet modelled (the lanes' record inputs), -436.9 ps in R29 with the stations under their columns | R30 at 8d1dc20, R29 at 5f5feeb |
 | Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +6.4 ps at SS; hold +23.6 ps at SS, +14.5 ps at TT and -9.2 ps at FF at the SRAMs' pins (9 endpoints), missed (R44 on 4f87566: setup +12.7 ps, hold +15.9, +11.4 and +6.4 ps) | R46's lane sign-off run, 3651aba; R44's at 0be42ec |
 | Routed lane DRC and LVS | clean | no router fault after 8 passes, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | R46's lane sign-off run, 3651aba |
-| Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | 9 pins over the limit, up to 328.9 ps, after the ECO's threshold swaps (none before them); clock slew 66.1 ps at 9 of 7,428 clock pins; port skew 53.5 ps against 46.9 ps; missed (R44: no pin over, clock slew 58.8 ps) | the same |
+| Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | 9 pins over the limit, up to 328.9 ps, all loads of one buffer with 41 loads; clock slew 66.1 ps at 9 of 7,428 clock pins; port skew 53.5 ps against 46.9 ps; missed (R44: no pin over, clock slew 58.8 ps) | the same |
 | Top clock tree balanced to the lanes | lanes' registers at the top's mean; port skew at most 46.9 ps, clock slew at most 60 ps at TT | mean clock arrival 862 ps at SS; port skew 185.7 ps at `u_dealer.rs_ready_q` with 5 of 754 port registers over at SS (2 at TT and FF), and clock slew 64.5 ps at 7 of 13,380 clock pins at TT, missed | R45's sign-off run (`clocks`), 81cf980 |
 | Routed top | routed GDS, sign-off run | R45 routed with no router fault after seven passes (58 min at fourteen threads) and no antenna violation; setup -59.0 ps at SS in `func` (TNS -1.9 ns), hold -33.1 ps at SS and -10.0 ps at FF in the final stage's reports; in its sign-off run setup -59.0 ps at SS (145 endpoints) and -48.0 ps at the `scan_out` ports, hold -33.1 ps at SS, -4.7 ps at TT and -10.0 ps at FF (`slack` open); `electrical` (worst slew 285.1 ps at SS), `macros`, `gatesim`, `lvs`, `corners`, `power` and the function checks pass, and `ir` fails where the tool draws each lane's current at its pin shapes (see below) | R45 and its sign-off run, 81cf980 |
 | Flat timing across the hierarchy | no negative slack | setup -110.4 ps at SS in `func` and `bist` at the `scan_out[1]` port, which `func` times although only `shift` uses it; hold -66.1 ps at SS from a lane's outputs into the response switch's stations, -57.8 ps into the merge, and -18.5 ps at FF in every mode; missed | `make check-flat-timing` on R44 and R45, 81cf980 |
@@ -164,7 +164,8 @@ misses three checks: hold -9.2 ps at FF at the SRAMs' pins, where the
 global route's repair met its margin on estimated wires; clock slew
 66.1 ps at TT behind a split buffer of six registers, and port skew
 53.5 ps with 18 port registers on early branches; and 9 pins up to
-328.9 ps of slew, made by the ECO's setup swaps. A hold repair with delay
+328.9 ps of slew on the loads of one buffer, whose routed wire came out
+slower than the global route's estimate. A hold repair with delay
 cells on the routed lane was tried and stopped, since the detailed router
 took the whole lane as new (1.39 million faults in its first pass). The
 record is `runs/r46_lane_route.rst`.
@@ -189,9 +190,10 @@ What remains open, each in `signoff/pending` with its figure:
 
 - The lane of the current RTL (R46): hold -9.2 ps at FF, clock slew
   66.1 ps and port skew 53.5 ps, and 9 pins over the slew limit, as
-  above; the next run needs the split buffer sized to its cluster, the
-  port registers' branches balanced and a hold margin at the SRAM pins
-  that survives the extracted wires.
+  above. The port skew came from the setup repair after the tree, which
+  made clock buffers SLVT; from 46f5806 the tree's buffers are kept from
+  the resizer, which on R46's placement leaves the port registers within
+  30.9 ps of the mean at the tree instead of 49.9 ps.
 - The top of the current RTL is not laid out; R45 is the top of 4f87566
   on R44's lane.
 
