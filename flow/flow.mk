@@ -426,7 +426,8 @@ LANE_ECO_ENV = $(LANE_ENV) $(LANE_BOTH_CORNERS) DONT_USE_CELLS="$(LANE_DONT_USE)
                ECO_SETUP_MARGIN_PS=$(LANE_ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(LANE_ECO_HOLD_MARGIN_PS) \
                SPEF=$(LANE_DIR)/6_final.spef \
                SWAP_FILE=$(LANE_REPORTS)/6_1_eco_swaps.txt CLOCK_SWAP_FILE=$(LANE_REPORTS)/6_1_eco_clock_swaps.txt \
-               ECO_CLOCK_SLEW_PS=$(LANE_ECO_CLOCK_SLEW_PS) IN_DB=$(LANE_DIR)/6_final.odb
+               ECO_CLOCK_SLEW_PS=$(LANE_ECO_CLOCK_SLEW_PS) ECO_MAX_SLEW_PS=$(LANE_ECO_MAX_SLEW_PS) \
+               IN_DB=$(LANE_DIR)/6_final.odb
 
 lane-eco: $(LANE_DIR)/6_1_eco.odb $(LANE_DIR)/6_1_eco.gds \
           $(foreach mode,$(LANE_MODES),$(LANE_REPORTS)/6_1_eco_$(mode).rpt)

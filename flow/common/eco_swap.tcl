@@ -161,6 +161,58 @@ if {$::env(ECO_STEP) eq "find"} {
     if {$gained == 0} break
   }
 
+  set hold_before [sta::worst_slack -min]
+  # Data slew. The global route repairs slew on estimated wires, and a long
+  # routed wire can leave a net's loads over the limit: in R46 nine loads of
+  # one BUFx5 with 41 loads reached 328.9 ps at SS. The driver of an input
+  # pin over ECO_MAX_SLEW_PS gets its next faster flavour, kept only if hold
+  # stays at its margin.
+  set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::env(ECO_MAX_SLEW_PS)} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+        dict set drivers $name $slew
+      }
+    }
+  }
+  dict for {name slew} $drivers {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set flavour ""
+    foreach {from to} $faster {
+      if {[string match *$from $master]} {
+        set flavour [string range $master 0 end-[string length $from]]$to
+        break
+      }
+    }
+    if {$flavour eq "" || [get_lib_cells -quiet */$flavour] eq ""} {
+      puts [format "eco_swap: %.1f ps of slew behind %s (%s), which has no faster flavour" $slew $name $master]
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */$flavour] 0]
+    if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN_PS) && [sta::worst_slack -min] < $hold_before} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      puts [format "eco_swap: slew driver %s kept as %s for hold" $name $master]
+      continue
+    }
+    puts [format "eco_swap: slew driver %s %s to %s for %.1f ps of slew" $name $master $flavour $slew]
+  }
+  set worst_slew 0.0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst_slew} {
+      set worst_slew $slew
+    }
+  }
+  puts [format "eco_swap: worst input slew %.1f ps" $worst_slew]
+
   set swaps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -100,6 +100,9 @@ LANE_DONT_USE             = *x1p*_ASAP7* *xp*_ASAP7*
 # first pass, and swaps release no wire.
 LANE_ECO_SETUP_MARGIN_PS  = 5
 LANE_ECO_HOLD_MARGIN_PS   = 5
+# The ECO gives the driver of an input pin over this slew at SS its next
+# faster flavour (the limit is 320 ps)
+LANE_ECO_MAX_SLEW_PS      = 310
 LANE_ECO_CLOCK_SLEW_PS    = 58
 
 # -----------------------------------------------------------------------------
