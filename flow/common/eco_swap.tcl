@@ -114,9 +114,12 @@ if {$::env(ECO_STEP) eq "find"} {
 
   # Hold by slower thresholds. Each round takes the endpoints under the
   # margin and gives one cell on each path the next slower flavour, kept
-  # only if the path gains and setup stays at its margin. Flat timing reads
-  # hold inside a block 4 to 6 ps worse than the block alone.
+  # only if the path gains and setup stays at its margin, or where setup
+  # already misses it elsewhere, no worse than it was: in R46 a gating
+  # check at -4.4 ps kept every hold swap out. Flat timing reads hold
+  # inside a block 4 to 6 ps worse than the block alone.
   set slower {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+  set setup_floor [expr {min($::env(ECO_SETUP_MARGIN_PS), [sta::worst_slack -max])}]
   for {set round 1} {$round <= 10} {incr round} {
     set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
                  -slack_max $::env(ECO_HOLD_MARGIN_PS)]
@@ -150,7 +153,7 @@ if {$::env(ECO_STEP) eq "find"} {
         if {$flavour eq "" || [get_lib_cells -quiet */$flavour] eq ""} continue
         replace_cell $cell [lindex [get_lib_cells */$flavour] 0]
         set after [get_property [lindex [find_timing_paths -path_delay min -to $endpoint] 0] slack]
-        if {$after > $slack && [sta::worst_slack -max] >= $::env(ECO_SETUP_MARGIN_PS)} {
+        if {$after > $slack && [sta::worst_slack -max] >= $setup_floor} {
           incr gained
           break
         }
