@@ -77,7 +77,12 @@ if {$::env(ECO_STEP) eq "find"} {
     if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
       error "eco_swap: cannot take clock swap '$line'"
     }
+    # The tree's buffers are kept from the resizer, and the database refuses
+    # a new master for a kept cell, so the mark is lifted for the swap.
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $inst swapMaster [[ord::get_db] findMaster $new]
+    $inst setDoNotTouch $kept
   }
   close $file
   report_worst_slack -max -digits 1
@@ -264,9 +269,12 @@ foreach line [split [read $file] \n] {
   if {$master eq "NULL" || [footprint $old] ne [footprint $new]} {
     error "eco_swap: $new cannot replace $old"
   }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   if {![$inst swapMaster $master]} {
     error "eco_swap: swap of $name to $new failed"
   }
+  $inst setDoNotTouch $kept
   incr count
 }
 close $file
