@@ -283,7 +283,20 @@ puts "eco_swap: $count threshold swaps made"
 if {![design_is_routed]} {
   error "eco_swap: unrouted nets after the swaps"
 }
+# global_connect passes over kept cells, so the tree's delay cells, kept
+# since 46f5806, lost their supply pins' nets in R47; the marks are lifted
+# while it runs.
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 write_db $::env(OUT_DB)
