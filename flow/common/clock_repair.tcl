@@ -23,9 +23,6 @@ report_clock_sink_spread "tree"
 # hold repair stopped at -15 ps on the input ports, because two of them
 # overshot the setup window.
 set_dont_use $::env(DONT_USE_CELLS)
-# global_connect passes over kept cells, so the tree's delay cells get their
-# supply nets before they are kept.
-global_connect
 keep_clock_network
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
