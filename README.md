@@ -11,12 +11,12 @@ each) and a top level (`bosham_pcu`) that holds the spine.
 
 ![pcu_lane routed](runs/img/pcu_lane_6_final.png)
 
-The routed lane of run R46 (RTL of 5ab0b13, its stages with the settings
-of `make signoff` and the flow of 3651aba): the SRAM wall along the far
+The routed lane of run R47 (RTL of 5ab0b13, its stages with the settings
+of `make signoff`, the tree of 46f5806 and the ECO of 34fb093): the SRAM wall along the far
 edge in facing pairs, the record FIFO pair by the spine edge, and the ports
 along the spine edge at the top of the picture. The picture is of the final
 stage; the lane's hand-off is its database after the threshold-swap ECO
-(`6_1_eco`), which changes only threshold flavours. R46 misses sign-off
+(`6_1_eco`), which changes only threshold flavours. R47 misses sign-off
 (see below).
 
 ![bosham_pcu routed](runs/img/bosham_pcu_r45_6_final.png)
@@ -32,7 +32,7 @@ converged to no fault in seven passes.
 The design is not signed off. The table gives each target with the latest
 measured figure and the run and commit that gave it. The current RTL
 (5ab0b13) differs from that of 4f87566 only in the scale fields of the
-lane program. Its lane is R46, with its sign-off run at 3651aba, which
+lane program. Its lane is R47, with its sign-off run at 34fb093, which
 misses sign-off; the lane of 4f87566, R44, was signed off at 0be42ec. The
 top of the current RTL is not laid out: unless a row says otherwise, the
 top's figures come from R45, the top of 4f87566 on R44's views, its
@@ -43,20 +43,20 @@ SRAM views and are estimates.
 |---|---|---|---|
 | Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22), indices drawn over all 4,096 entries; `lane_traffic_tb` at FMA_UNITS 10: 13.00 cycles a Gaussian (II 13) | the bench run of R42's lane sign-off run (`test=workload`), 66235b7; `make unit` at b544fb2 |
 | First beat of an uncontended lookup | at most 9 cycles | 9 cycles | the same runs, `test=latency` |
-| Bench runs | all pass | 16 of 16 items at the top, 12 of 12 at the lane; `gatesim` 18 of 18 items on R46's lane netlist, and 22 of 22 on R45's top netlist (4f87566) | `signoff run signoff/bosham_pcu.toml --only bench` at 3651aba; `make ci` on a fresh clone of 3651aba with an empty HOME (6 passed, 0 failed, 20 min on seven cores); R46's lane sign-off run at 3651aba; R45's sign-off run at 81cf980 |
+| Bench runs | all pass | 16 of 16 items at the top, 12 of 12 at the lane; `gatesim` 18 of 18 items on R47's lane netlist, and 22 of 22 on R45's top netlist (4f87566) | `signoff run signoff/bosham_pcu.toml --only bench` at 3651aba; `make ci` on a fresh clone of 3651aba with an empty HOME (6 passed, 0 failed, 20 min on seven cores); R47's lane sign-off run at 34fb093; R45's sign-off run at 81cf980 |
 | Coverage, lines and branches | at least 90% | lane 99.5% and 98.3%, top 99.6% and 98.8% | the same |
 | Mutants caught | at least 85% | lane 96.7% (control 95%), top 93.3% (control 95%); the survivors are listed below | the same |
 | Lane cells | about 35,500 (plan, section 12.1) | 36,051 at FMA_UNITS 6 (R28: 35,563) | lane synthesis of R46, 5ab0b13 |
 | Top cells | about 16,000 | 42,945 (R38: 43,065; R33 and R34: 41,172) | top synthesis of R43, 4f87566 |
 | Placed lane setup slack, SS, func | no worse than -47 ps | +0.7 ps | R13, a3bb50d |
 | Placed top setup slack, SS, func | no worse than -47 ps | -376.8 ps in R30 on early lane views with the lanes' insertion delay not yet modelled (the lanes' record inputs), -436.9 ps in R29 with the stations under their columns | R30 at 8d1dc20, R29 at 5f5feeb |
-| Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +6.4 ps at SS; hold +23.6 ps at SS, +14.5 ps at TT and -9.2 ps at FF at the SRAMs' pins (9 endpoints), missed (R44 on 4f87566: setup +12.7 ps, hold +15.9, +11.4 and +6.4 ps) | R46's lane sign-off run, 3651aba; R44's at 0be42ec |
-| Routed lane DRC and LVS | clean | no router fault after 8 passes, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | R46's lane sign-off run, 3651aba |
-| Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | 9 pins over the limit, up to 328.9 ps, all loads of one buffer with 41 loads; clock slew 66.1 ps at 9 of 7,428 clock pins; port skew 53.5 ps against 46.9 ps; missed (R44: no pin over, clock slew 58.8 ps) | the same |
+| Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +6.0 ps at SS; hold +16.9 ps at SS, +9.6 ps at TT and +4.9 ps at FF, 0.1 ps short of the 5 ps inside the lane (R46: hold -9.2 ps at FF; R44 on 4f87566: setup +12.7 ps, hold +15.9, +11.4 and +6.4 ps) | R47's lane sign-off run, 34fb093; R46's at 3651aba; R44's at 0be42ec |
+| Routed lane DRC and LVS | clean | no router fault after 8 passes, drc and lvs pass on `6_1_eco`, and the RTL comparison (`rtl`) passes; the `grid` check finds the supply pins of the tree's 264 delay cells on no net, missed | R47's lane sign-off run, 34fb093 |
+| Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | no pin over the limit (`electrical` passes); port skew 29.5 ps; clock slew 61.0 ps at 7 of 7,428 clock pins, missed (R46: 328.9 ps, 53.5 ps and 66.1 ps; R44: clock slew 58.8 ps) | the same |
 | Top clock tree balanced to the lanes | lanes' registers at the top's mean; port skew at most 46.9 ps, clock slew at most 60 ps at TT | mean clock arrival 862 ps at SS; port skew 185.7 ps at `u_dealer.rs_ready_q` with 5 of 754 port registers over at SS (2 at TT and FF), and clock slew 64.5 ps at 7 of 13,380 clock pins at TT, missed | R45's sign-off run (`clocks`), 81cf980 |
 | Routed top | routed GDS, sign-off run | R45 routed with no router fault after seven passes (58 min at fourteen threads) and no antenna violation; setup -59.0 ps at SS in `func` (TNS -1.9 ns), hold -33.1 ps at SS and -10.0 ps at FF in the final stage's reports; in its sign-off run setup -59.0 ps at SS (145 endpoints) and -48.0 ps at the `scan_out` ports, hold -33.1 ps at SS, -4.7 ps at TT and -10.0 ps at FF (`slack` open); `electrical` (worst slew 285.1 ps at SS), `macros`, `gatesim`, `lvs`, `corners`, `power` and the function checks pass, and `ir` fails where the tool draws each lane's current at its pin shapes (see below) | R45 and its sign-off run, 81cf980 |
 | Flat timing across the hierarchy | no negative slack | setup -110.4 ps at SS in `func` and `bist` at the `scan_out[1]` port, which `func` times although only `shift` uses it; hold -66.1 ps at SS from a lane's outputs into the response switch's stations, -57.8 ps into the merge, and -18.5 ps at FF in every mode; missed | `make check-flat-timing` on R44 and R45, 81cf980 |
-| Partition utilization | 53% | lane 54.0% on R46's `6_1_eco` (R44: 53.2%), and the top's outline and channel part passes | R46's lane sign-off run; `make check-partitions` on R44 and R45 |
+| Partition utilization | 53% | lane 53.6% on R47's `6_1_eco` (R44: 53.2%), and the top's outline and channel part passes | R47's lane sign-off run; `make check-partitions` on R44 and R45 |
 | Plain channel width | at most 12 um | 10.692 um, and no logic cell in the channels of the routed top | the same |
 | SLVT share of cells | at most 32% | lane 4.12%, top 7.78%, 4.71% in all | `make check-final-netlists` on R44 and R45, 81cf980 |
 | Flops behind clock gates | at least 92% | lane 99.31%, top 94.84% | the same |
@@ -71,7 +71,7 @@ SRAM views and are estimates.
 | Lane and top full-load power | for the ratios and IR | lane 97.46 mW, of which the SRAMs draw 77.76 mW: the kit's Liberty views and a per-macro estimate added on top, both counted in every cycle, so the SRAM figure does not fall at idle (77.70 mW); the whole design 796.64 mW, the top's own cells 16.98 mW (estimates) | the power runs on R40 and R41 |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
 | Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 54.0% at x = 505 um, M6 59.3% at x = 495 um, no overflow | `make top-cut` on R45's global route, 81cf980 |
-| Sign-off of both levels | SIGNOFF PASS | lane of the current RTL SIGNOFF FAIL on R46, 24 checks passed, `slack`, `clocks` and `electrical` failed (R44, the lane of 4f87566, SIGNOFF PASS with 27); top of the current RTL not laid out; R45, the top of 4f87566, SIGNOFF FAIL with 23 checks passed, `ir` failed (a row whose reason begins with 'tool:'), and `slack` and `clocks` open | R46's sign-off run with `--record` at 3651aba; R44's at 0be42ec; R45's with `--record` at 81cf980 |
+| Sign-off of both levels | SIGNOFF PASS | lane of the current RTL SIGNOFF FAIL on R47, 22 checks passed, `grid` and `ir` failed on the tree's delay cells with unconnected supply pins, and `clocks` open at 61.0 ps of clock slew (R46: `slack`, `clocks` and `electrical` failed; R44, the lane of 4f87566, SIGNOFF PASS with 27); top of the current RTL not laid out; R45, the top of 4f87566, SIGNOFF FAIL with 23 checks passed, `ir` failed (a row whose reason begins with 'tool:'), and `slack` and `clocks` open | R47's sign-off run with `--record` at 34fb093; R46's at 3651aba; R44's at 0be42ec; R45's with `--record` at 81cf980 |
 
 ## Power
 
@@ -170,6 +170,17 @@ cells on the routed lane was tried and stopped, since the detailed router
 took the whole lane as new (1.39 million faults in its first pass). The
 record is `runs/r46_lane_route.rst`.
 
+R47 laid R46's lane out again from the tree, with the tree's buffers and
+delay cells kept from the resizer after the tree (46f5806), and an ECO
+that gives the driver of a pin over 310 ps of slew its next faster flavour
+and keeps hold swaps where setup already misses its margin elsewhere. Its
+sign-off run passes `slack` (setup +6.0 ps at SS, hold +4.9 ps at FF) and
+`electrical`, and port skew falls to 29.5 ps. It misses the clock slew at
+TT by 1.0 ps, and `grid` and `ir`, because `global_connect` passed over
+the kept delay cells and left their supply pins on no net; the ECO
+connects them from 862aaa7, which has not been run on R47. The record is
+`runs/r47_lane_route.rst`.
+
 R45 laid the top out on R44's hand-off views, from R43's placement. Its
 tree, global route and detailed route run on those views (from 00915d4),
 so the lane in the top's database is the abstract that it is handed (the
@@ -188,12 +199,11 @@ SS and -18.5 ps at FF against -91.9 and -37.2 ps, and `gatesim` and
 
 What remains open, each in `signoff/pending` with its figure:
 
-- The lane of the current RTL (R46): hold -9.2 ps at FF, clock slew
-  66.1 ps and port skew 53.5 ps, and 9 pins over the slew limit, as
-  above. The port skew came from the setup repair after the tree, which
-  made clock buffers SLVT; from 46f5806 the tree's buffers are kept from
-  the resizer, which on R46's placement leaves the port registers within
-  30.9 ps of the mean at the tree instead of 49.9 ps.
+- The lane of the current RTL (R47): clock slew 61.0 ps at TT against
+  60 ps at 7 clock pins, behind a split buffer, a BUFx4 whatever its
+  cluster and its input; and the supply pins of the tree's delay cells,
+  which the ECO of 862aaa7 connects and which wait for that ECO and a new
+  sign-off run (`grid`, `ir`).
 - The top of the current RTL is not laid out; R45 is the top of 4f87566
   on R44's lane.
 
