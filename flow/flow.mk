@@ -168,9 +168,10 @@ LANE_CTS_ENV = CLOCK_WIRE_LAYER=$(LANE_CLOCK_WIRE_LAYER) CTS_BUFFERS="$(LANE_CTS
                CTS_ROOT_BUFFER=$(LANE_CTS_ROOT_BUFFER) CTS_MACRO_BUFFER=$(LANE_CTS_MACRO_BUFFER) \
                CTS_MACRO_LEAD_PS=$(LANE_CTS_MACRO_LEAD_PS) CTS_DELAY_BUFFER=$(LANE_CTS_DELAY_BUFFER) \
                CTS_DELAY_STEP_PS=$(LANE_CTS_DELAY_STEP_PS) CTS_CLUSTER_DIAMETER=$(LANE_CTS_CLUSTER_DIAMETER) \
-               CTS_SPLIT_BUFFER=$(LANE_CTS_SPLIT_BUFFER)
+               CTS_SPLIT_BUFFERS="$(LANE_CTS_SPLIT_BUFFERS)"
 LANE_REPAIR_ENV = CLOCK_WIRE_LAYER=$(LANE_CLOCK_WIRE_LAYER) SETUP_MARGIN_PS=$(LANE_SETUP_MARGIN_PS) \
-                  HOLD_MARGIN_PS=$(LANE_HOLD_MARGIN_PS) DONT_USE_CELLS="$(LANE_DONT_USE)"
+                  HOLD_MARGIN_PS=$(LANE_HOLD_MARGIN_PS) DONT_USE_CELLS="$(LANE_DONT_USE)" \
+                  CTS_SPLIT_BUFFERS="$(LANE_CTS_SPLIT_BUFFERS)" CTS_SPLIT_SLEW_PS=$(LANE_CTS_SPLIT_SLEW_PS)
 LANE_CPUS = taskset -c $(LANE_CPU_LIST)
 LANE_CPU_LIST ?= 0-$$(($(LANE_THREADS) - 1))
 
@@ -190,7 +191,7 @@ $(LANE_DIR)/4_1_tree.odb: $(LANE_DIR)/4_1_tree.stamp
 	@grep "^clock_tree:" $(LANE_LOGS)/4_1_tree.log
 
 $(LANE_DIR)/4_cts.stamp: FORCE | $(LANE_DIR)/4_1_tree.odb
-	$(call stamp,$(LANE_DIR)/4_1_tree.odb flow/common/open.tcl flow/common/clock_sinks.tcl flow/common/clock_repair.tcl $(LANE_SDC),$(LANE_ENV) $(LANE_BOTH_CORNERS) $(LANE_REPAIR_ENV))
+	$(call stamp,$(LANE_DIR)/4_1_tree.odb flow/common/open.tcl flow/common/clock_sinks.tcl flow/common/split_slews.tcl flow/common/clock_repair.tcl $(LANE_SDC),$(LANE_ENV) $(LANE_BOTH_CORNERS) $(LANE_REPAIR_ENV))
 
 $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_cts.stamp
 	@echo "== $@"

@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] clock_sinks.tcl]
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+size_split_buffers
 estimate_parasitics -placement
 report_clock_sink_spread "tree"
 

@@ -248,3 +248,109 @@ proc report_clock_sink_spread {label} {
             $label $kind $count $low $mean $high [expr {$high - $low}]]
   }
 }
+
+# -----------------------------------------------------------------------------
+# Split buffer sizing
+# -----------------------------------------------------------------------------
+# Each split buffer that the tree gave a cluster of a scattered leaf
+# (clksplit_*) is sized for its load. It takes the next larger cell of
+# CTS_SPLIT_BUFFERS while the worst slew at its clock pins, at the slow
+# corner on placement estimates, is above CTS_SPLIT_SLEW_PS. A cluster of 29
+# registers on a BUFx4 gave 66.4 ps of clock slew at TT after routing,
+# against a limit of 60; the slow corner's slews are about 1.5 times the
+# typical ones. A buffer that the largest cell cannot bring under the target
+# stops the stage.
+#
+# The slews are read in a session of their own (split_slews.tcl) on the
+# database as it stands, once before any change and again after each pass.
+# In the session that changes the cells, the timer kept the old slews of
+# some split nets after their buffers had changed: after five buffers went
+# from BUFx4 to BUFx8, three of them still read 62.8, 78.1 and 60.4 ps, to
+# the tenth of a picosecond, and so did their driver pins, while a session
+# that read the written database gave 46.2 ps for the second.
+proc split_buffer_slews {} {
+  set slews {}
+  estimate_parasitics -placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clksplit_* [$inst getName]]} continue
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    dict set slews [$inst getName] $worst
+  }
+  return $slews
+}
+
+set ::split_slews_script [file join [file dirname [file normalize [info script]]] split_slews.tcl]
+
+proc read_split_slews {db} {
+  write_db $db
+  set output [exec env IN_DB=$db openroad -no_init -exit $::split_slews_script 2>@1]
+  set slews {}
+  foreach line [split $output "\n"] {
+    if {[regexp {^split_slew (\S+) ([0-9.]+)$} $line -> name slew]} {
+      dict set slews $name $slew
+    }
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clksplit_* [$inst getName]]} {
+      incr count
+    }
+  }
+  if {[dict size $slews] != $count} {
+    error "clock_tree: read [dict size $slews] split buffer slews of $count: [string range $output end-2000 end]"
+  }
+  return $slews
+}
+
+proc size_split_buffers {} {
+  set cells $::env(CTS_SPLIT_BUFFERS)
+  set target $::env(CTS_SPLIT_SLEW_PS)
+  set block [ord::get_db_block]
+  set db $::env(OUT_DB).split.odb
+  for {set pass 0} {$pass < [llength $cells]} {incr pass} {
+    set resized 0
+    dict for {name slew} [read_split_slews $db] {
+      if {$slew <= $target} continue
+      set master [[[$block findInst $name] getMaster] getName]
+      set next [expr {[lsearch -exact $cells $master] + 1}]
+      if {$next == 0 || $next >= [llength $cells]} continue
+      set larger [lindex $cells $next]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
+      puts [format "clock_tree: %s %s to %s for %.1f ps of clock slew" $name $master $larger $slew]
+      incr resized
+    }
+    if {$resized == 0} break
+  }
+  set sizes {}
+  foreach cell $cells {
+    dict set sizes $cell 0
+  }
+  set worst 0.0
+  set over {}
+  dict for {name slew} [read_split_slews $db] {
+    set master [[[$block findInst $name] getMaster] getName]
+    dict incr sizes $master
+    if {$slew > $worst} {
+      set worst $slew
+    }
+    if {$slew > $target} {
+      lappend over [format "%s (%s, %.1f ps)" $name $master $slew]
+    }
+  }
+  file delete $db
+  puts [format "clock_tree: split buffers %s, worst clock slew %.1f ps at the slow corner" \
+          [join [lmap {cell count} $sizes {format "%s %d" $cell $count}] ", "] $worst]
+  if {[llength $over] > 0} {
+    error "clock_tree: split buffers over $target ps of clock slew with the largest cell: [join $over {, }]"
+  }
+}

@@ -62,7 +62,9 @@ report_clock_sink_spread "tree"
 # place of the leaf buffer. A leaf is split once its registers span more
 # than one cluster diameter (Manhattan span of their bounding box): a leaf
 # of 26 registers over 13 x 32 um (45 um) from a BUFx8 near one end reached
-# 82.3 ps at TT after routing.
+# 82.3 ps at TT after routing. Each split buffer starts as the smallest
+# cell of CTS_SPLIT_BUFFERS and is sized for its load by the repair stage
+# (size_split_buffers in clock_sinks.tcl).
 set diameter [ord::microns_to_dbu $::env(CTS_CLUSTER_DIAMETER)]
 set split_count 0
 foreach net [$block getNets] {
@@ -116,7 +118,7 @@ foreach net [$block getNets] {
     set x [expr {round([tcl::mathop::+ {*}[lmap iterm $cluster {[$iterm getBBox] xCenter}]] / double([llength $cluster]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap iterm $cluster {[$iterm getBBox] yCenter}]] / double([llength $cluster]))}]
     incr split_count
-    set cluster_net [clock_buffer clksplit_$split_count $::env(CTS_SPLIT_BUFFER) $x $y $source]
+    set cluster_net [clock_buffer clksplit_$split_count [lindex $::env(CTS_SPLIT_BUFFERS) 0] $x $y $source]
     foreach iterm $cluster {
       $iterm disconnect
       $iterm connect $cluster_net

@@ -78,12 +78,19 @@ LANE_CTS_ROOT_BUFFER      = BUFx12f_ASAP7_75t_L
 LANE_CTS_MACRO_BUFFER     = BUFx8_ASAP7_75t_L
 LANE_CTS_MACRO_LEAD_PS    = 260
 LANE_CTS_DELAY_BUFFER     = BUFx2_ASAP7_75t_L
-LANE_CTS_SPLIT_BUFFER     = BUFx4_ASAP7_75t_L
 LANE_CTS_DELAY_STEP_PS    = 20
 
 # Leaves of the ungated register tree spread over 74 x 70 um reached
 # 103 ps of clock slew at TT against 60, so clusters are kept smaller.
 LANE_CTS_CLUSTER_DIAMETER = 40
+
+# A scattered leaf's clusters each get a split buffer sized for its load:
+# the smallest of these cells that keeps the clock slew at its pins under
+# the target at the slow corner on placement estimates. The target leaves
+# the routed wire a third of TT's 60 ps limit, at the slow corner's 1.5
+# times the typical slew.
+LANE_CTS_SPLIT_BUFFERS    = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+LANE_CTS_SPLIT_SLEW_PS    = 60
 
 # Repair after the tree and at global route keeps these margins at both
 # corners, and uses none of the cells that the kit bars. R26 lost 17 ps of
