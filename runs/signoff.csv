@@ -30,15 +30,15 @@ pcu_lane,bench_idle_to_ns,2023.8
 pcu_lane,bench_lookup_latency_cycles,9
 pcu_lane,bench_quarter_from_ns,523
 pcu_lane,bench_quarter_to_ns,3516.2
-pcu_lane,cell_area_um2,7010.82
+pcu_lane,cell_area_um2,7006.64
 pcu_lane,core_area_um2,33686.7
 pcu_lane,die_area_um2,34087.3
 pcu_lane,excepted_endpoints,0
 pcu_lane,exceptions,7
-pcu_lane,hold_slack_ns,0.004902
+pcu_lane,hold_slack_ns,0.005274
 pcu_lane,period_ns,0.9375
-pcu_lane,power_mw,97.17
-pcu_lane,setup_slack_ns,0.006022
+pcu_lane,power_mw,97.1572
+pcu_lane,setup_slack_ns,0.007677
 pcu_lane,synth_cells,36051
 pcu_lane,timed_endpoints,49750
-pcu_lane,wire_length_um,546507
+pcu_lane,wire_length_um,547235

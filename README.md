@@ -11,13 +11,14 @@ each) and a top level (`bosham_pcu`) that holds the spine.
 
 ![pcu_lane routed](runs/img/pcu_lane_6_final.png)
 
-The routed lane of runs R47 and R48 (RTL of 5ab0b13, its stages with the settings
-of `make signoff`, the tree of 46f5806, and in R48 the ECO of a96630f): the SRAM wall along the far
+The routed lane of run R50 (RTL of 5ab0b13, every stage with the settings
+of `make signoff` and the flow of de341e3, whose tree sizes each split
+buffer for its load): the SRAM wall along the far
 edge in facing pairs, the record FIFO pair by the spine edge, and the ports
 along the spine edge at the top of the picture. The picture is of the final
 stage; the lane's hand-off is its database after the threshold-swap ECO
 (`6_1_eco`), which changes only threshold flavours and connects supply
-pins. R48 misses sign-off by the clock slew at TT (see below).
+pins. R50 misses sign-off by the slew at the loads of one net (see below).
 
 ![bosham_pcu routed](runs/img/bosham_pcu_r49_6_final.png)
 
@@ -32,10 +33,11 @@ converged to no fault in eight passes.
 The design is not signed off. The table gives each target with the latest
 measured figure and the run and commit that gave it. The current RTL
 (5ab0b13) differs from that of 4f87566 only in the scale fields of the
-lane program. Its lane is R48 (R47's routed lane with the ECO of
-a96630f), with its sign-off run at a96630f, which misses sign-off by 1.0 ps
-of clock slew; the lane of 4f87566, R44, was signed off at 0be42ec. Its
-top is R49, on R48's views: unless a row says otherwise, the top's figures
+lane program. Its lane is R50, laid out from synthesis with the flow of
+de341e3, with its sign-off run at de341e3, which misses sign-off by 0.8 ps
+of slew at SS and 6.0 ps at FF on the loads of one net; the lane of
+4f87566, R44, was signed off at 0be42ec. Its top is R49, on the views of
+the lane before it (R48, at a96630f), and has not been laid out on R50: unless a row says otherwise, the top's figures
 come from R49, its sign-off run and the project's checks at a2b4203.
 Figures on SRAM timing or power rest on the kit's typical-only SRAM views
 and are estimates.
@@ -44,16 +46,16 @@ and are estimates.
 |---|---|---|---|
 | Full-load throughput | at least 90% of the lanes' rate | 100.5% at FMA_UNITS 6 (II 22), indices drawn over all 4,096 entries; `lane_traffic_tb` at FMA_UNITS 10: 13.00 cycles a Gaussian (II 13) | the bench run of R42's lane sign-off run (`test=workload`), 66235b7; `make unit` at b544fb2 |
 | First beat of an uncontended lookup | at most 9 cycles | 9 cycles | the same runs, `test=latency` |
-| Bench runs | all pass | 16 of 16 items at the top, 12 of 12 at the lane; `gatesim` 18 of 18 items on R48's lane netlist, and 22 of 22 on R49's top netlist | `signoff run signoff/bosham_pcu.toml --only bench` at 3651aba; `make ci` on a fresh clone of 5ab7e0b with an empty HOME (6 passed, 0 failed, 15 min on fourteen cores); R48's lane sign-off run at a96630f; R49's sign-off run at a2b4203 |
+| Bench runs | all pass | 16 of 16 items at the top, 12 of 12 at the lane; `gatesim` 18 of 18 items on R50's lane netlist, and 22 of 22 on R49's top netlist | `signoff run signoff/bosham_pcu.toml --only bench` at 3651aba; `make ci` on a fresh clone of de341e3 with an empty HOME (6 passed, 0 failed, 23 min on seven cores); R50's lane sign-off run at de341e3; R49's sign-off run at a2b4203 |
 | Coverage, lines and branches | at least 90% | lane 99.5% and 98.3%, top 99.6% and 98.8% | the same |
 | Mutants caught | at least 85% | lane 96.7% (control 95%), top 93.3% (control 95%); the survivors are listed below | the same |
 | Lane cells | about 35,500 (plan, section 12.1) | 36,051 at FMA_UNITS 6 (R28: 35,563) | lane synthesis of R46, 5ab0b13 |
 | Top cells | about 16,000 | 42,945 (R38: 43,065; R33 and R34: 41,172) | top synthesis of R43, 4f87566 |
 | Placed lane setup slack, SS, func | no worse than -47 ps | +0.7 ps | R13, a3bb50d |
 | Placed top setup slack, SS, func | no worse than -47 ps | -376.8 ps in R30 on early lane views with the lanes' insertion delay not yet modelled (the lanes' record inputs), -436.9 ps in R29 with the stations under their columns | R30 at 8d1dc20, R29 at 5f5feeb |
-| Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +6.0 ps at SS; hold +16.9 ps at SS, +9.6 ps at TT and +4.9 ps at FF, 0.1 ps short of the 5 ps inside the lane (R46: hold -9.2 ps at FF; R44 on 4f87566: setup +12.7 ps, hold +15.9, +11.4 and +6.4 ps) | R48's lane sign-off run, a96630f (R47's at 34fb093 gave the same); R46's at 3651aba; R44's at 0be42ec |
-| Routed lane DRC and LVS | clean | no router fault after 8 passes (R47), drc, lvs and `grid` pass on `6_1_eco`, and the RTL comparison (`rtl`) passes (R47: the supply pins of the tree's 264 delay cells on no net) | R48's lane sign-off run, a96630f |
-| Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | no pin over the limit (`electrical` passes, worst 278.5 ps at SS); port skew 29.5 ps; clock slew 61.0 ps at 7 of 7,428 clock pins, missed (R46: 328.9 ps, 53.5 ps and 66.1 ps; R44: clock slew 58.8 ps) | the same |
+| Routed lane setup and hold | no negative slack, and 5 ps of hold inside the lane | setup +7.7 ps at SS; hold +16.9 ps at SS, +10.4 ps at TT and +5.3 ps at FF (R48: setup +6.0 ps, hold +4.9 ps at FF; R44 on 4f87566: setup +12.7 ps, hold +15.9, +11.4 and +6.4 ps) | R50's lane sign-off run, de341e3; R48's at a96630f; R44's at 0be42ec |
+| Routed lane DRC and LVS | clean | no router fault after 10 passes (R50), drc, lvs and `grid` pass on `6_1_eco`, and the RTL comparison (`rtl`) passes | R50's lane sign-off run, de341e3 |
+| Routed lane slew | at most 320 ps, clock slew at most 60 ps at TT | 320.8 ps at SS at 3 pins and 326.0 ps at FF at 9 pins, all loads of one net (`electrical` fails); clock slew 47.2 ps at TT; port skew 29.2 ps (R48: 278.5 ps, clock slew 61.0 ps missed, port skew 29.5 ps; R46: 328.9 ps, 66.1 ps and 53.5 ps) | R50's lane sign-off run, de341e3; R48's at a96630f |
 | Top clock tree balanced to the lanes | lanes' registers at the top's mean; port skew at most 46.9 ps, clock slew at most 60 ps at TT | mean clock arrival 892 ps at SS; port skew 180.6 ps at `u_dealer.rs_ready_q` with 5 of 754 port registers over at SS and TT (2 at FF), and clock slew 61.5 ps at 5 of 13,380 clock pins at TT, missed (R45: 185.7 ps and 64.5 ps) | R49's sign-off run (`clocks`), a2b4203 |
 | Routed top | routed GDS, sign-off run | R49 routed with no router fault after eight passes (60 min at fourteen threads) and no antenna violation; in its sign-off run setup -70.9 ps at SS (172 endpoints) and -45.0 ps at the `scan_out` ports, hold -21.9 ps at SS, -7.1 ps at TT and -10.7 ps at FF (`slack` open); `electrical` (worst slew 303.9 ps at SS, behind a hold delay cell; R34 before the repairs: 288.4 ps), `macros`, `gatesim`, `lvs`, `drc`, `grid`, `corners`, `power` and the function checks pass, and `ir` stays open where the tool draws each lane's current at its pin shapes (see below) | R49 and its sign-off run, a2b4203 |
 | Flat timing across the hierarchy | no negative slack | setup -109.1 ps at SS in `func` and `bist` at the `scan_out[6]` port, which `func` times although only `shift` uses it; hold -50.5 ps at SS from the `lk_credit` input into the merge's credit register, and -14.1 ps at FF in every mode; missed (R45: -110.4, -66.1 and -18.5 ps) | `make check-flat-timing` on R48 and R49, a2b4203 |
@@ -67,12 +69,12 @@ and are estimates.
 | No SRAM enabled without an access | none, in three workloads | none: workload 7,168 reads, idle 0, quarter load 1,152, in 96 macros | `make check-sram-enable` on R48 and R49, a2b4203 |
 | Idle standard-cell power | at most 15% of full load | 12.11% for the whole design (20.87 of 172.36 mW); lane 9.2%, top's own cells 39.0% (estimates) | the six power runs on R48 (97d91c1) and R49 (a2b4203), `make check-power-ratios` and `make power-table` |
 | Quarter-load standard-cell power | at most 40% of full load | 38.99% for the whole design (67.20 of 172.36 mW); lane 37.9%, top's own cells 49.0% (estimates) | the same |
-| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD (5.50 mV) and 0.75% on VSS; top, on the shared 50 um bump array, 0.85% on VDD (5.96 mV, at a repeater outside the lanes) and 0.81% on VSS in the project's run with the lanes' straps cut into 2.7 um pieces, 1.64% and 1.56% summed with the lane's; the sign-off `ir` check reads 6.41% on VDD and 6.05% on VSS with each lane's 97.17 mW drawn at its supply pin shapes (estimates) | R48's lane sign-off run at a96630f; `make top-ir-split` on R49 at a2b4203; R49's sign-off run at a2b4203 |
+| Static IR drop at 1.25 x full load | at most 3% per rail, 0.8% of it in a lane and 1.6% in the top | lane 0.79% on VDD (5.50 mV) and 0.75% on VSS; top, on the shared 50 um bump array, 0.85% on VDD (5.96 mV, at a repeater outside the lanes) and 0.81% on VSS in the project's run with the lanes' straps cut into 2.7 um pieces, 1.64% and 1.56% summed with the lane's; the sign-off `ir` check reads 6.41% on VDD and 6.05% on VSS with each lane's 97.17 mW drawn at its supply pin shapes (estimates) | R50's lane sign-off run at de341e3 (R48's at a96630f gave the same); `make top-ir-split` on R49 at a2b4203; R49's sign-off run at a2b4203 |
 | Static IR drop in the march | at most 0.8% in a lane, 1.6% in the top, without the 1.25 factor | lane 2.29% on VDD and 2.25% on VSS with one SH macro at 128 mW (203.47 mW in all), missed; top 1.74% on VDD, missed, and 1.24% on VSS with each lane at 203.41 mW and the lanes' straps cut into pieces on R41, not run on R49; 13.42% on VDD in the top's own run on R41, which draws each lane at one node (estimates) | `make march-ir-lane` on R48 at 97d91c1; `make march-ir-top` and `make top-ir-split LANE_MW=203.41` on R40 and R41 at e9473cc |
 | Lane and top full-load power | for the ratios and IR | lane 97.17 mW, of which the SRAMs draw 77.76 mW: the kit's Liberty views and a per-macro estimate added on top, both counted in every cycle, so the SRAM figure does not fall at idle (77.70 mW); the whole design 794.45 mW, the top's own cells 17.09 mW (estimates) | the power runs on R48 and R49 |
 | Die area | at most 380,000 um2 | 374,555 um2 (865.404 x 432.810 um, spine 105.57 um, channels 10.692 um) | R27's floorplan, 8d5ee48 |
 | Spine tracks at the busiest cut | M4 and M6 each at most 60% (plan, section 12.3) | M4 53.9% at x = 505 um, M6 59.4% at x = 495 um, no overflow | `make top-cut` on R49's global route, a96630f |
-| Sign-off of both levels | SIGNOFF PASS | lane of the current RTL SIGNOFF FAIL on R48, 24 checks passed, `clocks` open at 61.0 ps of clock slew (R47: `grid` and `ir` failed as well; R44, the lane of 4f87566, SIGNOFF PASS with 27); top of the current RTL SIGNOFF OPEN on R49, 25 checks passed, `slack`, `clocks`, `levels` and `ir` open, the last under a row whose reason begins with 'tool:' (R45: SIGNOFF FAIL with 23) | R48's sign-off run with `--record` at a96630f; R49's with `--record` at a2b4203; R44's at 0be42ec |
+| Sign-off of both levels | SIGNOFF PASS | lane of the current RTL SIGNOFF FAIL on R50, 25 checks passed, `electrical` open at 320.8 ps of slew at SS and 326.0 ps at FF (R48: FAIL with 24, `clocks` open at 61.0 ps of clock slew; R44, the lane of 4f87566, SIGNOFF PASS with 27); top of the current RTL SIGNOFF OPEN on R49, 25 checks passed, `slack`, `clocks`, `levels` and `ir` open, the last under a row whose reason begins with 'tool:' (R45: SIGNOFF FAIL with 23) | R50's sign-off run with `--record` at de341e3; R49's with `--record` at a2b4203; R44's at 0be42ec |
 
 ## Power
 
@@ -133,8 +135,8 @@ changes only the assertions, which synthesis drops, but it moved the
 synthesis mapping, so both levels were laid out again: the lane in R42 and
 R44, and the top in R43 (to global route) and R45, all on the RTL of
 4f87566. The ninth, the scales of w and of c11's inner sums, changes
-constants that synthesis folds; its lane is R46, R47 and R48, and its top
-R49.
+constants that synthesis folds; its lane is R46, R47, R48 and R50, and
+its top R49.
 
 | Repair | Test |
 |---|---|
@@ -203,11 +205,26 @@ delay cell of the global route's hold repair to a repeater, and the top
 has no ECO stage after its route to give that driver a faster one. The
 record is `runs/r49_top_route.rst`.
 
+R50 laid the lane out again from synthesis with the flow of de341e3, whose
+repair stage gives each split buffer of the tree the smallest of BUFx4,
+BUFx8 and BUFx12f that keeps the slew at its clock pins under 60 ps at the
+slow corner on placement estimates, read in a session of its own on the
+written tree. Five of 42 split buffers became BUFx8, among them the one of
+29 registers, and the lane's clock slew at TT is 47.2 ps (R48: 61.0 ps);
+`clocks` passes, and hold at FF is 5.3 ps. Its sign-off run at de341e3
+says SIGNOFF FAIL with 25 checks passed: `electrical` finds 320.8 ps of
+slew at SS and 326.0 ps at FF at the loads of one net of 55 loads, whose
+routed wire came out slower than the global route's estimate, and which
+needs a buffer and another detailed route. The top has not been laid out
+on R50's views, so the top's figures below are still R49's on R48's views.
+The record is `runs/r50_lane_route.rst`.
+
 What remains open, each in `signoff/pending` with its figure:
 
-- The lane of the current RTL (R48): clock slew 61.0 ps at TT against
-  60 ps at 7 clock pins, behind a split buffer, a BUFx4 whatever its load;
-  the top's `levels` check is open on it.
+- The lane of the current RTL (R50): slew 320.8 ps at SS (3 pins) and
+  326.0 ps at FF (9 pins) against 320 ps, all loads of `net7182`, which
+  `place7182` drives to 55 loads; the top's `levels` check is open on the
+  lane (R48 in R49's run, and R50 fails as well).
 - The top's timing on R49: setup -70.9 ps at SS (172 endpoints) from the
   response switch's stations into the `rr_data` registers, and -45.0 ps
   at the `scan_out` ports, which `func` times although only `shift` uses
